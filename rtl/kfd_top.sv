@@ -1,0 +1,51 @@
+module kfd_top
+  import kfd_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     lite_clk,
+  input  logic                     rst_n,
+  input  logic                     lite_rst_n,
+  input  logic                     noc_rst_n,
+  input  logic                     test_mode,
+  input  logic                     scan_en,
+  input  logic [ALL_CHAINS-1:0]    scan_in,
+  output logic [ALL_CHAINS-1:0]    scan_out,
+
+  output logic [AXI_ID_BITS-1:0]   m_axi_arid,
+  output logic [AXI_ADDR_BITS-1:0] m_axi_araddr,
+  output logic [7:0]               m_axi_arlen,
+  output logic [2:0]               m_axi_arsize,
+  output logic [1:0]               m_axi_arburst,
+  output logic                     m_axi_arvalid,
+  input  logic                     m_axi_arready,
+  input  logic [AXI_ID_BITS-1:0]   m_axi_rid,
+  input  logic [DATA_BITS-1:0]     m_axi_rdata,
+  input  logic [1:0]               m_axi_rresp,
+  input  logic                     m_axi_rlast,
+  input  logic                     m_axi_rvalid,
+  output logic                     m_axi_rready,
+
+  input  logic [15:0]              s_axil_awaddr,
+  input  logic                     s_axil_awvalid,
+  output logic                     s_axil_awready,
+  input  logic [31:0]              s_axil_wdata,
+  input  logic [3:0]               s_axil_wstrb,
+  input  logic                     s_axil_wvalid,
+  output logic                     s_axil_wready,
+  output logic [1:0]               s_axil_bresp,
+  output logic                     s_axil_bvalid,
+  input  logic                     s_axil_bready,
+  input  logic [15:0]              s_axil_araddr,
+  input  logic                     s_axil_arvalid,
+  output logic                     s_axil_arready,
+  output logic [31:0]              s_axil_rdata,
+  output logic [1:0]               s_axil_rresp,
+  output logic                     s_axil_rvalid,
+  input  logic                     s_axil_rready,
+  output logic                     irq,
+
+  output logic                     det_valid,
+  input  logic                     det_ready,
+  output logic [DATA_BITS-1:0]     det_data
+);
+endmodule
