@@ -11,14 +11,18 @@
     "rtl/kfd_late_lane.sv",
     "rtl/kfd_late_probe_addr.sv",
     "rtl/kfd_leaf_accumulate.sv",
+    "rtl/kfd_leaf_path.sv",
+    "rtl/kfd_margin_sign.sv",
     "rtl/kfd_mean_divider.sv",
     "rtl/kfd_merge.sv",
     "rtl/kfd_node_select.sv",
     "rtl/kfd_onehot_mux.sv",
     "rtl/kfd_pixel_compare.sv",
     "rtl/kfd_pixel_select.sv",
+    "rtl/kfd_prefix_add.sv",
     "rtl/kfd_probe_select.sv",
     "rtl/kfd_refine.sv",
+    "rtl/kfd_reset_seen.sv",
     "rtl/kfd_score_step.sv",
     "rtl/kfd_slot_store.sv",
     "rtl/kfd_sram_256x128.sv",
@@ -88,7 +92,8 @@
       "+test=both_reset",
       "+test=model_load",
       "+test=backpressure",
-      "+test=gate_reset"
+      "+test=gate_reset",
+      "+test=noc_reset"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_refine"

@@ -11,6 +11,8 @@ module kfd_cfg_reg #(
 
   logic gated_clk;
 
+  // write_data must be zero while rst_n is low, so the register clears
+  // through its forced-open gate without a reset term of its own
   kfd_clock_gate u_gate (
     .clk       (clk),
     .enable    (write || !rst_n),
@@ -18,11 +20,9 @@ module kfd_cfg_reg #(
     .gated_clk (gated_clk)
   );
 
-  always_ff @(posedge gated_clk) begin
-    if (!rst_n)
-      value <= '0;
-    else
-      value <= write_data;
-  end
+  always_ff @(posedge gated_clk)
+    value <= write_data;
+
+  assert property (@(posedge clk) rst_n || write_data == '0);
 
 endmodule

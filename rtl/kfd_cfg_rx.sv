@@ -36,6 +36,7 @@ module kfd_cfg_rx
   logic                     node_hit;
   logic                     leaf_hit;
   logic                     stage_hit;
+  logic [CFG_DATA_BITS-1:0] write_value;
   logic [6:0][31:0]         node_staging;
   logic [31:0]              leaf_staging;
 
@@ -44,6 +45,9 @@ module kfd_cfg_rx
   assign node_hit = cfg_valid && (cfg_addr >> (3 + TREE_BITS)) == '0;
   assign leaf_hit = cfg_valid && cfg_addr >= CFG_LEAF_BASE && (leaf_offset >> (1 + LEAF_INDEX_BITS)) == '0;
   assign stage_hit = cfg_valid && cfg_addr[15:6] == CFG_STAGE_BASE[15:6];
+
+  // every register below takes zeros during reset
+  assign write_value = rst_n ? cfg_data : '0;
 
   // node words, held until their last part arrives
   for (genvar part = 0; part < 7; part++) begin : g_node_part
@@ -54,7 +58,7 @@ module kfd_cfg_rx
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .write      (node_hit && cfg_addr[2:0] == 3'(part)),
-      .write_data (cfg_data),
+      .write_data (write_value),
       .value      (node_staging[part])
     );
   end
@@ -71,7 +75,7 @@ module kfd_cfg_rx
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .write      (leaf_hit && !cfg_addr[0]),
-    .write_data (cfg_data),
+    .write_data (write_value),
     .value      (leaf_staging)
   );
 
@@ -92,7 +96,7 @@ module kfd_cfg_rx
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .write      (selected && cfg_addr[1:0] == 2'(STAGE_FIRST)),
-      .write_data (cfg_data[6:0]),
+      .write_data (write_value[6:0]),
       .value      (stage_first_tree[7*stage +: 7])
     );
 
@@ -103,7 +107,7 @@ module kfd_cfg_rx
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .write      (selected && cfg_addr[1:0] == 2'(STAGE_COUNT)),
-      .write_data (cfg_data[7:0]),
+      .write_data (write_value[7:0]),
       .value      (stage_tree_count[8*stage +: 8])
     );
 
@@ -114,7 +118,7 @@ module kfd_cfg_rx
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .write      (selected && cfg_addr[1:0] == 2'(STAGE_THRESHOLD)),
-      .write_data (cfg_data[SCORE_BITS-1:0]),
+      .write_data (write_value[SCORE_BITS-1:0]),
       .value      (stage_threshold[SCORE_BITS*stage +: SCORE_BITS])
     );
   end
@@ -126,7 +130,7 @@ module kfd_cfg_rx
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .write      (cfg_valid && cfg_addr == CFG_STAGE_COUNT),
-    .write_data (cfg_data[4:0]),
+    .write_data (write_value[4:0]),
     .value      (stage_count)
   );
 
@@ -140,7 +144,7 @@ module kfd_cfg_rx
         .rst_n      (rst_n),
         .scan_en    (scan_en),
         .write      (cfg_valid && cfg_addr == CFG_SHAPE_BASE + 16'(landmark)),
-        .write_data ({cfg_data[8 +: COORD_BITS], cfg_data[0 +: COORD_BITS]}),
+        .write_data ({write_value[8 +: COORD_BITS], write_value[0 +: COORD_BITS]}),
         .value      (mean_shape[2*COORD_BITS*landmark +: 2*COORD_BITS])
       );
     end
@@ -158,7 +162,7 @@ module kfd_cfg_rx
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .write      (cfg_valid && cfg_addr == CFG_MERGE_DIST),
-      .write_data (cfg_data[3:0]),
+      .write_data (write_value[3:0]),
       .value      (merge_dist)
     );
 
@@ -169,7 +173,7 @@ module kfd_cfg_rx
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .write      (cfg_valid && cfg_addr == CFG_MIN_COUNT),
-      .write_data (cfg_data[5:0]),
+      .write_data (write_value[5:0]),
       .value      (min_count)
     );
 

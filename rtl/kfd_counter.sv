@@ -13,9 +13,9 @@ module kfd_counter #(
   localparam int SEGMENT = 8;
   localparam int SEGMENTS = (WIDTH + SEGMENT - 1) / SEGMENT;
 
-  // The count is kept in 8-bit segments. A segment takes its carry from the
-  // all-ones state of the segments below it, so that no carry ripples
-  // further than one segment in a cycle.
+  // the count is kept in 8-bit segments, and each segment below the top one
+  // keeps a flag that it is all ones. the carry into a segment then comes
+  // from the lowest segment and those flags, and never ripples through one.
   logic [SEGMENTS-1:1] carry;
 
   for (genvar i = 0; i < SEGMENTS; i++) begin : g_segment
@@ -32,8 +32,20 @@ module kfd_counter #(
     end
     else begin : g_high
       assign increment = BITS'(carry[i]);
+
       if (i < SEGMENTS - 1) begin : g_pass
-        assign carry[i+1] = carry[i] && (&count);
+        logic full;
+
+        always_ff @(posedge clk) begin
+          if (clear)
+            full <= 1'b0;
+          else if (load)
+            full <= &load_value[LSB +: BITS];
+          else if (carry[i])
+            full <= (count == {{(BITS - 1){1'b1}}, 1'b0});
+        end
+
+        assign carry[i+1] = carry[i] && full;
       end
     end
 

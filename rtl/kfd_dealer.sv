@@ -13,6 +13,7 @@ module kfd_dealer
   output logic                                  read_enable,
   output logic                                  read_half,
   output logic [7:0]                            read_word,
+  output logic                                  read_pop,
   input  logic [DATA_BITS-1:0]                  read_data,
   output logic                                  deal_done,
 
@@ -36,6 +37,7 @@ module kfd_dealer
   localparam logic [3:0] GRID_LAST = 4'(GRID - 1);
   localparam logic [4:0] FINE_LAST = 5'(FINE_COLUMNS - 1);
   localparam logic [7:0] WORD_LAST = 8'(TILE_WORDS - 1);
+  localparam logic [1:0] QUEUE_DEPTH = 2'd3;
 
   // lane slot states
   localparam logic [2:0] FREE = 3'd0;
@@ -49,15 +51,23 @@ module kfd_dealer
 
   logic                                loading;
   logic                                deal_half;
-  logic                                inflight;
   logic [7:0]                          word;
+  logic                                read_all;
+  logic                                read_q;
+  logic [1:0]                          space;
+  logic [1:0]                          held;
+  logic [1:0]                          held_next;
+  logic                                beat_ready;
+  logic                                last_beat;
   logic                                start;
+  logic                                start_q;
   logic                                beat_sent;
-  logic                                finishing;
+  logic                                finished;
 
   logic [SLOTS-1:0]                    slot_free;
   logic [SLOTS-1:0]                    slot_loading;
   logic [SLOTS-1:0]                    start_slot;
+  logic [SLOTS-1:0]                    start_slot_q;
   logic [SLOTS-1:0]                    offer;
   logic [SLOTS-1:0]                    grant;
   logic [SLOTS-1:0]                    lane_done;
@@ -65,43 +75,87 @@ module kfd_dealer
   logic [SLOTS-1:0][COMMAND_BITS-1:0]  offer_command;
   logic [2:0]                          lanes_done_now;
 
-  // Slot s serves lane s / ENGINES of engine s % ENGINES, so that the lowest
-  // free slot spreads new tiles over the engines first.
+  // slot s serves lane s / ENGINES of engine s % ENGINES, so that the lowest
+  // free slot spreads new tiles over the engines first
   assign start = !loading && !hold && staged[deal_half] && (slot_free != '0);
   assign start_slot = start ? (slot_free & (~slot_free + SLOTS'(1))) : '0;
 
-  // staging reader
-  assign beat_sent = |(grant & slot_loading);
-  assign finishing = beat_sent && (word == WORD_LAST);
+  // the chosen slot takes its tile a cycle later, to keep the start decision
+  // off the hit maps
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_slot_q <= '0;
+      start_q <= 1'b0;
+    end
+    else begin
+      start_slot_q <= start_slot;
+      start_q <= start;
+    end
+  end
 
-  // A beat is read one cycle before it is offered. When its lane cannot take
-  // it, the same word is read again instead of being parked in a buffer.
-  assign read_enable = loading && !finishing;
+  // staging reader
+  // reads are issued against credit for the staging queue, to keep the grant
+  // off the memory address (an entry freed by a beat is refilled three cycles
+  // later, hence three entries)
+  assign read_enable = loading && !read_all && (space != 2'd0);
   assign read_half = deal_half;
-  assign read_word = (inflight && beat_sent) ? word + 8'd1 : word;
-  assign deal_done = finishing;
+  assign read_word = word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loading <= 1'b0;
-      inflight <= 1'b0;
       word <= '0;
+      read_all <= 1'b0;
     end
     else if (start) begin
       loading <= 1'b1;
-      inflight <= 1'b0;
       word <= '0;
+      read_all <= 1'b0;
     end
-    else if (finishing) begin
-      loading <= 1'b0;
-      inflight <= 1'b0;
-    end
-    else if (loading) begin
-      inflight <= 1'b1;
-      if (inflight && beat_sent)
+    else begin
+      if (finished)
+        loading <= 1'b0;
+      if (read_enable) begin
         word <= word + 8'd1;
+        read_all <= (word == WORD_LAST);
+      end
     end
   end
+
+  assign held_next = held + {1'b0, read_q} - {1'b0, beat_sent};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+      held <= '0;
+      beat_ready <= 1'b0;
+      space <= QUEUE_DEPTH;
+    end
+    else begin
+      read_q <= read_enable;
+      held <= held_next;
+      beat_ready <= (held_next != 2'd0);
+      space <= space - {1'b0, read_enable} + {1'b0, beat_sent};
+    end
+  end
+
+  // beats sent from the queue
+  // the head is the last word once every word has been read and nothing else
+  // is held or on its way
+  assign last_beat = read_all && !read_q && (held == 2'd1);
+  assign beat_sent = |(grant & slot_loading);
+  assign read_pop = beat_sent;
+
+  // the staging half is released a cycle after its last beat, to keep the
+  // grant off the staging and fetch state
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      finished <= 1'b0;
+    else
+      finished <= beat_sent && last_beat;
+  end
+
+  assign deal_done = finished;
 
   // tile count and staging half
   always_ff @(posedge clk) begin
@@ -110,9 +164,9 @@ module kfd_dealer
       deal_half <= 1'b0;
     end
     else begin
-      if (start)
+      if (start_q)
         tiles_dealt <= tiles_dealt + 16'd1;
-      if (finishing)
+      if (finished)
         deal_half <= !deal_half;
     end
   end
@@ -131,6 +185,8 @@ module kfd_dealer
     logic [FINE_COLUMNS-1:0]        row_mask;
     logic [4:0]                     column;
     logic                           row_empty;
+    logic                           sending;
+    logic                           fine_ready;
     logic [GRID-1:0][GRID-1:0]      hit_map;
 
     logic                           hit_here;
@@ -197,9 +253,10 @@ module kfd_dealer
     assign shift = (state == FINE) && row_done && fine_row[0];
 
     // offer to the engine link
-    assign offer[s] = (state == COARSE) || (state == END_COARSE) || (state == END_FINE)
-                      || ((state == LOAD) && inflight)
-                      || ((state == FINE) && row_loaded && !row_empty);
+    // the offer comes from flops kept beside the state (sending in COARSE,
+    // END_COARSE and END_FINE, fine_ready while the loaded fine row has
+    // windows left), to keep it one gate deep
+    assign offer[s] = sending || fine_ready || (slot_loading[s] && beat_ready);
 
     always_comb begin
       offer_kind[s] = TILE_WINDOW;
@@ -229,14 +286,14 @@ module kfd_dealer
     // slot clock gates
     kfd_clock_gate u_control_gate (
       .clk       (clk),
-      .enable    (!slot_free[s] || start_slot[s] || !rst_n),
+      .enable    (!slot_free[s] || start_slot_q[s] || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (control_clk)
     );
 
     kfd_clock_gate u_map_gate (
       .clk       (clk),
-      .enable    (start_slot[s] || hit_set || shift || !rst_n),
+      .enable    (start_slot_q[s] || hit_set || shift || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (map_clk)
     );
@@ -244,16 +301,20 @@ module kfd_dealer
     always_ff @(posedge control_clk) begin
       if (!rst_n) begin
         state <= FREE;
+        sending <= 1'b0;
+        fine_ready <= 1'b0;
       end
-      else if (start_slot[s]) begin
+      else if (start_slot_q[s]) begin
         state <= LOAD;
         tile <= tiles_dealt;
         coarse_x <= '0;
         coarse_y <= '0;
       end
       else if (state == LOAD) begin
-        if (grant[s] && finishing)
+        if (grant[s] && last_beat) begin
           state <= COARSE;
+          sending <= 1'b1;
+        end
       end
       else if (state == COARSE) begin
         if (grant[s]) begin
@@ -265,8 +326,10 @@ module kfd_dealer
         end
       end
       else if (state == END_COARSE) begin
-        if (grant[s])
+        if (grant[s]) begin
           state <= WAIT_COARSE;
+          sending <= 1'b0;
+        end
       end
       else if (state == WAIT_COARSE) begin
         if (hit_here && (hit_kind == HIT_COARSE_DONE)) begin
@@ -278,21 +341,27 @@ module kfd_dealer
       else if (state == FINE) begin
         if (row_done) begin
           row_loaded <= 1'b0;
-          if (fine_row == FINE_LAST)
+          if (fine_row == FINE_LAST) begin
             state <= END_FINE;
-          else
+            sending <= 1'b1;
+          end
+          else begin
             fine_row <= fine_row + 5'd1;
+          end
         end
         else if (!row_loaded || grant[s]) begin
           row_loaded <= 1'b1;
+          fine_ready <= (mask_next != '0);
           row_mask <= mask_next;
           column <= column_next;
           row_empty <= (mask_next == '0);
         end
       end
       else if (state == END_FINE) begin
-        if (grant[s])
+        if (grant[s]) begin
           state <= WAIT_DONE;
+          sending <= 1'b0;
+        end
       end
       else if (lane_done[s]) begin
         state <= FREE;
@@ -303,7 +372,7 @@ module kfd_dealer
     // runs only for a new tile, a hit of this lane or a shift, so a hit of
     // the other lane never reaches it.
     always_ff @(posedge map_clk) begin
-      if (start_slot[s])
+      if (start_slot_q[s])
         hit_map <= '0;
       else if (shift)
         hit_map <= {{GRID{1'b0}}, hit_map[GRID-1:1]};
@@ -317,10 +386,10 @@ module kfd_dealer
     logic [LANES-1:0]           want;
     logic [LANES-1:0]           chosen;
     logic [LANES-1:0][LANES-1:0] beats;
+    logic [LANES-1:0][DATA_BITS-1:0] payload;
     logic [LANE_BITS-1:0]       chosen_lane;
-    logic                       chosen_beat;
     logic [1:0]                 chosen_kind;
-    logic [COMMAND_BITS-1:0]    chosen_command;
+    logic [DATA_BITS-1:0]       chosen_data;
 
     for (genvar j = 0; j < LANES; j++) begin : g_lane
       logic [LANES-1:0] beaten_by;
@@ -330,6 +399,7 @@ module kfd_dealer
       end
 
       assign want[j] = offer[j * ENGINES + e] && lane_ready[e][j];
+      assign payload[j] = slot_loading[j * ENGINES + e] ? read_data : DATA_BITS'(offer_command[j * ENGINES + e]);
       assign chosen[j] = want[j] && (beaten_by == '0);
       assign grant[j * ENGINES + e] = chosen[j];
     end
@@ -352,25 +422,23 @@ module kfd_dealer
       end
     end
 
+    // payloads are formed per lane before arbitration, and the grant only
+    // picks one of them
     always_comb begin
       chosen_lane = '0;
-      chosen_beat = 1'b0;
       chosen_kind = '0;
-      chosen_command = '0;
+      chosen_data = '0;
       for (int j = 0; j < LANES; j++) begin
-        if (chosen[j]) begin
-          chosen_lane = LANE_BITS'(j);
-          chosen_beat = slot_loading[j * ENGINES + e];
-          chosen_kind = offer_kind[j * ENGINES + e];
-          chosen_command = offer_command[j * ENGINES + e];
-        end
+        chosen_lane = chosen_lane | (chosen[j] ? LANE_BITS'(j) : '0);
+        chosen_kind = chosen_kind | (chosen[j] ? offer_kind[j * ENGINES + e] : '0);
+        chosen_data = chosen_data | (chosen[j] ? payload[j] : '0);
       end
     end
 
     assign send_valid[e] = (want != '0);
     assign send_kind[e] = chosen_kind;
     assign send_lane[e] = chosen_lane;
-    assign send_data[e] = chosen_beat ? read_data : {{(DATA_BITS - COMMAND_BITS){1'b0}}, chosen_command};
+    assign send_data[e] = chosen_data;
   end
 
   // status
@@ -389,7 +457,18 @@ module kfd_dealer
       lanes_done <= lanes_done_now;
   end
 
+  logic checks_on;
+
+  kfd_reset_seen u_checks (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
   // one tile is loaded at a time
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(slot_loading));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) $onehot0(slot_loading));
+
+  // every staging queue entry is held, on its way or free
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) {1'b0, held} + {1'b0, space} + {2'b0, read_q} == {1'b0, QUEUE_DEPTH});
 
 endmodule

@@ -19,8 +19,12 @@ module kfd_det_port
 );
 
   localparam int DEPTH = LINK_SLACK;
+  localparam int PAYLOAD_BITS = DET_LANDMARK_LSB + 12 * LANDMARKS;
 
   logic                             in_valid;
+  logic [PAYLOAD_BITS-1:0]          in_payload;
+  logic                             in_evicted;
+  logic [DET_EVICTED-PAYLOAD_BITS-1:0] unused_record_bits;
   logic [DATA_BITS-1:0]             in_data;
   logic [DEPTH-1:0][DATA_BITS-1:0]  entries;
   logic [1:0]                       write_pointer;
@@ -30,6 +34,8 @@ module kfd_det_port
   logic                             output_clk;
   logic                             taken;
   logic                             taken_evicted;
+  logic                             counted;
+  logic                             counted_evicted;
 
   // link input registers
   always_ff @(posedge clk) begin
@@ -39,9 +45,15 @@ module kfd_det_port
       in_valid <= record_valid;
   end
 
+  // bits 126:124 are taken as zero instead of registered, because kfd_refine
+  // ties them off and flops on those pins would have no timing arc
   always_ff @(posedge clk) begin
-    in_data <= record_data;
+    in_payload <= record_data[PAYLOAD_BITS-1:0];
+    in_evicted <= record_data[DET_EVICTED];
   end
+
+  assign unused_record_bits = record_data[DET_EVICTED-1:PAYLOAD_BITS];
+  assign in_data = {in_evicted, {(DET_EVICTED - PAYLOAD_BITS){1'b0}}, in_payload};
 
   // ready with LINK_SLACK records of room
   always_ff @(posedge clk) begin
@@ -111,18 +123,32 @@ module kfd_det_port
 
   assign empty = !in_valid && (count == 3'd0) && !det_valid;
 
+  logic checks_on;
+
+  kfd_reset_seen u_checks (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
   // the queue never overflows
-  assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && !load && (count == 3'(DEPTH))));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(in_valid && !load && (count == 3'(DEPTH))));
 
   // DETECTIONS and EVICTIONS count records taken at the pins
+  // a second stage lets the flops on det_ready stay at the east edge, away
+  // from the counters
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       taken <= 1'b0;
       taken_evicted <= 1'b0;
+      counted <= 1'b0;
+      counted_evicted <= 1'b0;
     end
     else begin
       taken <= det_valid && det_ready;
       taken_evicted <= det_valid && det_ready && det_data[DET_EVICTED];
+      counted <= taken;
+      counted_evicted <= taken_evicted;
     end
   end
 
@@ -131,7 +157,7 @@ module kfd_det_port
     .clear      (!rst_n),
     .load       (1'b0),
     .load_value ('0),
-    .step       (taken),
+    .step       (counted),
     .value      (detections)
   );
 
@@ -140,7 +166,7 @@ module kfd_det_port
     .clear      (!rst_n),
     .load       (1'b0),
     .load_value ('0),
-    .step       (taken_evicted),
+    .step       (counted_evicted),
     .value      (evictions)
   );
 

@@ -214,6 +214,14 @@ module kfd_fetch
     end
   end
 
-  assert property (@(posedge clk) disable iff (!noc_rst_n) pending <= 4'(MAX_OUTSTANDING));
+  logic checks_on;
+
+  kfd_reset_seen u_checks (
+    .clk   (clk),
+    .rst_n (noc_rst_n),
+    .seen  (checks_on)
+  );
+
+  assert property (@(posedge clk) disable iff (!noc_rst_n || !checks_on) pending <= 4'(MAX_OUTSTANDING));
 
 endmodule

@@ -1,7 +1,7 @@
 module kfd_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
-  parameter int POINTER_BITS = $clog2(DEPTH)
+  parameter int COUNT_BITS = $clog2(DEPTH) + 1
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -14,25 +14,25 @@ module kfd_fifo #(
   output logic                    head_valid,
   output logic [WIDTH-1:0]        head_data,
 
-  output logic [POINTER_BITS:0]   count
+  output logic [COUNT_BITS-1:0]   count
 );
 
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
+  logic [DEPTH-1:0]            write_select;
+  logic [DEPTH-1:0]            read_select;
   logic [DEPTH-1:0][WIDTH-1:0] entries;
 
-  // pointers and count
+  // one-hot pointers and count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
+      write_select <= DEPTH'(1);
+      read_select <= DEPTH'(1);
       count <= '0;
     end
     else begin
       if (push)
-        write_pointer <= write_pointer + 1'b1;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       if (pop)
-        read_pointer <= read_pointer + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       if (push && !pop)
         count <= count + 1'b1;
       else if (pop && !push)
@@ -47,7 +47,7 @@ module kfd_fifo #(
 
     kfd_clock_gate u_gate (
       .clk       (clk),
-      .enable    ((push && write_pointer == POINTER_BITS'(i)) || !rst_n),
+      .enable    ((push && write_select[i]) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -59,10 +59,26 @@ module kfd_fifo #(
   end
 
   assign head_valid = count != '0;
-  assign head_data = entries[read_pointer];
+
+  kfd_onehot_mux #(
+    .WIDTH (WIDTH),
+    .SLOTS (DEPTH)
+  ) u_head (
+    .select (read_select),
+    .inputs (entries),
+    .result (head_data)
+  );
+
+  logic checks_on;
+
+  kfd_reset_seen u_checks (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
 
   // a receiver buffer never overflows, and nothing pops an empty one
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == (POINTER_BITS + 1)'(DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == '0));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(push && !pop && count == COUNT_BITS'(DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(pop && count == '0));
 
 endmodule

@@ -64,6 +64,7 @@ module kfd_lane
     logic [2:0]           node;
     logic                 tree_done;
     logic                 first_tree;
+    logic                 last_tree;
     logic [TREE_BITS-1:0] tree;
     logic [7:0]           remaining;
     logic [3:0]           stage;
@@ -77,7 +78,6 @@ module kfd_lane
 
   // slot phase, one-hot slot in stage 1
   logic [SLOTS-1:0] phase;
-  logic [SLOTS-1:0] select_slot;
   logic [SLOTS-1:0] compare_slot;
   logic [SLOTS-1:0] branch_slot;
   logic [SLOTS-1:0] leaf_slot;
@@ -90,7 +90,6 @@ module kfd_lane
       phase <= {phase[SLOTS-2:0], phase[SLOTS-1]};
   end
 
-  assign select_slot = {phase[0], phase[SLOTS-1:1]};
   assign compare_slot = {phase[SLOTS-5:0], phase[SLOTS-1:SLOTS-4]};
   assign branch_slot = {phase[SLOTS-4:0], phase[SLOTS-1:SLOTS-3]};
   assign leaf_slot = {phase[SLOTS-3:0], phase[SLOTS-1:SLOTS-2]};
@@ -223,7 +222,7 @@ module kfd_lane
     logic read_half;
 
     assign write_half = leaf_write_valid & (leaf_write_address[8] == 1'(half));
-    assign read_half = leaf_read & (ring[5].tree[5] == 1'(half));
+    assign read_half = leaf_read & (ring[4].tree[5] == 1'(half));
 
     kfd_sram_256x64 u_leaf (
       .clk     (clk),
@@ -257,27 +256,35 @@ module kfd_lane
     select_node <= fetch_node;
   end
 
-  // stage 2, select
+  // stage 1, integer landmarks of the window, a stage ahead of their use
   logic [SLOTS*LANDMARKS*10-1:0] integer_contents;
+  logic [LANDMARKS*10-1:0]       fetch_integers;
   logic [LANDMARKS*10-1:0]       landmark_integers;
-  logic [1:0][4:0]               probe_x;
-  logic [1:0][4:0]               probe_y;
-  logic [1:0][4:0]               probe_dx;
-  logic [1:0][4:0]               probe_dy;
-  logic [THRESHOLD_BITS-1:0]     node_threshold;
-  logic [5:0]                    readout_row;
-  logic [1:0][7:0]               readout_address;
 
-  // integer part of every landmark coordinate
   for (genvar coordinate = 0; coordinate < SLOTS * LANDMARKS * 2; coordinate++) begin : g_integer
     assign integer_contents[coordinate*5 +: 5] = landmark_contents[coordinate*COORD_BITS+2 +: 5];
   end
 
-  kfd_onehot_mux #(.WIDTH(LANDMARKS*10), .SLOTS(SLOTS)) u_select_landmarks (
-    .select (select_slot),
+  kfd_onehot_mux #(.WIDTH(LANDMARKS*10), .SLOTS(SLOTS)) u_fetch_landmarks (
+    .select (phase),
     .inputs (integer_contents),
-    .result (landmark_integers)
+    .result (fetch_integers)
   );
+
+  always_ff @(posedge node_clk) begin
+    landmark_integers <= fetch_integers;
+  end
+
+  // stage 2, select, and landmark plus offset
+  logic [1:0][4:0]               probe_x;
+  logic [1:0][4:0]               probe_y;
+  logic [1:0][4:0]               probe_dx;
+  logic [1:0][4:0]               probe_dy;
+  logic [1:0][6:0]               coordinate_x;
+  logic [1:0][6:0]               coordinate_y;
+  logic [THRESHOLD_BITS-1:0]     node_threshold;
+  logic [5:0]                    readout_row;
+  logic [1:0][7:0]               readout_address;
 
   kfd_probe_select u_probe_select (
     .node              (select_node),
@@ -314,18 +321,19 @@ module kfd_lane
     endcase
   end
 
-  logic [1:0][4:0]           address_x;
-  logic [1:0][4:0]           address_y;
-  logic [1:0][4:0]           address_dx;
-  logic [1:0][4:0]           address_dy;
+  for (genvar probe = 0; probe < 2; probe++) begin : g_coordinate
+    assign coordinate_x[probe] = {2'b00, probe_x[probe]} + {{2{probe_dx[probe][4]}}, probe_dx[probe]};
+    assign coordinate_y[probe] = {2'b00, probe_y[probe]} + {{2{probe_dy[probe][4]}}, probe_dy[probe]};
+  end
+
+  logic [1:0][6:0]           address_x;
+  logic [1:0][6:0]           address_y;
   logic [THRESHOLD_BITS-1:0] address_threshold;
   logic [1:0][7:0]           address_readout;
 
   always_ff @(posedge clk) begin
-    address_x <= probe_x;
-    address_y <= probe_y;
-    address_dx <= probe_dx;
-    address_dy <= probe_dy;
+    address_x <= coordinate_x;
+    address_y <= coordinate_y;
     address_threshold <= node_threshold;
     address_readout <= readout_address;
   end
@@ -335,25 +343,21 @@ module kfd_lane
   logic [1:0][3:0] probe_byte;
 
   kfd_probe_addr u_probe0_addr (
-    .landmark_x (address_x[0]),
-    .landmark_y (address_y[0]),
-    .offset_x   (address_dx[0]),
-    .offset_y   (address_dy[0]),
-    .origin_x   (ring[2].origin_x),
-    .origin_y   (ring[2].origin_y),
-    .word       (probe_word[0]),
-    .byte_lane  (probe_byte[0])
+    .coordinate_x (address_x[0]),
+    .coordinate_y (address_y[0]),
+    .origin_x     (ring[2].origin_x),
+    .origin_y     (ring[2].origin_y),
+    .word         (probe_word[0]),
+    .byte_lane    (probe_byte[0])
   );
 
   kfd_probe_addr u_probe1_addr (
-    .landmark_x (address_x[1]),
-    .landmark_y (address_y[1]),
-    .offset_x   (address_dx[1]),
-    .offset_y   (address_dy[1]),
-    .origin_x   (ring[2].origin_x),
-    .origin_y   (ring[2].origin_y),
-    .word       (probe_word[1]),
-    .byte_lane  (probe_byte[1])
+    .coordinate_x (address_x[1]),
+    .coordinate_y (address_y[1]),
+    .origin_x     (ring[2].origin_x),
+    .origin_y     (ring[2].origin_y),
+    .word         (probe_word[1]),
+    .byte_lane    (probe_byte[1])
   );
 
   for (genvar copy = 0; copy < 2; copy++) begin : g_tile_address
@@ -363,10 +367,13 @@ module kfd_lane
 
   logic [1:0][3:0]           pixel_byte;
   logic [THRESHOLD_BITS-1:0] pixel_threshold;
+  logic [4:0]                readout_shift;
 
+  // the readout shift has its own register, as it selects across the whole row
   always_ff @(posedge clk) begin
     pixel_byte <= probe_byte;
     pixel_threshold <= address_threshold;
+    readout_shift <= {ring[2].row_step == 2'd0, ring[2].origin_x[3:0]};
   end
 
   // stage 4, pixel
@@ -394,7 +401,6 @@ module kfd_lane
   logic [DATA_BITS-1:0]   readout_carry;
   logic [63:0]            readout_tail;
   logic [3*DATA_BITS-1:0] readout_span;
-  logic [4:0]             readout_shift;
   logic [191:0]           readout_row_pixels;
   logic [1:0]             beat_push;
   logic [DATA_BITS-1:0]   beat_first;
@@ -410,7 +416,6 @@ module kfd_lane
   );
 
   assign readout_span = {tile_word_read[1], tile_word_read[0], readout_carry};
-  assign readout_shift = {ring[3].row_step == 2'd0, ring[3].origin_x[3:0]};
   assign readout_row_pixels = 192'(readout_span >> {readout_shift, 3'b000});
 
   always_ff @(posedge readout_clk) begin
@@ -450,25 +455,37 @@ module kfd_lane
     branch_right <= compare_right;
   end
 
-  // stage 6, branch and leaf address
+  // stage 5, leaf address of a last-level node straight from the compare
+  assign leaf_read = ring[4].mode == MODE_TREE && ring[4].node >= 3'd3;
+  assign leaf_address = {ring[4].tree[4:0], ring[4].node[1:0] + 2'd1, compare_right};
+
+  // stage 6, branch, and the leaf registered as it leaves its memory
+  logic                 leaf_clk;
+  logic [LEAF_BITS-1:0] leaf_word;
+
   always_comb begin
     branch_state = ring[5];
-    leaf_read = 1'b0;
-    leaf_address = {ring[5].tree[4:0], ring[5].node[1:0] + 2'd1, branch_right};
     if (ring[5].mode == MODE_TREE) begin
-      if (ring[5].node < 3'd3) begin
+      if (ring[5].node < 3'd3)
         branch_state.node = {ring[5].node[1:0], 1'b1} + {2'b00, branch_right};
-      end
-      else begin
+      else
         branch_state.tree_done = 1'b1;
-        leaf_read = 1'b1;
-      end
     end
+  end
+
+  kfd_clock_gate u_leaf_gate (
+    .clk       (clk),
+    .enable    ((ring[5].mode == MODE_TREE && ring[5].node >= 3'd3) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (leaf_clk)
+  );
+
+  always_ff @(posedge leaf_clk) begin
+    leaf_word <= ring[5].tree[5] ? leaf_word_read[1] : leaf_word_read[0];
   end
 
   // stages 5 to 7, leaf sums and stage test beside the loop
   logic                     leaf_now;
-  logic [LEAF_BITS-1:0]     leaf_word;
   logic [SCORE_BITS-1:0]    end_score;
   logic [SUMS_BITS-1:0]     end_sums;
   logic                     end_pass;
@@ -478,7 +495,6 @@ module kfd_lane
   logic [7:0]               end_next_count;
 
   assign leaf_now = (ring[6].mode == MODE_TREE) && ring[6].tree_done;
-  assign leaf_word = ring[6].tree[5] ? leaf_word_read[1] : leaf_word_read[0];
 
   // the first tree of a stage starts its sums from zero
   kfd_leaf_path #(.TREE_BITS(TREE_BITS)) u_leaf_path (
@@ -509,6 +525,7 @@ module kfd_lane
 
   always_comb begin
     leaf_state = ring[6];
+    leaf_state.last_tree = ring[6].remaining == 8'd1;
     if (leaf_now)
       leaf_state.first_tree = 1'b0;
   end
@@ -584,7 +601,7 @@ module kfd_lane
       MODE_TREE: begin
         if (ring[7].tree_done) begin
           issue_state.node = 3'd0;
-          if (ring[7].remaining != 8'd1) begin
+          if (!ring[7].last_tree) begin
             issue_state.tree = ring[7].tree + TREE_BITS'(1);
             issue_state.remaining = ring[7].remaining - 8'd1;
           end
@@ -655,7 +672,7 @@ module kfd_lane
 
   // the landmark write enable leaves out the stage test, which arrives late, so a dropped
   // window may write its slot once more. the slot is free then and a new window overwrites it.
-  assign stage_last_leaf = ring[7].mode == MODE_TREE && ring[7].tree_done && ring[7].remaining == 8'd1;
+  assign stage_last_leaf = ring[7].mode == MODE_TREE && ring[7].tree_done && ring[7].last_tree;
   assign issue_open_early = ring[7].mode == MODE_FREE || readout_finish;
   assign node_read = issue_state.mode == MODE_TREE;
   assign landmark_write = (stage_last_leaf || (issue_open_early && head_window)) ? issue_slot : '0;

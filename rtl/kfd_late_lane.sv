@@ -71,6 +71,7 @@ module kfd_late_lane
     logic [2:0]           node;
     logic                 tree_done;
     logic                 first_tree;
+    logic                 last_tree;
     logic [TREE_BITS-1:0] tree;
     logic [7:0]           remaining;
     logic [3:0]           stage;
@@ -258,7 +259,7 @@ module kfd_late_lane
     logic read_quarter;
 
     assign write_quarter = leaf_write_valid & (leaf_write_address[9:8] == 2'(quarter));
-    assign read_quarter = leaf_read & (ring[5].tree[6:5] == 2'(quarter));
+    assign read_quarter = leaf_read & (ring[4].tree[6:5] == 2'(quarter));
 
     kfd_sram_256x64 u_leaf (
       .clk     (clk),
@@ -295,25 +296,34 @@ module kfd_late_lane
     select_node <= fetch_node;
   end
 
-  // stage 2, select
+  // stage 1, integer landmarks of the window, a stage ahead of their use
   logic [WINDOW_SLOTS*LANDMARKS*10-1:0] integer_contents;
-  logic [LANDMARKS*10-1:0]              landmark_integers;
-  logic [1:0][4:0]                      probe_x;
-  logic [1:0][4:0]                      probe_y;
-  logic [1:0][4:0]                      probe_dx;
-  logic [1:0][4:0]                      probe_dy;
-  logic [THRESHOLD_BITS-1:0]            node_threshold;
-  logic [7:0]                           select_base;
+  logic [LANDMARKS*10-1:0]       fetch_integers;
+  logic [LANDMARKS*10-1:0]       landmark_integers;
 
   for (genvar coordinate = 0; coordinate < WINDOW_SLOTS * LANDMARKS * 2; coordinate++) begin : g_integer
     assign integer_contents[coordinate*5 +: 5] = landmark_contents[coordinate*COORD_BITS+2 +: 5];
   end
 
-  kfd_onehot_mux #(.WIDTH(LANDMARKS*10), .SLOTS(WINDOW_SLOTS)) u_select_landmarks (
-    .select (select_slot[WINDOW_SLOTS-1:0]),
+  kfd_onehot_mux #(.WIDTH(LANDMARKS*10), .SLOTS(WINDOW_SLOTS)) u_fetch_landmarks (
+    .select (phase[WINDOW_SLOTS-1:0]),
     .inputs (integer_contents),
-    .result (landmark_integers)
+    .result (fetch_integers)
   );
+
+  always_ff @(posedge node_clk) begin
+    landmark_integers <= fetch_integers;
+  end
+
+  // stage 2, select, and landmark plus offset
+  logic [1:0][4:0]               probe_x;
+  logic [1:0][4:0]               probe_y;
+  logic [1:0][4:0]               probe_dx;
+  logic [1:0][4:0]               probe_dy;
+  logic [1:0][6:0]               coordinate_x;
+  logic [1:0][6:0]               coordinate_y;
+  logic [THRESHOLD_BITS-1:0]     node_threshold;
+  logic [7:0]                    select_base;
 
   kfd_probe_select u_probe_select (
     .node              (select_node),
@@ -338,8 +348,6 @@ module kfd_late_lane
   end
 
   // landmark plus offset already here, to leave stage 3 the clamp and the buffer address
-  logic [1:0][6:0]           coordinate_x;
-  logic [1:0][6:0]           coordinate_y;
   logic [1:0][6:0]           address_x;
   logic [1:0][6:0]           address_y;
   logic [THRESHOLD_BITS-1:0] address_threshold;
@@ -423,25 +431,37 @@ module kfd_late_lane
     branch_right <= compare_right;
   end
 
-  // stage 6, branch and leaf address
+  // stage 5, leaf address of a last-level node straight from the compare
+  assign leaf_read = ring[4].active && ring[4].node >= 3'd3;
+  assign leaf_address = {ring[4].tree[4:0], ring[4].node[1:0] + 2'd1, compare_right};
+
+  // stage 6, branch, and the leaf registered as it leaves its memory
+  logic                 leaf_clk;
+  logic [LEAF_BITS-1:0] leaf_word;
+
   always_comb begin
     branch_state = ring[5];
-    leaf_read = 1'b0;
-    leaf_address = {ring[5].tree[4:0], ring[5].node[1:0] + 2'd1, branch_right};
     if (ring[5].active) begin
-      if (ring[5].node < 3'd3) begin
+      if (ring[5].node < 3'd3)
         branch_state.node = {ring[5].node[1:0], 1'b1} + {2'b00, branch_right};
-      end
-      else begin
+      else
         branch_state.tree_done = 1'b1;
-        leaf_read = 1'b1;
-      end
     end
+  end
+
+  kfd_clock_gate u_leaf_gate (
+    .clk       (clk),
+    .enable    ((ring[5].active && ring[5].node >= 3'd3) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (leaf_clk)
+  );
+
+  always_ff @(posedge leaf_clk) begin
+    leaf_word <= leaf_word_read[ring[5].tree[6:5]];
   end
 
   // stages 5 to 7, leaf sums and stage test beside the loop
   logic                     leaf_now;
-  logic [LEAF_BITS-1:0]     leaf_word;
   logic [SCORE_BITS-1:0]    end_score;
   logic [SUMS_BITS-1:0]     end_sums;
   logic                     end_pass;
@@ -451,7 +471,6 @@ module kfd_late_lane
   logic [7:0]               end_next_count;
 
   assign leaf_now = ring[6].active && ring[6].tree_done;
-  assign leaf_word = leaf_word_read[ring[6].tree[6:5]];
 
   // the first tree of a stage starts its sums from zero
   kfd_leaf_path #(.TREE_BITS(TREE_BITS), .ENTRIES(WINDOW_SLOTS)) u_leaf_path (
@@ -482,6 +501,7 @@ module kfd_late_lane
 
   always_comb begin
     leaf_state = ring[6];
+    leaf_state.last_tree = ring[6].remaining == 8'd1;
     if (leaf_now)
       leaf_state.first_tree = 1'b0;
   end
@@ -523,7 +543,7 @@ module kfd_late_lane
 
     if (ring[7].active && ring[7].tree_done) begin
       issue_state.node = 3'd0;
-      if (ring[7].remaining != 8'd1) begin
+      if (!ring[7].last_tree) begin
         issue_state.tree = ring[7].tree + TREE_BITS'(1);
         issue_state.remaining = ring[7].remaining - 8'd1;
       end
@@ -564,7 +584,7 @@ module kfd_late_lane
 
   assign node_read = issue_state.active;
   // the landmark write enable leaves out the late stage test, as in kfd_lane
-  assign stage_last_leaf = ring[7].active && ring[7].tree_done && ring[7].remaining == 8'd1;
+  assign stage_last_leaf = ring[7].active && ring[7].tree_done && ring[7].last_tree;
   assign landmark_write = (insert || stage_last_leaf) ? issue_slot[WINDOW_SLOTS-1:0] : '0;
   assign landmark_write_data = insert ? header_landmarks : updated_landmarks;
   assign info_write = insert ? issue_slot[WINDOW_SLOTS-1:0] : '0;

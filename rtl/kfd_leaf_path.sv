@@ -82,26 +82,26 @@ module kfd_leaf_path
   end
 
   // stage 7, leaf sums, stage test and stored landmarks
-  logic [SCORE_BITS-1:0]    new_score;
-  logic [SUMS_BITS-1:0]     new_sums;
-  logic [MARGIN_BITS-1:0]   new_margin;
-  logic [LANDMARK_BITS-1:0] stored_landmarks;
-  logic                     next_exists;
-  logic [TREE_BITS-1:0]     next_first;
-  logic [7:0]               next_count;
+  // the leaf score is only registered here and added to the score in the issue cycle
+  logic [SUMS_BITS-1:0]       new_sums;
+  logic                       negative;
+  logic [LANDMARK_BITS-1:0]   stored_landmarks;
+  logic                       next_exists;
+  logic [TREE_BITS-1:0]       next_first;
+  logic [7:0]                 next_count;
+  logic [SCORE_BITS-1:0]      end_base_score;
+  logic [LEAF_SCORE_BITS-1:0] end_leaf_score;
 
   kfd_leaf_accumulate u_leaf_accumulate (
-    .leaf      (leaf_word),
-    .score     (leaf_base_score),
-    .sums      (leaf_base_sums),
-    .new_score (new_score),
-    .new_sums  (new_sums)
+    .offsets  (leaf_word[LEAF_OFFSET_LSB +: LANDMARKS*2*OFFSET_BITS]),
+    .sums     (leaf_base_sums),
+    .new_sums (new_sums)
   );
 
-  kfd_score_add #(.WIDTH(MARGIN_BITS)) u_margin (
-    .value      (leaf_margin),
+  kfd_margin_sign #(.WIDTH(MARGIN_BITS)) u_margin_sign (
+    .margin     (leaf_margin),
     .leaf_score (leaf_word[LEAF_SCORE_LSB +: LEAF_SCORE_BITS]),
-    .sum        (new_margin)
+    .negative   (negative)
   );
 
   kfd_onehot_mux #(.WIDTH(LANDMARK_BITS), .SLOTS(ENTRIES)) u_landmark_read (
@@ -121,13 +121,21 @@ module kfd_leaf_path
   );
 
   always_ff @(posedge clk) begin
-    end_score <= leaf_now ? new_score : leaf_base_score;
+    end_base_score <= leaf_base_score;
+    end_leaf_score <= leaf_now ? leaf_word[LEAF_SCORE_LSB +: LEAF_SCORE_BITS] : '0;
     end_sums <= new_sums;
-    end_pass <= ~new_margin[MARGIN_BITS-1];
+    end_pass <= ~negative;
     end_landmarks <= stored_landmarks;
     end_next_exists <= next_exists;
     end_next_first <= next_first;
     end_next_count <= next_count;
   end
+
+  // issue cycle, score after the leaf
+  kfd_prefix_add #(.WIDTH(SCORE_BITS)) u_score_add (
+    .a   (end_base_score),
+    .b   (SCORE_BITS'(signed'(end_leaf_score))),
+    .sum (end_score)
+  );
 
 endmodule

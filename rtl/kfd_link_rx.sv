@@ -79,6 +79,14 @@ module kfd_link_rx
 
   assign empty = &command_empty && !in_valid;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !in_valid || in_lane < LANE_BITS'(LANES));
+  logic checks_on;
+
+  kfd_reset_seen u_checks (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !in_valid || in_lane < LANE_BITS'(LANES));
 
 endmodule

@@ -27,6 +27,7 @@ module kfd_mean_divider
 
   logic                          busy;
   logic [3:0]                    step;
+  logic                          cluster_clk;
   logic                          datapath_clk;
   logic [15:0]                   tile;
   logic [3:0]                    level;
@@ -64,23 +65,29 @@ module kfd_mean_divider
   assign ready = !busy;
   assign record_valid = busy && step == 4'd8;
 
-  // datapath
-  kfd_clock_gate u_gate (
+  // cluster fields, taken at the start
+  kfd_clock_gate u_cluster_gate (
+    .clk       (clk),
+    .enable    (start || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (cluster_clk)
+  );
+
+  always_ff @(posedge cluster_clk) begin
+    tile <= cluster_tile;
+    level <= cluster_level;
+    count <= cluster_count;
+    score <= cluster_score;
+    evicted <= cluster_evicted;
+  end
+
+  // quotients
+  kfd_clock_gate u_datapath_gate (
     .clk       (clk),
     .enable    (start || (busy && !record_valid) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (datapath_clk)
   );
-
-  always_ff @(posedge datapath_clk) begin
-    if (start) begin
-      tile <= cluster_tile;
-      level <= cluster_level;
-      count <= cluster_count;
-      score <= cluster_score;
-      evicted <= cluster_evicted;
-    end
-  end
 
   for (genvar index = 0; index < QUOTIENTS; index++) begin : g_quotient
     logic [8:0] trial;
@@ -120,6 +127,14 @@ module kfd_mean_divider
     record_data[DET_EVICTED] = evicted;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !start || (ready && cluster_count != '0));
+  logic checks_on;
+
+  kfd_reset_seen u_checks (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !start || (ready && cluster_count != '0));
 
 endmodule

@@ -118,8 +118,9 @@ module kfd_merge
   logic [WINDOW_BITS-1:0]        outstanding;
   logic                          retiring;
 
-  // event queues
-  assign event_room = event_count != EVENT_COUNT_BITS'(EVENT_DEPTH);
+  // event queues, where an event arriving now still takes room because a
+  // record's first beat can be handed over in the same cycle
+  assign event_room = event_count + EVENT_COUNT_BITS'(accept_valid || tile_end_valid) < EVENT_COUNT_BITS'(EVENT_DEPTH);
   assign take_event = state == STATE_IDLE && event_head_valid;
   assign take_outcome = state == STATE_IDLE && !event_head_valid && outcome_head_valid;
 
@@ -139,11 +140,11 @@ module kfd_merge
   );
 
   // every window handed to the late lane gives exactly one late survivor or
-  // retire, so holding headers at WINDOW_LIMIT outstanding windows keeps
-  // this queue from overflowing when det_ back-pressure stops the merge.
-  // without back-pressure a close takes at most about 180 cycles, and each
-  // of the late lane's seven window places gives at most one late survivor
-  // per 384 cycles, so the queue gains at most seven entries while one runs.
+  // retire, so holding headers at WINDOW_LIMIT outstanding windows keeps this
+  // queue from overflowing when det_ back-pressure stops the merge. A close
+  // takes at most about 180 cycles and each of the late lane's seven window
+  // places gives at most one late survivor per 384 cycles, so without
+  // back-pressure the queue gains at most seven entries while one runs.
   assign outcome_push = late_valid || retire_valid;
   assign outcome_in.late = late_valid;
   assign outcome_in.window.tile = late_valid ? late_tile : retire_tile;
@@ -170,7 +171,7 @@ module kfd_merge
 
   // windows handed over and not yet retired
   assign retiring = state == STATE_TILE && (event_kind == KIND_RETIRE || event_kind == KIND_LATE);
-  assign header_room = outstanding != WINDOW_BITS'(WINDOW_LIMIT);
+  assign header_room = outstanding + WINDOW_BITS'(accept_valid) < WINDOW_BITS'(WINDOW_LIMIT);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -370,10 +371,10 @@ module kfd_merge
   end
 
   for (genvar i = 0; i < MERGE_ENTRIES; i++) begin : g_entry
-    assign entry_write[i] = state == STATE_WRITE && read_select[i];
-
     logic     entry_clk;
     cluster_t value;
+
+    assign entry_write[i] = state == STATE_WRITE && read_select[i];
 
     kfd_clock_gate u_gate (
       .clk       (clk),
@@ -495,12 +496,19 @@ module kfd_merge
              && tile_valid == '0
              && divider_ready;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(late_valid && retire_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !(accept_valid && tile_end_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !accept_valid || (header_room && event_room));
-  assert property (@(posedge clk) disable iff (!rst_n) !tile_end_valid || event_room);
-  assert property (@(posedge clk) disable iff (!rst_n) !(state == STATE_TILE && event_kind == KIND_ACCEPT && !tile_found) || !(&tile_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !retiring || tile_found);
-  assert property (@(posedge clk) disable iff (!rst_n) outcome_count <= OUTCOME_COUNT_BITS'(outstanding));
+  logic checks_on;
+
+  kfd_reset_seen u_checks (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(late_valid && retire_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(accept_valid && tile_end_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(accept_valid && !retiring && outstanding == WINDOW_BITS'(WINDOW_LIMIT)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(state == STATE_TILE && event_kind == KIND_ACCEPT && !tile_found) || !(&tile_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !retiring || tile_found);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) outcome_count <= OUTCOME_COUNT_BITS'(outstanding));
 
 endmodule

@@ -3,6 +3,7 @@ module kfd_staging
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 claim,
   input  logic                 claim_half,
@@ -14,6 +15,7 @@ module kfd_staging
   input  logic                 read_enable,
   input  logic                 read_half,
   input  logic [7:0]           read_word,
+  input  logic                 read_pop,
   output logic [DATA_BITS-1:0] read_data,
   input  logic                 deal_done,
 
@@ -21,8 +23,14 @@ module kfd_staging
   output logic [1:0]           full
 );
 
-  logic                 read_half_q;
-  logic [DATA_BITS-1:0] half_data [2];
+  localparam int QUEUE_DEPTH = 3;
+
+  logic                                  read_q;
+  logic                                  read_half_q;
+  logic [DATA_BITS-1:0]                  half_data [2];
+  logic [QUEUE_DEPTH-1:0]                fill_select;
+  logic [QUEUE_DEPTH-1:0]                drain_select;
+  logic [QUEUE_DEPTH-1:0][DATA_BITS-1:0] queue_data;
 
   // half states
   always_ff @(posedge clk) begin
@@ -68,6 +76,46 @@ module kfd_staging
     read_half_q <= read_half;
   end
 
-  assign read_data = half_data[read_half_q];
+  // read queue
+  // every word read is registered beside the memories, and the queue head
+  // drives the four tile links
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+      fill_select <= QUEUE_DEPTH'(1);
+      drain_select <= QUEUE_DEPTH'(1);
+    end
+    else begin
+      read_q <= read_enable;
+      if (read_q)
+        fill_select <= {fill_select[QUEUE_DEPTH-2:0], fill_select[QUEUE_DEPTH-1]};
+      if (read_pop)
+        drain_select <= {drain_select[QUEUE_DEPTH-2:0], drain_select[QUEUE_DEPTH-1]};
+    end
+  end
+
+  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_entry
+    logic                 entry_clk;
+    logic [DATA_BITS-1:0] entry;
+
+    kfd_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    ((read_q && fill_select[k]) || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= half_data[read_half_q];
+    end
+
+    assign queue_data[k] = drain_select[k] ? entry : '0;
+  end
+
+  always_comb begin
+    read_data = '0;
+    for (int k = 0; k < QUEUE_DEPTH; k++)
+      read_data = read_data | queue_data[k];
+  end
 
 endmodule

@@ -20,7 +20,7 @@ module kfd_surv_rx
   output logic [1:0]                       record_kind,
   output logic [DATA_BITS-1:0]             record_data,
 
-  // tile accounting events at the handover of a record's first beat
+  // tile accounting events, one cycle after the handover of a record's first beat
   input  logic                             header_room,
   input  logic                             event_room,
   output logic                             accept_valid,
@@ -115,15 +115,32 @@ module kfd_surv_rx
     end
   end
 
-  // accounting events
-  assign accept_valid = take && first_beat && record_kind == SURV_HEADER;
-  assign tile_end_valid = take && first_beat && record_kind == SURV_TILE_END;
-  assign event_tile = record_kind == SURV_HEADER ? record_data[HDR_TILE_LSB +: 16] : record_data[END_TILE_LSB +: 16];
-  assign event_level = record_kind == SURV_HEADER ? record_data[HDR_LEVEL_LSB +: 4] : record_data[END_LEVEL_LSB +: 4];
+  // accounting events, registered because the late lane's ready already
+  // makes the handover a long path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_valid <= 1'b0;
+      tile_end_valid <= 1'b0;
+    end
+    else begin
+      accept_valid <= take && first_beat && record_kind == SURV_HEADER;
+      tile_end_valid <= take && first_beat && record_kind == SURV_TILE_END;
+    end
+    event_tile <= record_kind == SURV_HEADER ? record_data[HDR_TILE_LSB +: 16] : record_data[END_TILE_LSB +: 16];
+    event_level <= record_kind == SURV_HEADER ? record_data[HDR_LEVEL_LSB +: 4] : record_data[END_LEVEL_LSB +: 4];
+  end
 
-  assign idle = &buffer_empty && !(|in_valid) && !locked;
+  assign idle = &buffer_empty && !(|in_valid) && !locked && !accept_valid && !tile_end_valid;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(take && first_beat) || record_kind != SURV_PIXELS);
-  assert property (@(posedge clk) disable iff (!rst_n) !(take && !first_beat) || record_kind == SURV_PIXELS);
+  logic checks_on;
+
+  kfd_reset_seen u_checks (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(take && first_beat) || record_kind != SURV_PIXELS);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(take && !first_beat) || record_kind == SURV_PIXELS);
 
 endmodule

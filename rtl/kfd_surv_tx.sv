@@ -75,7 +75,15 @@ module kfd_surv_tx
 
   assign idle = !locked;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(launch && beat_count == '0) || launch_kind != SURV_PIXELS);
-  assert property (@(posedge clk) disable iff (!rst_n) !(launch && beat_count != '0) || launch_kind == SURV_PIXELS);
+  logic checks_on;
+
+  kfd_reset_seen u_checks (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(launch && beat_count == '0) || launch_kind != SURV_PIXELS);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(launch && beat_count != '0) || launch_kind == SURV_PIXELS);
 
 endmodule

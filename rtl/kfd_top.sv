@@ -96,6 +96,7 @@ module kfd_top
   logic                             read_enable;
   logic                             read_half;
   logic [7:0]                       read_word;
+  logic                             read_pop;
   logic [DATA_BITS-1:0]             read_data;
   logic                             deal_done;
 
@@ -279,6 +280,7 @@ module kfd_top
   kfd_staging u_staging (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .claim        (claim),
     .claim_half   (claim_half),
     .write_enable (write_enable),
@@ -288,6 +290,7 @@ module kfd_top
     .read_enable  (read_enable),
     .read_half    (read_half),
     .read_word    (read_word),
+    .read_pop     (read_pop),
     .read_data    (read_data),
     .deal_done    (deal_done),
     .claimed      (half_claimed),
@@ -306,6 +309,7 @@ module kfd_top
     .read_enable (read_enable),
     .read_half   (read_half),
     .read_word   (read_word),
+    .read_pop    (read_pop),
     .read_data   (read_data),
     .deal_done   (deal_done),
     .lane_ready  (lane_ready),

@@ -38,7 +38,7 @@ module kfd_axi_memory
   logic stall = 1'b0;
   logic ar_block = 1'b0;
   logic enabled = 1'b0;
-  // the burst numbers, counted from the job's start, whose beats carry SLVERR or a wrong RID
+  // error bursts, numbered from the job's start
   int error_resp_burst = -1;
   int error_id_burst = -1;
 
@@ -80,7 +80,7 @@ module kfd_axi_memory
     $readmemh(path, image);
   endtask
 
-  // a new job clears the request map; the bench calls it before START
+  // new job
   task automatic new_job(input logic [AXI_ADDR_BITS-1:0] job_base, input int job_tiles);
     base = job_base;
     tile_count = job_tiles;
@@ -99,13 +99,10 @@ module kfd_axi_memory
     return count;
   endfunction
 
-  // address checks of one accepted burst
+  // burst checks
   task automatic accept_burst();
     longint offset;
     int index;
-    if ($test$plusargs("trace_axi"))
-      $display("axi cycle %0d AR %h core reset %0d held %0d stale %0d outstanding %0d", cycle, m_axi_araddr, reset_cycles,
-               held_request, stale, outstanding);
     if (m_axi_arid != '0)
       fail($sformatf("ARID %0d, expected 0", m_axi_arid));
     if (m_axi_arlen != 8'd15)
@@ -116,7 +113,8 @@ module kfd_axi_memory
       fail($sformatf("ARBURST %0d, expected INCR", m_axi_arburst));
     if (m_axi_araddr[7:0] != 8'h00)
       fail($sformatf("ARADDR %h is not on a 256-byte burst boundary", m_axi_araddr));
-    offset = longint'(m_axi_araddr) - longint'(base);
+    // addresses wrap at 2^40
+    offset = longint'(AXI_ADDR_BITS'(m_axi_araddr - base));
     index = int'(offset >>> 8);
     if (offset < 0 || index >= tile_count * BURSTS_PER_TILE) begin
       fail($sformatf("ARADDR %h lies outside the job's %0d tiles at %h", m_axi_araddr, tile_count, base));
@@ -133,11 +131,12 @@ module kfd_axi_memory
       fail($sformatf("new burst at ARADDR %h during the core reset", m_axi_araddr));
     held_request = 1'b0;
     if (core_rst_n && stale > 0)
-      fail($sformatf("burst at ARADDR %h requested while %0d bursts from before the core reset are undrained", m_axi_araddr, stale));
+      fail($sformatf("burst at ARADDR %h requested while %0d bursts from before the core reset are undrained",
+                     m_axi_araddr, stale));
     if (!core_rst_n)
       stale = stale + 1;
     queue_ready.push_back(cycle + longint'($urandom_range(latency_max, latency_min)));
-    queue_word.push_back(int'((longint'(m_axi_araddr) - longint'(image_base)) >>> 4));
+    queue_word.push_back(int'(longint'(AXI_ADDR_BITS'(m_axi_araddr - image_base)) >>> 4));
     queue_number.push_back(bursts_accepted);
     bursts_accepted = bursts_accepted + 1;
     outstanding = outstanding + 1;
@@ -165,13 +164,13 @@ module kfd_axi_memory
       noc_release_cycles = noc_release_cycles + 1;
     end
 
-    // the bursts in flight when the core reset arrives must drain before any new request
+    // bursts in flight when the core reset arrives must end before any new request.
     if (!core_rst_n && reset_cycles == 1)
       stale = outstanding;
     if (!core_rst_n && reset_cycles <= RESET_SETTLE)
       held_request = m_axi_arvalid && !m_axi_arready;
 
-    // rready is high outside reset and while draining, and low once the drain is over
+    // ready and valid around resets
     if (outstanding > 0)
       drained_cycles = 0;
     else
@@ -214,7 +213,7 @@ module kfd_axi_memory
     end
     else begin
       // address channel
-      // a request must be held, unchanged, through a core reset too
+      // a request stays unchanged through a core reset too, until it is accepted
       if (previous_pending) begin
         if (!m_axi_arvalid)
           fail($sformatf("ARVALID fell before ARREADY (ARADDR %h, core reset for %0d cycles)", previous_addr,

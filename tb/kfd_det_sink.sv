@@ -14,7 +14,7 @@ module kfd_det_sink
   output int                   errors
 );
 
-  // back-pressure: a stall of up to stall_max cycles starts with stall_percent chance per cycle
+  // back-pressure controls
   int ready_percent = 100;
   int stall_percent = 0;
   int stall_max = 0;
@@ -91,8 +91,8 @@ module kfd_det_sink
     return second ? expected_b[index] : expected_a[index];
   endfunction
 
-  // received records [first_record, last_record) of tiles [first_tile, last_tile] against one expected set, as a
-  // multiset; a subset check allows expected records that never came
+  // records [first_record, last_record) of tiles [first_tile, last_tile] are compared with one expected set as a
+  // multiset. A subset check allows expected records that never came.
   task automatic compare_range(input bit second, input int first_tile, input int last_tile, input bit mask_evicted,
                                input int first_record, input int last_record, input bit subset,
                                output int mismatches);
@@ -172,14 +172,14 @@ module kfd_det_sink
     return count;
   endfunction
 
-  // format and order rules that hold for every record
+  // record rules
   task automatic check_rules();
     for (int r = 0; r < received_count; r++) begin
       if (received[r][126:124] != 3'b000)
         fail($sformatf("bits 126:124 are not zero: %s", describe(received[r])));
       if (received[r][DET_COUNT_LSB +: 6] == 6'd0)
         fail($sformatf("record with a count of zero: %s", describe(received[r])));
-      // a tile's entries are freed when it closes, so none of its evictions can follow
+      // a tile's entries are freed when it closes, so none of its evictions can follow.
       if (!received[r][DET_EVICTED])
         for (int later = r + 1; later < received_count; later++)
           if (received[later][DET_EVICTED] && received[later][DET_TILE_LSB +: 20] == received[r][DET_TILE_LSB +: 20])

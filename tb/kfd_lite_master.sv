@@ -27,10 +27,10 @@ module kfd_lite_master #(
   output int          errors
 );
 
-  // percentage of cycles in which bready or rready is held low
+  // response ready stalls
   int ready_stall_percent = 30;
   int accesses = 0;
-  // -1 picks the order of the address and data phases at random, 0 presents both together
+  // phase order of a write (-1 random, 0 together)
   int write_order = -1;
   logic enabled = 1'b0;
   logic aborted = 1'b0;
@@ -63,7 +63,7 @@ module kfd_lite_master #(
     errors = errors + 1;
   endtask
 
-  // Tasks run between edges, after the falling edge of clk that follows a rising edge of lite_clk. They drive and
+  // tasks run between edges, after the falling edge of clk that follows a rising edge of lite_clk. They drive and
   // sample there, because a task resumed at a rising edge can see or disturb values of that same edge. Every
   // output of the slave comes from a lite_clk flop, so it is settled at that point for the whole lite_clk cycle.
   task automatic next_cycle();
@@ -171,12 +171,8 @@ module kfd_lite_master #(
     read_now(address, data, response);
   endtask
 
-  // protocol checks on the slave's side of every channel
+  // protocol checks
   always @(posedge lite_clk) begin
-    if ($test$plusargs("trace_lite"))
-      $display("lite %0.3f rst %b aw %b/%b w %b/%b b %b/%b %0d ar %b/%b r %b/%b %h %0d", $realtime, lite_rst_n, s_axil_awvalid, s_axil_awready,
-               s_axil_wvalid, s_axil_wready, s_axil_bvalid, s_axil_bready, s_axil_bresp, s_axil_arvalid, s_axil_arready,
-               s_axil_rvalid, s_axil_rready, s_axil_rdata, s_axil_rresp);
     if (!lite_rst_n)
       reset_cycles = reset_cycles + 1;
     else
