@@ -160,7 +160,7 @@ A survivor keeps the score and landmarks from its header and continues with the 
 Throughput
 ----------
 
-The workload run of the testbench reports ``tile_cycles``, the mean number of core cycles per tile over the sustained part of a many-tile job. The design must reach at most 400 core cycles per tile on a workload in which about 1% of windows survive the early stages.
+The workload run of the testbench reports ``tile_cycles``, the mean number of core cycles per tile over the sustained part of a many-tile job. With s early survivors a tile on average, the design must reach at most the larger of 400 and 300s core cycles per tile. The workload case of the testbench has 128 early survivors on 40 tiles (s = 3.2, about 2.4% of its windows, because it holds many faces), so its bound is 960 cycles.
 
 The bound comes from three rates:
 
@@ -168,7 +168,7 @@ The bound comes from three rates:
 - Screening. With about 131 windows a tile (121 coarse and about 10 fine) and t node tests per window on average, a lane spends about 256 + 131t cycles on a tile. Eight lanes keep up with one tile every 256 cycles while t stays below about 13 (four trees).
 - Refinement intake. Each survivor takes 288 cycles of the late lane's eighth slot, so s survivors a tile need 288s cycles a tile. At 1% (s about 1.3) this is about 375 cycles.
 
-Refinement intake therefore sets the rate on such a workload, and 400 cycles leaves about 7% for the start of each window's late stages and for the link and merge. A workload with more survivors is slower in proportion.
+Refinement intake therefore sets the rate once s is above about 1, and 300 cycles a survivor leaves about 4% for the header, the start of each window's late stages, the link and the merge. The screening lanes send a survivor's 36 pixel beats in that survivor's own issue slots, one every 8 cycles, and kfd_refine takes whole records one at a time, so a faster window buffer alone would not raise the rate.
 
 
 Memories

@@ -65,6 +65,7 @@ module kfd_lane
     logic                 tree_done;
     logic                 first_tree;
     logic                 last_tree;
+    logic                 last_step;
     logic [TREE_BITS-1:0] tree;
     logic [7:0]           remaining;
     logic [3:0]           stage;
@@ -526,6 +527,8 @@ module kfd_lane
   always_comb begin
     leaf_state = ring[6];
     leaf_state.last_tree = ring[6].remaining == 8'd1;
+    leaf_state.last_step = ring[6].mode == MODE_READOUT && ring[6].go
+                        && ring[6].row_pair == 4'(LAST_ROW_PAIR) && ring[6].row_step == 2'd2;
     if (leaf_now)
       leaf_state.first_tree = 1'b0;
   end
@@ -633,7 +636,7 @@ module kfd_lane
         end
       end
       MODE_READOUT: begin
-        if (ring[7].go && ring[7].row_pair == 4'(LAST_ROW_PAIR) && ring[7].row_step == 2'd2) begin
+        if (ring[7].last_step) begin
           readout_finish = 1'b1;
           issue_state.mode = MODE_FREE;
         end
