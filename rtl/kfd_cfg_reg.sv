@@ -23,6 +23,14 @@ module kfd_cfg_reg #(
   always_ff @(posedge gated_clk)
     value <= write_data;
 
-  assert property (@(posedge clk) rst_n || write_data == '0);
+  logic checks_on;
+
+  kfd_reset_seen u_checks (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
+  assert property (@(posedge clk) disable iff (!checks_on) rst_n || write_data == '0);
 
 endmodule

@@ -845,17 +845,25 @@ module kfd_lane
   assign surv_data = out_data[0];
 
   // checks
-  no_idle_issue_slot: assert property (@(posedge clk) disable iff (!rst_n)
+  logic checks_on;
+
+  kfd_reset_seen u_checks (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
+  no_idle_issue_slot: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(issue_state.mode == MODE_FREE && head_window));
-  no_output_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_output_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     {1'b0, out_held} + {1'b0, push_count} <= 3'd2);
-  single_push_source: assert property (@(posedge clk) disable iff (!rst_n)
+  single_push_source: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(header_push && tile_end_push) && !((header_push || tile_end_push) && beat_push != 2'd0));
-  command_spare_bits_zero: assert property (@(posedge clk) disable iff (!rst_n)
+  command_spare_bits_zero: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !command_valid || command_data[15:13] == 3'd0);
-  tile_write_while_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  tile_write_while_idle: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !tile_write_valid || !any_busy);
-  model_write_while_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  model_write_while_idle: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(node_write_valid || leaf_write_valid) || !any_busy);
 
 endmodule

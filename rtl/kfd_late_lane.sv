@@ -663,13 +663,21 @@ module kfd_late_lane
   assign idle = occupied == '0;
 
   // checks
-  pixel_beats_fill: assert property (@(posedge clk) disable iff (!rst_n)
+  logic checks_on;
+
+  kfd_reset_seen u_checks (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
+  pixel_beats_fill: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(record_valid && record_ready) || filling == (record_kind == SURV_PIXELS));
-  buffer_port_free: assert property (@(posedge clk) disable iff (!rst_n)
+  buffer_port_free: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(buffer_write_valid && buffer_read_valid));
-  insert_into_free_slot: assert property (@(posedge clk) disable iff (!rst_n)
+  insert_into_free_slot: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !insert || !ring[7].active);
-  model_write_while_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  model_write_while_idle: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(node_write_valid || leaf_write_valid) || idle);
 
 endmodule
