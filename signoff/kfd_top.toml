@@ -31,13 +31,13 @@ model = ["sim/fakeram7_64x256.sv"]
 name = "kfd_screen"
 lef = "build/kfd_screen/kfd_screen.lef"
 gds = "build/kfd_screen/6_final.gds"
-lib = { slow = "build/kfd_screen/kfd_screen_ss.lib", typical = "build/kfd_screen/kfd_screen_tt.lib", fast = "build/kfd_screen/kfd_screen_ff.lib" }
+lib = { slow = "build/kfd_screen/kfd_screen.ss.lib", typical = "build/kfd_screen/kfd_screen.tt.lib", fast = "build/kfd_screen/kfd_screen.ff.lib" }
 
 [[macro]]
 name = "kfd_refine"
 lef = "build/kfd_refine/kfd_refine.lef"
 gds = "build/kfd_refine/6_final.gds"
-lib = { slow = "build/kfd_refine/kfd_refine_ss.lib", typical = "build/kfd_refine/kfd_refine_tt.lib", fast = "build/kfd_refine/kfd_refine_ff.lib" }
+lib = { slow = "build/kfd_refine/kfd_refine.ss.lib", typical = "build/kfd_refine/kfd_refine.tt.lib", fast = "build/kfd_refine/kfd_refine.ff.lib" }
 
 [[crossing]]
 scheme = "reset"

@@ -1,0 +1,101 @@
+BUILD := build
+PARTITIONS := kfd_screen kfd_refine
+LEVELS := $(PARTITIONS) kfd_top
+OPENROAD := openroad -exit -no_init
+YOSYS := yosys
+TIME := /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
+RTL := $(sort $(wildcard rtl/*.sv))
+
+PLATFORM_TCL := flow/common/platform.tcl flow/common/open.tcl
+SYNTH_TCL := flow/common/platform.tcl flow/common/synth.tcl
+FLOORPLAN_TCL := $(PLATFORM_TCL) flow/common/macros.tcl flow/common/scan_swap.tcl flow/common/outline.tcl
+PDN_TCL := $(PLATFORM_TCL) flow/common/pdn_partition.tcl
+PLACE_TCL := $(PLATFORM_TCL) flow/common/macros.tcl flow/common/place.tcl flow/common/checks.tcl \
+  flow/common/scan_enable.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl
+ABSTRACT_TCL := $(PLATFORM_TCL) flow/common/abstract.tcl
+
+.PHONY: all synth floorplan pdn place abstract images ci-flow check-floorplan check-floorplan-self-test clean FORCE
+all: place
+
+# Each stage runs again when the content of one of its inputs changes: the stage depends on a stamp of
+# checksums, which is rewritten only when a checksum differs.
+define stages
+$(BUILD)/$(1)/synth.sum: FORCE
+	@mkdir -p $$(@D)
+	@scripts/stamp.sh $$@ $(RTL) $(SYNTH_TCL) flow/$(1)/setup.tcl flow/$(1)/synth.tcl
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.sum
+	TMPDIR=/tmp $(TIME) $(YOSYS) -c flow/$(1)/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1
+
+$(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/1_synth.v $(3) FORCE
+	@scripts/stamp.sh $$@ $$(filter-out FORCE,$$^) $(FLOORPLAN_TCL) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
+	  flow/$(1)/pins.tcl constraints/$(1).func.sdc
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.sum
+	$(TIME) $(OPENROAD) flow/$(1)/floorplan.tcl > $(BUILD)/$(1)/floorplan.log 2>&1
+
+$(BUILD)/$(1)/pdn.sum: $(BUILD)/$(1)/2_floorplan.odb FORCE
+	@scripts/stamp.sh $$@ $$< $(PDN_TCL) $(2) flow/$(1)/setup.tcl flow/$(1)/pdn.tcl
+
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/pdn.sum
+	$(TIME) $(OPENROAD) flow/$(1)/pdn.tcl > $(BUILD)/$(1)/pdn.log 2>&1
+
+$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/3_pdn.odb FORCE
+	@scripts/stamp.sh $$@ $$< $(PLACE_TCL) flow/$(1)/setup.tcl flow/$(1)/place.tcl flow/$(1)/pins.tcl \
+	  constraints/$(1).func.sdc $(BUILD)/$(1)/1_synth.v
+
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/place.sum
+	$(TIME) $(OPENROAD) flow/$(1)/place.tcl > $(BUILD)/$(1)/place.log 2>&1
+
+synth-$(1): $(BUILD)/$(1)/1_synth.v
+floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
+pdn-$(1): $(BUILD)/$(1)/3_pdn.odb
+place-$(1): $(BUILD)/$(1)/4_place.odb
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1)
+endef
+
+# partition views for the top: an abstract LEF and one Liberty model a corner, each corner in a session of its own
+define views
+$(BUILD)/$(1)/views.sum: $(BUILD)/$(1)/4_place.odb FORCE
+	@scripts/stamp.sh $$@ $$< $(ABSTRACT_TCL) flow/$(1)/setup.tcl constraints/$(1).func.sdc
+
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/views.sum
+	LEVEL=$(1) CORNER=ss $(TIME) $(OPENROAD) flow/common/abstract.tcl > $(BUILD)/$(1)/views.ss.log 2>&1
+	LEVEL=$(1) CORNER=ff $(TIME) $(OPENROAD) flow/common/abstract.tcl > $(BUILD)/$(1)/views.ff.log 2>&1
+
+abstract-$(1): $(BUILD)/$(1)/$(1).lef
+.PHONY: abstract-$(1)
+endef
+
+PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef)
+
+$(foreach level,$(PARTITIONS),$(eval $(call stages,$(level),flow/common/pdn_partition.tcl,)))
+$(foreach level,$(PARTITIONS),$(eval $(call views,$(level))))
+$(eval $(call stages,kfd_top,flow/kfd_top/pdn.tcl,$(PARTITION_VIEWS)))
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+pdn: $(foreach level,$(LEVELS),pdn-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+abstract: $(foreach level,$(PARTITIONS),abstract-$(level))
+
+# placement pictures, offscreen
+images: place
+	for level in $(LEVELS); do \
+	  LEVEL=$$level RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl > $(BUILD)/$$level/image.log 2>&1 || exit 1; \
+	done
+
+# the main partition through placement, stopping on an unconstrained endpoint, an unmatched name,
+# an illegal macro or an unconnected supply
+ci-flow: place-kfd_screen
+	scripts/check_floorplan.sh kfd_screen
+
+check-floorplan: place
+	scripts/check_floorplan.sh $(LEVELS)
+
+# damages each placed database in memory and passes only if the check then fails
+check-floorplan-self-test: place
+	scripts/check_floorplan.sh --self-test $(LEVELS)
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -1,0 +1,57 @@
+read_db build/$design/3_pdn.odb
+utl::teeStringBegin
+read_sdc constraints/$design.func.sdc
+set sdc_messages [utl::teeStringEnd]
+
+# The flow leaves scan enable and test mode free, so that repair buffers the scan enable net and times the shift
+# paths as well. The sign-off modes hold them by case analysis.
+unset_case_analysis [get_ports [ports_matching {scan_en test_mode}]]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_layer-$top_layer -clock $min_clock_layer-$top_layer
+set_dont_use [get_lib_cells [concat $dont_use_place $dont_use_slvt]]
+
+# room around the ECO stage, so that a later change there finds free sites
+if {$eco_module ne ""} {
+  set eco_cells {}
+  foreach path [module_paths build/$design/1_synth.v $eco_module] {
+    lappend eco_cells {*}[cells_under $path]
+  }
+  set_placement_padding -instances [get_cells $eco_cells] -left $eco_padding -right $eco_padding
+}
+
+# global placement, pins again and the scan enable tree from the first placement, then timing driven
+global_placement -skip_io -density $place_density
+source flow/$design/pins.tcl
+source flow/common/scan_enable.tcl
+global_placement -timing_driven -routability_driven -density $place_density
+global_connect
+write_db build/$design/4_1_global.odb
+
+# constraint and supply checks
+source flow/common/checks.tcl
+
+source flow/common/scan_stitch.tcl
+if {$eco_module ne ""} {
+  source flow/common/spares.tcl
+}
+
+# repair and legalization
+estimate_parasitics -placement
+repair_design
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports in the functional mode, as sign-off times it
+set_case_analysis 0 [get_ports [ports_matching {scan_en test_mode}]]
+set reports build/$design/4_place
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout input_pin} -digits 1 > $reports.setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports.hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.electrical.txt
+
+write_db build/$design/4_place.odb

@@ -1,0 +1,55 @@
+# The scan enable reaches every flop and clock gate. The resizer strings such a net into one chain of buffers (over
+# 2 ns on kfd_screen), so it is built here as a two-level tree over bins of the placed loads: a buffer for each
+# 10 um bin of pins, and one for each 50 um bin of those buffers.
+set block [ord::get_db_block]
+
+# Moves the loads into one new net and buffer per bin, and returns the new buffers' inputs.
+proc buffer_by_bins {iterms size prefix master} {
+  set block [ord::get_db_block]
+  set bin [ord::microns_to_dbu $size]
+  set bins {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend bins "[expr {$x / $bin}] [expr {$y / $bin}]" $iterm
+  }
+  set inputs {}
+  set index 0
+  dict for {key members} $bins {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${prefix}_$index]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend inputs [$buffer findITerm A]
+    incr index
+  }
+  return $inputs
+}
+
+foreach port [ports_matching {scan_en}] {
+  set root [[$block findBTerm $port] getNet]
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set leaves [buffer_by_bins $loads 10.0 ${port}_leaf [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]]
+  set trunks [buffer_by_bins $leaves 50.0 ${port}_trunk [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]]
+  foreach iterm $trunks {
+    $iterm connect $root
+  }
+  puts "scan enable: [llength $loads] pins under [llength $leaves] leaf and [llength $trunks] trunk buffers"
+}
+global_connect

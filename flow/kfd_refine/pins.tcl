@@ -1,0 +1,15 @@
+# The survivor links enter beside the strip above the memory columns, from the engines on either side.
+# The detection records leave on the east toward the result port, and the configuration bus comes in from the top region.
+set columns_top 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set columns_top [expr {max($columns_top, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
+  }
+}
+set die_top [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]]
+set strip_bottom [expr {$columns_top + 1.0}]
+
+set_io_pin_constraint -pin_names [ports_matching {surv0_* surv2_*}] -region left:$strip_bottom-$die_top
+set_io_pin_constraint -pin_names [ports_matching {surv1_* surv3_* det_*}] -region right:$strip_bottom-$die_top
+set_io_pin_constraint -pin_names [ports_matching {clk rst_n cfg_* idle merge_drop scan_*}] -region top:*
+place_pins -hor_layers {M4 M6} -ver_layers {M5}

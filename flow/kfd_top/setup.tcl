@@ -1,0 +1,20 @@
+set design kfd_top
+set clock_period 943
+set blackbox_modules {kfd_screen kfd_refine}
+set keep_modules {kfd_det_port}
+
+# views of the placed partitions
+set block_lefs {build/kfd_screen/kfd_screen.lef build/kfd_refine/kfd_refine.lef}
+set block_libs(ss) {build/kfd_screen/kfd_screen.ss.lib build/kfd_refine/kfd_refine.ss.lib}
+set block_libs(ff) {build/kfd_screen/kfd_screen.ff.lib build/kfd_refine/kfd_refine.ff.lib}
+
+# floorplan targets
+set channel 11.5
+set core_margin 1.08
+set south_strip 42.0
+set keep_out 40.0
+set top_layer M7
+
+# scan; the reset synchronizers stay plain flops
+set scan_chains 4
+set scan_exclude {u_core_reset.* u_lite_reset.* u_noc_reset.*}

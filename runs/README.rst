@@ -1,0 +1,174 @@
+Runs
+====
+
+Each row is one level in one round of the flow, run from its RTL by ``make``. The RTL changed between rounds, so a
+row compares with the one before it only where its record says so. Timing is at the slow corner (0.63 V, 100 C)
+with ideal clocks, 5% OCV on cells and nets and 10% on the memories. Hold is the worst at the fast corner, also with
+ideal clocks, before any hold repair. Overflow is from a global route of the placed database on the level's layers.
+Area is OpenROAD's design area, cells and macros, and at the top it includes the partitions. No run has reached
+routing yet, so there is no DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - a
+     - kfd_screen
+     - placed
+     - -349
+     - -426
+     - 
+     - 
+     - 
+     - 16,983
+     - r03_screen_placement
+   * - b
+     - kfd_screen
+     - placed
+     - -180
+     - -197
+     - 
+     - 
+     - 
+     - 16,960
+     - r03_screen_placement
+   * - b
+     - kfd_refine
+     - placed
+     - -343
+     - -695
+     - 
+     - 
+     - 
+     - 16,209
+     - r04_refine_placement
+   * - c
+     - kfd_screen
+     - placed
+     - -212
+     - -187
+     - 
+     - 
+     - 
+     - 16,989
+     - r03_screen_placement
+   * - c
+     - kfd_top
+     - global placement, unconstrained endpoints
+     - -219
+     - -8.3
+     - 
+     - 
+     - 
+     - 166,423
+     - r05_top_placement
+   * - d
+     - kfd_screen
+     - placed
+     - -161
+     - -17.6
+     - -6.5
+     - 0
+     - 
+     - 17,170
+     - r03_screen_placement
+   * - d
+     - kfd_refine
+     - placed
+     - -140
+     - -85.3
+     - -6.5
+     - 0
+     - 
+     - 15,970
+     - r04_refine_placement
+   * - d
+     - kfd_top
+     - global placement, unconstrained endpoints
+     - -180
+     - -3.8
+     - 
+     - 
+     - 
+     - 166,783
+     - r05_top_placement
+   * - e
+     - kfd_screen
+     - placed
+     - -1,259
+     - -4,646
+     - 
+     - 
+     - 
+     - 17,365
+     - r03_screen_placement
+   * - e
+     - kfd_refine
+     - placed
+     - -2,221
+     - -11,378
+     - 
+     - 
+     - 
+     - 16,187
+     - r04_refine_placement
+   * - f
+     - kfd_screen
+     - placed
+     - -115
+     - -5.8
+     - 
+     - 
+     - 
+     - 17,307
+     - r03_screen_placement
+   * - f
+     - kfd_refine
+     - placed
+     - -83
+     - -4.0
+     - 
+     - 
+     - 
+     - 16,131
+     - r04_refine_placement
+   * - g
+     - kfd_screen
+     - placed
+     - -160
+     - -4.7
+     - -6.5
+     - 
+     - 
+     - 17,290
+     - r03_screen_placement
+   * - g
+     - kfd_refine
+     - placed
+     - -107
+     - -40.3
+     - -6.7
+     - 
+     - 
+     - 16,136
+     - r04_refine_placement
+
+Run records:
+
+- r01_first_synthesis: cell counts against the estimates, and the outlines they give at 53%.
+- r02_hold_room: why the room beside the memory pins is a soft blockage.
+- r03_screen_placement, r04_refine_placement, r05_top_placement: each level's worst paths and their causes.
+- r06_floorplan_check: the floorplan and scan check failing on a damaged database.
+
+Run times on 8 threads, for the latest round: synthesis 25 to 30 s a partition and 18 s for the top, floorplan
+15 s, power grid 60 s (most of it the grid check), placement 6.5 to 7.5 min a partition, views 30 s a corner, and
+placement of the top about 4 min.

@@ -1,0 +1,87 @@
+kfd_top at placement
+====================
+
+The top is placed with the partitions as hard macros, from the abstract LEF of each placed partition and a Liberty
+model per corner, each written in a session with one corner loaded. Timing is at the slow corner with ideal clocks.
+
+Power grid at the die edge
+--------------------------
+
+The first outline made the core the whole die, since the partitions stand on its edges. The grid check then
+failed::
+
+   [WARNING PSM-0039] Unconnected instance PHY_EDGE_ROW_0_2_Right_2909/VSS at location (505.116um, 0.000um).
+   [ERROR PSM-0069] Check connectivity failed on VSS.
+
+The bottom row's VSS rail lay on the die edge, and pdngen removed its M2 to M5 vias (PDN-0195), so the row's cells
+had no ground. place_macro refuses a block outside the core (MPL-0034), so the core stays the die. The floorplan now
+removes the rows within 1.08 um of the die edge and trims the others to that margin, and the grid check passes on both
+nets.
+
+The keep-out
+------------
+
+The 40 x 40 um corner has no rows, a hard placement blockage and a routing obstruction on every routing and cut
+layer. pdngen keeps its rails, straps and vias out of obstructions, and a count of supply shapes in the corner after
+the grid was built found none. The project's floorplan check repeats that count on every placed top.
+
+Unconstrained endpoints
+-----------------------
+
+The placement stops at its constraint check::
+
+   Warning: There are 3 unconstrained endpoints.
+     u_det_port.in_data[124]$_DFF_P_/D
+     u_det_port.in_data[125]$_DFF_P_/D
+     u_det_port.in_data[126]$_DFF_P_/D
+
+kfd_refine drives det_data[126:124] with constants, so its timing model has no arc to those pins, and the result
+port registered them. Flat timing would show the same three constant endpoints. The fix went into the top's RTL,
+which now takes the three bits as zero, and from run g the top passes the check. The figures of runs c and d come
+from the same script run on past the check.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - flow change
+     - WNS (ps)
+     - TNS (ns)
+     - failing endpoints
+   * - c
+     - first placement, scan ports at half the period
+     - -219
+     - -8.3
+     - 217
+   * - d
+     - top scan ports at a fifth of the period
+     - -180
+     - -3.8
+     - 72
+   * - g
+     - result port in an inclusive region in the south-east strip
+     - -81
+     - -2.0
+     - 68
+   * - h
+     - result port fenced in the south-east strip
+     - RESULT_H_WNS
+     - RESULT_H_TNS
+     - RESULT_H_FAIL
+
+In run c the top's scan inputs missed by 197 ps on their way into the partitions, because both levels gave half the
+period to the ports. The top's scan ports now take a fifth.
+
+In run d the worst path started at the dealer's inflight flag and ran through fifteen levels into the staging
+buffer's address (-160 ps), which was reported to the RTL. The result stream then missed its 360 ps output budget by
+34 ps: the placer had pulled the result port's registers up toward the refinement engine's det_ pins, 300 um from
+the stream's own pins. For run g kfd_det_port was kept as its own module in synthesis and given an inclusive region
+in the south-east strip beside the pins. The placers ignored it: 1,878 of the region's 2,032 cells stood outside,
+some as far up as the top region, and det_data still missed by 77 ps::
+
+   u_det_port/det_data[38]$_DFF_P_ -> BUFx5 -> BUFx3 -> BUFx3 (179 ps of wire) -> INVx1 -> BUFx2 -> det_data[38]   -76.9
+
+For run h the region is exclusive and its cells are members of a group, which is how the placers take a fence.
