@@ -31,9 +31,26 @@ LATE_CLUTTER = (0.05, None)
 MERGE_DIST = 4
 MIN_COUNT = 2
 
+# stage table model: tree counts, the order in which stages take their trees, and the wide stage whose
+# landmark sums go below -512
+SCREEN_STAGE_TREES = (8, 33, 2, 1, 1, 3, 1, 2, 1, 1, 2, 1, 3, 1, 2, 2)
+SCREEN_STAGE_ORDER = (3, 9, 0, 14, 6, 12, 1, 10, 4, 15, 7, 2, 13, 5, 11, 8)
+REFINE_STAGE_TREES = (1, 2, 1, 1, 3, 1, 1, 2, 1, 1, 1, 2, 1, 1, 1, 1)
+REFINE_STAGE_ORDER = (5, 12, 0, 9, 3, 14, 7, 1, 11, 4, 15, 8, 2, 13, 6, 10)
+REFINE_FIRST_TREE = 54
+WIDE_STAGE = 1
+STAGE_TILES = 8
+STAGE_MERGE_DIST = 4
+STAGE_RECORD_ROW = 36
+STAGE_VARIANT_ROWS = 16
+UNMARKED_SCORE = -8000
+VARIANT_STEP = 8
+MARK_TOP = 255
+
 LOWEST_THRESHOLD = -(1 << 21)
 ALWAYS_RIGHT = Node(Probe(5, 0, 0), Probe(5, 0, 0), 0)
 ALWAYS_LEFT = Node(Probe(5, 0, 0), Probe(5, 0, 0), 1)
+MARK_NODE = Node(Probe(5, 0, 0), Probe(5, 1, 0), 150)
 
 
 # images
@@ -434,6 +451,116 @@ def marker_models(min_count):
     return screen, refine
 
 
+def mark_test(threshold):
+    return Node(Probe(5, 2, 0), Probe(5, 1, 0), threshold)
+
+
+def stage_tree(variant):
+    # unmarked windows take leaf 0 and marked ones leaf 7. In the last tree of a stage, variant k takes one
+    # point less at stage k and one more at stage k + 1, so a threshold one too low lets it through to a record.
+    nodes = [MARK_NODE, ALWAYS_LEFT, ALWAYS_RIGHT, ALWAYS_LEFT, ALWAYS_LEFT, ALWAYS_LEFT, ALWAYS_RIGHT]
+    if variant is not None:
+        nodes[2] = mark_test(VARIANT_STEP * variant - 4)
+        nodes[5] = mark_test(VARIANT_STEP * variant - 12)
+        nodes[6] = mark_test(VARIANT_STEP * variant + 4)
+    return tuple(nodes)
+
+
+def stage_layout(counts, order, first):
+    firsts = {}
+    for stage in order:
+        firsts[stage] = first
+        first += counts[stage]
+    return [(firsts[stage], counts[stage]) for stage in range(len(counts))]
+
+
+def random_offsets(rng):
+    return tuple((rng.randint(-6, 8), rng.randint(-6, 8)) for _ in range(kfd.LANDMARKS))
+
+
+def stage_partition(layout, variant_base, scores, total, offsets_of):
+    trees = {}
+    leaves = {}
+    stages = []
+    for stage, (first, count) in enumerate(layout):
+        for tree in range(first, first + count):
+            last = tree == first + count - 1
+            offsets = offsets_of(stage)
+            trees[tree] = stage_tree(variant_base + stage if last else None)
+            leaves[kfd.LEAVES_PER_TREE * tree] = Leaf(UNMARKED_SCORE, ((0, 0),) * kfd.LANDMARKS)
+            leaves[kfd.LEAVES_PER_TREE * tree + 7] = Leaf(scores[tree], offsets)
+            if last:
+                for leaf, step in ((4, 0), (5, 1), (6, -1)):
+                    leaves[kfd.LEAVES_PER_TREE * tree + leaf] = Leaf(scores[tree] + step, offsets)
+            total += scores[tree]
+        stages.append(Stage(first, count, total))
+    return trees, leaves, stages
+
+
+def stage_models(rng):
+    # each threshold is the marked windows' own score at that stage. Scores are drawn until every threshold is
+    # negative, so that a tree field written into a threshold register drops those windows.
+    screen_layout = stage_layout(SCREEN_STAGE_TREES, SCREEN_STAGE_ORDER, 0)
+    refine_layout = stage_layout(REFINE_STAGE_TREES, REFINE_STAGE_ORDER, REFINE_FIRST_TREE)
+    refine_trees = [tree for first, count in refine_layout for tree in range(first, first + count)]
+
+    def screen_offsets(stage):
+        if stage == 0:
+            return ((0, 0),) * kfd.LANDMARKS
+        if stage == WIDE_STAGE:
+            return ((-16, -16),) * kfd.LANDMARKS
+        return random_offsets(rng)
+
+    while True:
+        scores = {tree: rng.randint(-360, 240) or -1 for tree in range(kfd.EARLY_TREES)}
+        shape = tuple((rng.randint(24, kfd.COORD_MAX), rng.randint(24, kfd.COORD_MAX)) for _ in range(kfd.LANDMARKS))
+        trees, leaves, stages = stage_partition(screen_layout, 0, scores, 0, screen_offsets)
+        screen = Model(trees, leaves, stages, shape)
+        scores = {tree: rng.randint(-360, 240) or -1 for tree in refine_trees}
+        trees, leaves, stages = stage_partition(refine_layout, kfd.STAGES, scores, screen.stages[-1].threshold,
+                                                lambda stage: random_offsets(rng))
+        refine = Model(trees, leaves, stages, shape, STAGE_MERGE_DIST, 1)
+        if all(stage.threshold < 0 for stage in screen.stages + refine.stages) and wide_stage_shows(screen, refine):
+            return screen, refine
+
+
+def wide_stage_shows(screen, refine):
+    # a stage sum of -528 taken as -16, as by an adder too narrow for it, must change the records
+    expected = marked_outcome(screen, refine, MARK_TOP)
+    stage = screen.stages[WIDE_STAGE]
+    for coordinate in range(2 * kfd.LANDMARKS):
+        leaves = dict(screen.leaves)
+        for tree in range(stage.first_tree + 1, stage.first_tree + stage.tree_count):
+            for index in range(kfd.LEAVES_PER_TREE * tree, kfd.LEAVES_PER_TREE * (tree + 1)):
+                if index in leaves:
+                    offsets = [value for pair in leaves[index].offsets for value in pair]
+                    offsets[coordinate] = 0
+                    leaves[index] = Leaf(leaves[index].score, tuple(zip(offsets[0::2], offsets[1::2])))
+        narrow = Model(screen.trees, leaves, screen.stages, screen.shape)
+        if marked_outcome(narrow, refine, MARK_TOP) == expected:
+            return False
+    return True
+
+
+def stage_tile(rng, tile):
+    # the marked coarse window comes late in the coarse order and runs far longer than the windows after it,
+    # while the variants come early, so it is the last coarse window to retire by several hundred cycles. Its
+    # eight fine neighbours are marked too, so they are only tested if coarse-done waits for its hit, and they
+    # then run together in all eight window slots of the lane.
+    image = np.array([[rng.randint(0, 100) for _ in range(64)] for _ in range(64)], dtype=np.uint8)
+    x = rng.randrange(kfd.COARSE_STEP, kfd.ORIGIN_MAX, kfd.COARSE_STEP)
+    for y in (STAGE_RECORD_ROW - 2, STAGE_RECORD_ROW, STAGE_RECORD_ROW + 2):
+        image[y, x - 2:x + 6] = (255, 0, 255, 0, 255, 0, 255, 255)
+    early = [other for other in kfd.coarse_origins() if other[1] <= STAGE_VARIANT_ROWS]
+    for variant, (column, row) in zip(range(tile, 2 * kfd.STAGES, STAGE_TILES), rng.sample(early, 4)):
+        image[row, column:column + 4] = (255, 0, VARIANT_STEP * variant, 255)
+    return image
+
+
+def stage_tiles(rng):
+    return [stage_tile(rng, tile) for tile in range(STAGE_TILES)]
+
+
 # cases
 
 @dataclass
@@ -444,6 +571,12 @@ class Job:
     masked: bool = False
     screen_registers_only: bool = False
     refine_registers_only: bool = False
+    first: int = 0
+    count: int = None
+    threshold_first: bool = False
+
+    def tiles(self, case):
+        return case.tiles[self.first:self.first + (len(case.tiles) if self.count is None else self.count)]
 
 
 @dataclass
@@ -519,7 +652,13 @@ def build_cases(training):
     checks += [(0, "detected", tile) for tile in range(6)]
     late = {"wrap": {(0, 0), (4, 0), (4, 4), (40, 0), (40, 40)}, "clamp": {(20, 20), (24, 20), (0, 40)}}
     checks += [(1, "late survivors", 7, late), (1, "records", 7, {"wrap": 3, "clamp": 2})]
-    cases.append(Case("faces", tiles, [Job(*standard, 1), Job(*margin_models(), 1)], checks))
+    checks += [(2, "records", tile, 1) for tile in range(STAGE_TILES)]
+    checks += [(2, "stage tables", 0)]
+    first = len(tiles)
+    tiles.extend(stage_tiles(rng))
+    jobs = [Job(*standard, 1, count=first), Job(*margin_models(), 1, count=first),
+            Job(*stage_models(rng), 5, first=first, threshold_first=True)]
+    cases.append(Case("faces", tiles, jobs, checks))
 
     rng = random.Random(SEED + 3)
     tiles = [face_tile(rng, [(20, 12)])]
@@ -627,6 +766,56 @@ def check_order(case, job, result):
             raise RuntimeError(f"{case.name}: the records depend on the order of late survivors")
 
 
+def marked_outcome(screen, refine, value):
+    # the records of the stage case come from marked windows alone, and each depends only on its mark
+    marks = {(0, 0): 255, (1, 0): 0, (2, 0): value, (3, 0): 255}
+    pixel = lambda x, y: marks.get((x, y), 50)
+    passed, score, landmarks = kfd.run_stages(screen, pixel, screen.shape, 0, "wrap")
+    if not passed:
+        return None
+    passed, score, landmarks = kfd.run_stages(refine, pixel, landmarks, score, "clamp")
+    return (score, landmarks) if passed else None
+
+
+def stage_changes(model, stage):
+    first = model.stages[stage].first_tree
+    count = model.stages[stage].tree_count
+    threshold = model.stages[stage].threshold
+    changes = [Stage(first, count, threshold + 1), Stage(first, count, threshold - 1)]
+    changes += [Stage(first ^ (1 << bit), count, threshold) for bit in range(7)]
+    changes += [Stage(first, count ^ (1 << bit), threshold) for bit in range(8)]
+    changes += [Stage(first, count + 1, threshold), Stage(first, count - 1, threshold)]
+    written = [change for change in changes if change.tree_count > 0
+               and all(tree in model.trees for tree in range(change.first_tree, change.first_tree + change.tree_count))]
+    return written
+
+
+def check_stage_tables(job):
+    values = [MARK_TOP] + [VARIANT_STEP * variant for variant in range(2 * kfd.STAGES)]
+    expected = [marked_outcome(job.screen, job.refine, value) for value in values]
+    if expected[0] is None or any(expected[1:]):
+        return False
+    for model in (job.screen, job.refine):
+        last = [model.leaves[kfd.LEAVES_PER_TREE * (stage.first_tree + stage.tree_count - 1) + 7].score
+                for stage in model.stages]
+        if min(last) >= 0:
+            return False
+    for partition in ("screen", "refine"):
+        model = getattr(job, partition)
+        for stage in range(len(model.stages)):
+            for change in stage_changes(model, stage):
+                stages = list(model.stages)
+                stages[stage] = change
+                changed = Model(model.trees, model.leaves, stages, model.shape, model.merge_dist, model.min_count)
+                models = {"screen": job.screen, "refine": job.refine, partition: changed}
+                if marked_outcome(models["screen"], models["refine"], MARK_TOP) != expected[0]:
+                    continue
+                if all(marked_outcome(models["screen"], models["refine"], value) == outcome
+                       for value, outcome in zip(values, expected)):
+                    raise RuntimeError(f"{partition} stage {stage} as {change} gives the same records")
+    return True
+
+
 def tile_records(result, tile):
     return sorted(record for record in result.records if record & 0xFFFF == tile)
 
@@ -651,6 +840,8 @@ def check_case(case, results, rule):
         elif kind == "records":
             count = check[3][rule] if isinstance(check[3], dict) else check[3]
             passed = len(tile_records(result, tile)) == count
+        elif kind == "stage tables":
+            passed = check_stage_tables(case.jobs[job])
         elif kind == "last survivor merges":
             last = len(screened.survivors) - 1
             passed = last >= 0 and result.late[(tile, last)][0] and bool(tile_records(result, tile))
@@ -667,15 +858,43 @@ def write_hex(path, words, digits):
             handle.write(f"{word:0{digits}x}\n")
 
 
-def job_writes(model, partition, registers_only):
-    registers = kfd.register_writes(model, partition)
-    writes = registers if registers_only else kfd.memory_writes(model) + registers
+def memory_writes(model):
+    # only the leaves that the model holds are written
+    writes = []
+    for tree in model.trees_used():
+        word = kfd.tree_word(model.trees[tree])
+        for part in range(8):
+            writes.append((kfd.CFG_NODE_BASE + 8 * tree + part, (word >> (32 * part)) & 0xFFFFFFFF))
+    for tree in model.trees_used():
+        for index in range(kfd.LEAVES_PER_TREE * tree, kfd.LEAVES_PER_TREE * (tree + 1)):
+            if index in model.leaves:
+                value = model.leaves[index].encode()
+                writes.append((kfd.CFG_LEAF_BASE + 2 * index, value & 0xFFFFFFFF))
+                writes.append((kfd.CFG_LEAF_BASE + 2 * index + 1, value >> 32))
+    return writes
+
+
+def register_writes(model, partition, threshold_first):
+    writes = kfd.register_writes(model, partition)
+    if threshold_first:
+        # each stage's threshold goes ahead of its tree fields, last stage first
+        table = len(model.stages) * 3
+        stages = [writes[3 * stage:3 * stage + 3] for stage in range(len(model.stages))]
+        writes = [write for stage in reversed(stages) for write in reversed(stage)] + writes[table:]
+    return writes
+
+
+def job_writes(job, partition):
+    model = job.screen if partition == "screen" else job.refine
+    registers = register_writes(model, partition, job.threshold_first)
+    registers_only = job.screen_registers_only if partition == "screen" else job.refine_registers_only
+    writes = registers if registers_only else memory_writes(model) + registers
     return [(address << 32) | data for address, data in writes], len(registers)
 
 
 def job_words(case, job, result, screen_writes, refine_writes):
     screened = result.screened
-    return [0, len(case.tiles), job.level,
+    return [job.first, len(job.tiles(case)), job.level,
             len(screen_writes[0]), screen_writes[1], len(refine_writes[0]), refine_writes[1],
             len(result.records), result.evictions, result.drops,
             sum(len(tile.hits) for tile in screened), sum(len(tile.fine) for tile in screened),
@@ -693,8 +912,8 @@ def write_case(folder, case, results):
 
     table = [len(case.jobs)]
     for number, (job, result) in enumerate(zip(case.jobs, results)):
-        screen_writes = job_writes(job.screen, "screen", job.screen_registers_only)
-        refine_writes = job_writes(job.refine, "refine", job.refine_registers_only)
+        screen_writes = job_writes(job, "screen")
+        refine_writes = job_writes(job, "refine")
         write_hex(folder / f"job{number}_screen.hex", screen_writes[0], 12)
         write_hex(folder / f"job{number}_refine.hex", refine_writes[0], 12)
         mask = ~(1 << kfd.DET_EVICTED) if job.masked else -1
@@ -718,11 +937,11 @@ def main():
     for case in build_cases(training):
         results = []
         for number, job in enumerate(case.jobs):
-            result = kfd.run_job(case.tiles, job.level, job.screen, job.refine, screen_rule=arguments.screen_rule)
+            result = kfd.run_job(job.tiles(case), job.level, job.screen, job.refine,
+                                 screen_rule=arguments.screen_rule)
             check_order(case, job, result)
             results.append(result)
-            words = job_words(case, job, result, job_writes(job.screen, "screen", job.screen_registers_only),
-                              job_writes(job.refine, "refine", job.refine_registers_only))
+            words = job_words(case, job, result, job_writes(job, "screen"), job_writes(job, "refine"))
             print(f"{case.name:12} {number:3} {words[1]:5} {words[10]:4} {words[11]:5} {words[12]:6} "
                   f"{words[13]:4} {words[7]:7} {words[8]:7} {words[9]:7} {words[3] + words[5]:6}")
         check_case(case, results, arguments.screen_rule)

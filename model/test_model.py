@@ -335,6 +335,41 @@ def test_margin_windows_need_both_rules():
     assert margin_records("wrap", "wrap") == []
 
 
+# stage table model
+
+def test_wide_stage_saturates_from_far_below():
+    leaves = {8 * tree + 7: leaf(1, [(-16, -16)] * 5) for tree in range(33)}
+    model = Model({tree: (RIGHT,) * 7 for tree in range(33)}, leaves, [Stage(0, 33, 0)], ((95, 16),) * 5)
+    passed, score, landmarks = kfd.run_stages(model, flat_pixel(0), model.shape, 0, "wrap")
+    assert passed and score == 33
+    assert landmarks == ((0, 0),) * 5
+
+
+def test_writes_leave_out_missing_leaves():
+    full = Model({2: (RIGHT,) * 7}, {16 + k: leaf(k) for k in range(8)}, [Stage(2, 1, 0)], SHAPE)
+    assert gen_cases.memory_writes(full) == kfd.memory_writes(full)
+    sparse = Model(full.trees, {23: leaf(7)}, full.stages, SHAPE)
+    leaf_writes = [address for address, _ in gen_cases.memory_writes(sparse) if address >= kfd.CFG_LEAF_BASE]
+    assert leaf_writes == [kfd.CFG_LEAF_BASE + 46, kfd.CFG_LEAF_BASE + 47]
+
+
+def test_threshold_first_order_gives_the_same_registers():
+    screen, refine = gen_cases.stage_models(random.Random(3))
+    for model, partition in ((screen, "screen"), (refine, "refine")):
+        writes = gen_cases.register_writes(model, partition, True)
+        assert sorted(writes) == sorted(kfd.register_writes(model, partition))
+        assert writes[:3] == [(kfd.CFG_STAGE_BASE + 62, kfd.to_field(model.stages[15].threshold, 22)),
+                              (kfd.CFG_STAGE_BASE + 61, model.stages[15].tree_count),
+                              (kfd.CFG_STAGE_BASE + 60, model.stages[15].first_tree)]
+
+
+def test_every_stage_field_changes_the_records():
+    screen, refine = gen_cases.stage_models(random.Random(3))
+    assert len(screen.stages) == len(refine.stages) == kfd.STAGES
+    assert sum(stage.tree_count for stage in screen.stages) == kfd.EARLY_TREES
+    assert gen_cases.check_stage_tables(gen_cases.Job(screen, refine, 5))
+
+
 # committed cases
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"

@@ -259,21 +259,29 @@ module kfd_lane
 
   // stage 1, integer landmarks of the window, a stage ahead of their use
   logic [SLOTS*LANDMARKS*10-1:0] integer_contents;
-  logic [LANDMARKS*10-1:0]       fetch_integers;
+  logic [LANDMARKS*10-1:0]       stored_integers;
+  logic [LANDMARKS*10-1:0]       written_integers;
   logic [LANDMARKS*10-1:0]       landmark_integers;
+  logic                          landmark_pending;
 
   for (genvar coordinate = 0; coordinate < SLOTS * LANDMARKS * 2; coordinate++) begin : g_integer
     assign integer_contents[coordinate*5 +: 5] = landmark_contents[coordinate*COORD_BITS+2 +: 5];
   end
 
+  for (genvar coordinate = 0; coordinate < LANDMARKS * 2; coordinate++) begin : g_written_integer
+    assign written_integers[coordinate*5 +: 5] = landmark_write_data[coordinate*COORD_BITS+2 +: 5];
+  end
+
   kfd_onehot_mux #(.WIDTH(LANDMARKS*10), .SLOTS(SLOTS)) u_fetch_landmarks (
     .select (phase),
     .inputs (integer_contents),
-    .result (fetch_integers)
+    .result (stored_integers)
   );
 
+  // the landmarks of the window issued last cycle are written to its slot
+  // only now, so they are taken from the write data instead
   always_ff @(posedge node_clk) begin
-    landmark_integers <= fetch_integers;
+    landmark_integers <= landmark_pending ? written_integers : stored_integers;
   end
 
   // stage 2, select, and landmark plus offset
@@ -403,6 +411,9 @@ module kfd_lane
   logic [63:0]            readout_tail;
   logic [3*DATA_BITS-1:0] readout_span;
   logic [191:0]           readout_row_pixels;
+  logic [191:0]           shifted_row;
+  logic                   readout_push;
+  logic [1:0]             readout_push_step;
   logic [1:0]             beat_push;
   logic [DATA_BITS-1:0]   beat_first;
   logic [DATA_BITS-1:0]   beat_second;
@@ -421,20 +432,31 @@ module kfd_lane
 
   always_ff @(posedge readout_clk) begin
     readout_carry <= tile_word_read[1];
+    shifted_row <= readout_row_pixels;
+    readout_push_step <= ring[3].row_step;
     if (ring[3].row_step == 2'd1)
       readout_tail <= readout_row_pixels[63:0];
   end
 
+  // stage 5, the shifted row goes to the output queue a cycle after its read,
+  // as the shift and the queue input together do not fit in one cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      readout_push <= 1'b0;
+    else
+      readout_push <= readout_step;
+  end
+
   always_comb begin
     beat_push = 2'd0;
-    beat_first = readout_row_pixels[DATA_BITS-1:0];
-    beat_second = readout_row_pixels[191:64];
-    if (readout_step) begin
-      case (ring[3].row_step)
+    beat_first = shifted_row[DATA_BITS-1:0];
+    beat_second = shifted_row[191:64];
+    if (readout_push) begin
+      case (readout_push_step)
         2'd0: beat_push = 2'd1;
         2'd2: begin
           beat_push = 2'd2;
-          beat_first = {readout_row_pixels[63:0], readout_tail};
+          beat_first = {shifted_row[63:0], readout_tail};
         end
         default: beat_push = 2'd0;
       endcase
@@ -675,11 +697,26 @@ module kfd_lane
 
   // the landmark write enable leaves out the stage test, which arrives late, so a dropped
   // window may write its slot once more. the slot is free then and a new window overwrites it.
+  // the write lands in the cycle after the issue, when the slot is in stage 1, because the
+  // landmark update and the fanout to every slot do not fit in the issue cycle.
+  logic                     landmark_insert;
+  logic [LANDMARK_BITS-1:0] written_landmarks;
+
   assign stage_last_leaf = ring[7].mode == MODE_TREE && ring[7].tree_done && ring[7].last_tree;
   assign issue_open_early = ring[7].mode == MODE_FREE || readout_finish;
   assign node_read = issue_state.mode == MODE_TREE;
-  assign landmark_write = (stage_last_leaf || (issue_open_early && head_window)) ? issue_slot : '0;
-  assign landmark_write_data = insert ? mean_shape : updated_landmarks;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      landmark_pending <= 1'b0;
+    else
+      landmark_pending <= stage_last_leaf || (issue_open_early && head_window);
+    landmark_insert <= insert;
+    written_landmarks <= updated_landmarks;
+  end
+
+  assign landmark_write = landmark_pending ? phase : '0;
+  assign landmark_write_data = landmark_insert ? mean_shape : written_landmarks;
   assign score_write = sum_write | ((issue_open_early && head_window) ? issue_slot : '0);
   assign score_write_data = insert ? SCORE_BITS'(0) : end_score;
 

@@ -83,7 +83,7 @@ module kfd_merge
     KIND_LATE
   } kind_t;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     STATE_IDLE,
     STATE_TILE,
     STATE_MATCH,
@@ -91,7 +91,8 @@ module kfd_merge
     STATE_EVICT,
     STATE_WRITE,
     STATE_CLOSE,
-    STATE_READ
+    STATE_READ,
+    STATE_STORE
   } state_t;
 
   function automatic logic [MERGE_ENTRIES-1:0] lowest_entry(input logic [MERGE_ENTRIES-1:0] vector);
@@ -278,7 +279,9 @@ module kfd_merge
   cluster_t                                read_entry;
   logic                                    held_clk;
   content_t                                held_entry;
-  cluster_t                                write_entry;
+  logic                                    write_clk;
+  content_t                                merged_entry;
+  content_t                                write_entry;
   logic                                    member;
   logic                                    sendable;
   logic                                    divider_ready;
@@ -326,9 +329,9 @@ module kfd_merge
       localparam int COLUMN = k < i ? k : k + 1;
 
       always_ff @(posedge clk) begin
-        if (state == STATE_WRITE && allocate && read_select[i])
+        if (state == STATE_STORE && allocate && read_select[i])
           older_other[k] <= entry_valid[COLUMN];
-        else if (state == STATE_WRITE && allocate && read_select[COLUMN])
+        else if (state == STATE_STORE && allocate && read_select[COLUMN])
           older_other[k] <= 1'b0;
       end
 
@@ -351,30 +354,49 @@ module kfd_merge
   always_ff @(posedge held_clk)
     held_entry <= read_entry.content;
 
-  // entry update, the held entry counting as empty on allocation
+  // entry update
+  // the allocation select comes after the sums, so that its wide fanout does not delay the carries
   logic [2*LANDMARKS-1:0][14:0] landmark_sum;
 
   for (genvar coordinate = 0; coordinate < 2 * LANDMARKS; coordinate++) begin : g_landmark_sum
-    assign landmark_sum[coordinate] = (allocate ? 15'd0 : held_entry.sum_landmark[coordinate]) + 15'(current.landmarks[coordinate]);
+    logic [14:0] added;
+
+    kfd_prefix_add #(.WIDTH(15)) u_add (
+      .a   (held_entry.sum_landmark[coordinate]),
+      .b   (15'(current.landmarks[coordinate])),
+      .sum (added)
+    );
+
+    assign landmark_sum[coordinate] = allocate ? 15'(current.landmarks[coordinate]) : added;
   end
 
   always_comb begin
-    write_entry.tile = current.tile;
-    write_entry.level = current.level;
-    write_entry.content.anchor_x = allocate ? current.x : held_entry.anchor_x;
-    write_entry.content.anchor_y = allocate ? current.y : held_entry.anchor_y;
-    write_entry.content.count = (allocate ? 8'd0 : held_entry.count) + 1'b1;
-    write_entry.content.score = allocate || $signed(current.score) > $signed(held_entry.score) ? current.score : held_entry.score;
-    write_entry.content.sum_x = (allocate ? 14'd0 : held_entry.sum_x) + 14'(current.x);
-    write_entry.content.sum_y = (allocate ? 14'd0 : held_entry.sum_y) + 14'(current.y);
-    write_entry.content.sum_landmark = landmark_sum;
+    merged_entry.anchor_x = allocate ? current.x : held_entry.anchor_x;
+    merged_entry.anchor_y = allocate ? current.y : held_entry.anchor_y;
+    merged_entry.count = allocate ? 8'd1 : held_entry.count + 1'b1;
+    merged_entry.score = allocate || $signed(current.score) > $signed(held_entry.score) ? current.score : held_entry.score;
+    merged_entry.sum_x = allocate ? 14'(current.x) : held_entry.sum_x + 14'(current.x);
+    merged_entry.sum_y = allocate ? 14'(current.y) : held_entry.sum_y + 14'(current.y);
+    merged_entry.sum_landmark = landmark_sum;
   end
+
+  // the updated entry is registered and written to its entry in the next
+  // cycle, because the sums and the fanout to every entry do not fit in one
+  kfd_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (state == STATE_WRITE || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk)
+    write_entry <= merged_entry;
 
   for (genvar i = 0; i < MERGE_ENTRIES; i++) begin : g_entry
     logic     entry_clk;
     cluster_t value;
 
-    assign entry_write[i] = state == STATE_WRITE && read_select[i];
+    assign entry_write[i] = state == STATE_STORE && read_select[i];
 
     kfd_clock_gate u_gate (
       .clk       (clk),
@@ -383,8 +405,11 @@ module kfd_merge
       .gated_clk (entry_clk)
     );
 
-    always_ff @(posedge entry_clk)
-      value <= write_entry;
+    always_ff @(posedge entry_clk) begin
+      value.tile <= current.tile;
+      value.level <= current.level;
+      value.content <= write_entry;
+    end
 
     assign entries[i] = value;
   end
@@ -399,7 +424,7 @@ module kfd_merge
   always_ff @(posedge clk) begin
     if (!rst_n)
       entry_valid <= '0;
-    else if (state == STATE_WRITE)
+    else if (state == STATE_STORE)
       entry_valid <= entry_valid | read_select;
     else if (state == STATE_CLOSE && member && !close_wait)
       entry_valid <= entry_valid & ~read_select;
@@ -455,6 +480,9 @@ module kfd_merge
           state <= STATE_WRITE;
         end
         STATE_WRITE: begin
+          state <= STATE_STORE;
+        end
+        STATE_STORE: begin
           state <= STATE_TILE;
         end
         default: begin

@@ -14,6 +14,22 @@ sdc = ["constraints/kfd_refine.func.sdc"]
 name = "shift"
 sdc = ["constraints/kfd_refine.shift.sdc"]
 
+# scan chains take half the period outside, since at the top they join other chains and pins
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# link ports: three quarters of the period outside, against the mean clock arrival
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 75.0]
+output_pct = [0.0, 75.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]

@@ -977,6 +977,7 @@ module kfd_tb;
     rst_n = 1'b0;
     repeat (8) lite_cycle();
     u_sink.hold_low = 1'b0;
+    read_expect(REG_STATUS, 32'h0, STATUS_IDLE | STATUS_BUSY, OKAY);
     lite_cycle();
     rst_n = 1'b1;
     wait_drained(3000);
