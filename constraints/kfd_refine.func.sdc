@@ -23,8 +23,11 @@ foreach master {fakeram_256x128 fakeram_256x64 fakeram7_64x256} {
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
-# the clock port has no driving cell, so that the timing model of the block does not count one
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports -filter "direction == input" {rst_n scan_en scan_in* surv* det_* cfg_*}]
+# the timing views are written without a driving cell on the clock, because write_timing_model would count it into every arc
+if {![info exists ::kfd_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -114,9 +114,14 @@ module kfd_late_lane
   logic [SLOTS-1:0]         occupied;
   logic [SLOTS-1:0]         fill_slot;
   logic [SLOTS-1:0]         free_slot;
-  logic [7:0]               fill_base;
+  logic [7:0]               fill_address;
   logic [7:0]               free_base;
   logic [5:0]               fill_count;
+  logic                     beat_valid;
+  logic [1:0]               beat_kind;
+  logic [DATA_BITS-1:0]     beat_data;
+  logic                     beat_leaves;
+  logic                     beat_clk;
   logic                     header_take;
   logic                     pixel_take;
   logic [LANDMARK_BITS-1:0] header_landmarks;
@@ -137,10 +142,32 @@ module kfd_late_lane
     end
   end
 
-  assign record_ready = rst_n & (filling ? write_cycle
-                                         : (record_kind == SURV_TILE_END || (!loaded && free_slot != '0)));
-  assign header_take = record_valid && record_ready && !filling && record_kind == SURV_HEADER;
-  assign pixel_take = record_valid && record_ready && filling;
+  // every beat waits a cycle in a register, so that record_ready and the
+  // window write both start from flops rather than from kfd_surv_rx's link choice
+  assign beat_leaves = beat_valid && (filling ? write_cycle
+                                              : (beat_kind == SURV_TILE_END || (!loaded && free_slot != '0)));
+  assign record_ready = rst_n && (!beat_valid || beat_leaves);
+  assign header_take = beat_leaves && !filling && beat_kind == SURV_HEADER;
+  assign pixel_take = beat_leaves && filling;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      beat_valid <= 1'b0;
+    else if (record_ready)
+      beat_valid <= record_valid;
+  end
+
+  kfd_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    ((record_valid && record_ready) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_kind <= record_kind;
+    beat_data <= record_data;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -164,21 +191,22 @@ module kfd_late_lane
   always_ff @(posedge clk) begin
     if (header_take) begin
       fill_slot <= free_slot;
-      fill_base <= free_base;
+      fill_address <= free_base;
       fill_count <= '0;
-      header_landmarks <= record_data[HDR_LANDMARK_LSB +: LANDMARK_BITS];
-      header_score <= record_data[HDR_SCORE_LSB +: SCORE_BITS];
-      header_info <= {record_data[HDR_Y_LSB +: 6],
-                      record_data[HDR_X_LSB +: 6], record_data[HDR_LEVEL_LSB +: 4], record_data[HDR_TILE_LSB +: 16]};
+      header_landmarks <= beat_data[HDR_LANDMARK_LSB +: LANDMARK_BITS];
+      header_score <= beat_data[HDR_SCORE_LSB +: SCORE_BITS];
+      header_info <= {beat_data[HDR_Y_LSB +: 6],
+                      beat_data[HDR_X_LSB +: 6], beat_data[HDR_LEVEL_LSB +: 4], beat_data[HDR_TILE_LSB +: 16]};
     end
     else if (pixel_take) begin
+      fill_address <= fill_address + 8'd1;
       fill_count <= fill_count + 6'd1;
     end
   end
 
   assign buffer_write_valid = pixel_take;
-  assign buffer_write_address = fill_base + {2'b00, fill_count};
-  assign buffer_write_data = record_data;
+  assign buffer_write_address = fill_address;
+  assign buffer_write_data = beat_data;
 
   // window context, one entry per window slot
   logic [WINDOW_SLOTS*LANDMARK_BITS-1:0] landmark_contents;
@@ -660,7 +688,7 @@ module kfd_late_lane
     end
   end
 
-  assign idle = occupied == '0;
+  assign idle = occupied == '0 && !beat_valid;
 
   // checks
   logic checks_on;
@@ -672,7 +700,7 @@ module kfd_late_lane
   );
 
   pixel_beats_fill: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
-    !(record_valid && record_ready) || filling == (record_kind == SURV_PIXELS));
+    !beat_leaves || filling == (beat_kind == SURV_PIXELS));
   buffer_port_free: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(buffer_write_valid && buffer_read_valid));
   insert_into_free_slot: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)

@@ -107,8 +107,7 @@ module kfd_refine
   // scan chains are stitched in the netlist
   assign scan_out = '0;
 
-  // core reset at the edge, while outgoing valid and ready fall with the
-  // reset pin itself so that no port offers a transfer once a reset starts
+  // the reset pin arrives late in the cycle, so it drives this edge flop alone
   always_ff @(posedge clk)
     core_rst_n <= rst_n;
 
@@ -117,10 +116,10 @@ module kfd_refine
     surv_valid_q <= core_rst_n ? {surv3_valid, surv2_valid, surv1_valid, surv0_valid} : '0;
     surv_kind_q <= {surv3_kind, surv2_kind, surv1_kind, surv0_kind};
     surv_data_q <= {surv3_data, surv2_data, surv1_data, surv0_data};
-    surv0_ready <= rst_n && core_rst_n && surv_ready_next[0];
-    surv1_ready <= rst_n && core_rst_n && surv_ready_next[1];
-    surv2_ready <= rst_n && core_rst_n && surv_ready_next[2];
-    surv3_ready <= rst_n && core_rst_n && surv_ready_next[3];
+    surv0_ready <= core_rst_n && surv_ready_next[0];
+    surv1_ready <= core_rst_n && surv_ready_next[1];
+    surv2_ready <= core_rst_n && surv_ready_next[2];
+    surv3_ready <= core_rst_n && surv_ready_next[3];
   end
 
   kfd_surv_rx u_surv_rx (
@@ -273,7 +272,7 @@ module kfd_refine
 
   always_ff @(posedge clk) begin
     det_ready_q <= core_rst_n && det_ready;
-    det_valid <= rst_n && core_rst_n && det_launch;
+    det_valid <= core_rst_n && det_launch;
     merge_drop <= core_rst_n && merge_drop_next;
   end
 
@@ -289,13 +288,11 @@ module kfd_refine
 
   // idle while no window, cluster, tile count or record is held
   always_ff @(posedge clk) begin
-    idle <= rst_n
-         && core_rst_n
+    idle <= core_rst_n
          && surv_idle
          && lane_idle
          && merge_idle
-         && det_empty
-         && !det_valid;
+         && det_empty;
   end
 
 endmodule

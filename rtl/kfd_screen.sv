@@ -95,7 +95,7 @@ module kfd_screen
     tile_data_q <= tile_data;
     tile_kind_q <= tile_kind;
     tile_lane_q <= tile_lane;
-    tile_ready <= rst_n && core_rst_n ? tile_ready_next : '0;
+    tile_ready <= core_rst_n ? tile_ready_next : '0;
   end
 
   kfd_link_rx u_link_rx (
@@ -201,7 +201,7 @@ module kfd_screen
 
   always_ff @(posedge clk) begin
     surv_ready_q <= core_rst_n && surv_ready;
-    surv_valid <= rst_n && core_rst_n && surv_launch;
+    surv_valid <= core_rst_n && surv_launch;
   end
 
   kfd_clock_gate u_surv_gate (
@@ -230,15 +230,14 @@ module kfd_screen
 
   always_ff @(posedge clk) begin
     hit_ready_q <= core_rst_n && hit_ready;
-    hit_valid <= rst_n && core_rst_n && hit_launch;
+    hit_valid <= core_rst_n && hit_launch;
     if (hit_launch)
       hit_data <= hit_launch_data;
   end
 
   // idle from the first tile beat until the lanes are done and the links are empty
   always_ff @(posedge clk) begin
-    idle <= rst_n
-         && core_rst_n
+    idle <= core_rst_n
          && &lane_idle
          && link_empty
          && surv_idle

@@ -115,8 +115,7 @@ module kfd_surv_rx
     end
   end
 
-  // accounting events, registered because the late lane's ready already
-  // makes the handover a long path
+  // accounting events
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accept_valid <= 1'b0;

@@ -9,6 +9,7 @@ foreach lib [concat [stdcell_libs $corner {rvt lvt slvt}] $sram_libs] {
   read_liberty $lib
 }
 read_db build/$design/4_place.odb
+set ::kfd_views 1
 read_sdc constraints/$design.func.sdc
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
