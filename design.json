@@ -113,8 +113,7 @@
   "flow": {
     "config": "flow/kfd_top/setup.tcl",
     "sdc": [
-      "constraints/kfd_top.func.sdc",
-      "constraints/kfd_top.shift.sdc"
+      "constraints/kfd_top.func.sdc"
     ]
   },
   "goal": {

@@ -109,8 +109,7 @@
   "flow": {
     "config": "flow/kfd_refine/setup.tcl",
     "sdc": [
-      "constraints/kfd_refine.func.sdc",
-      "constraints/kfd_refine.shift.sdc"
+      "constraints/kfd_refine.func.sdc"
     ]
   },
   "goal": {

@@ -109,8 +109,7 @@
   "flow": {
     "config": "flow/kfd_screen/setup.tcl",
     "sdc": [
-      "constraints/kfd_screen.func.sdc",
-      "constraints/kfd_screen.shift.sdc"
+      "constraints/kfd_screen.func.sdc"
     ]
   },
   "goal": {
