@@ -11,7 +11,8 @@ SYNTH_TCL := flow/common/platform.tcl flow/common/synth.tcl
 FLOORPLAN_TCL := $(PLATFORM_TCL) flow/common/macros.tcl flow/common/scan_swap.tcl flow/common/outline.tcl
 PDN_TCL := $(PLATFORM_TCL) flow/common/pdn_partition.tcl
 PLACE_TCL := $(PLATFORM_TCL) flow/common/macros.tcl flow/common/place.tcl flow/common/checks.tcl \
-  flow/common/scan_enable.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl
+  flow/common/scan_enable.tcl flow/common/module_areas.tcl flow/common/port_registers.tcl \
+  flow/common/scan_stitch.tcl flow/common/spares.tcl
 ABSTRACT_TCL := $(PLATFORM_TCL) flow/common/abstract.tcl
 
 .PHONY: all synth floorplan pdn place abstract images ci-flow check-floorplan check-floorplan-self-test clean FORCE
@@ -62,6 +63,7 @@ $(BUILD)/$(1)/views.sum: $(BUILD)/$(1)/4_place.odb FORCE
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/views.sum
 	LEVEL=$(1) CORNER=ss $(TIME) $(OPENROAD) flow/common/abstract.tcl > $(BUILD)/$(1)/views.ss.log 2>&1
 	LEVEL=$(1) CORNER=ff $(TIME) $(OPENROAD) flow/common/abstract.tcl > $(BUILD)/$(1)/views.ff.log 2>&1
+	LEVEL=$(1) CORNER=tt $(TIME) $(OPENROAD) flow/common/abstract.tcl > $(BUILD)/$(1)/views.tt.log 2>&1
 
 abstract-$(1): $(BUILD)/$(1)/$(1).lef
 .PHONY: abstract-$(1)
@@ -99,3 +101,28 @@ check-floorplan-self-test: place
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+# tests, as continuous integration runs them
+SIGNOFF_JOBS ?= 12
+PYTHON ?= python3
+.PHONY: test test-model test-docs test-signoff test-early
+
+test: test-model test-docs test-signoff ci-flow test-early
+	scripts/check_floorplan.sh --self-test kfd_screen
+
+test-model:
+	$(PYTHON) -m pytest -q model
+
+test-docs:
+	for file in doc/*.rst; do $(PYTHON) -m docutils --halt=warning $$file /dev/null || exit 1; done
+
+# the top's mutants are drawn over every module, the partitions' included
+test-signoff:
+	signoff run signoff/kfd_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-kfd_top -j $(SIGNOFF_JOBS)
+	signoff run signoff/kfd_screen.toml --only lock,design,bench --out $(BUILD)/signoff/ci-kfd_screen -j $(SIGNOFF_JOBS)
+	signoff run signoff/kfd_refine.toml --only lock,design,bench --out $(BUILD)/signoff/ci-kfd_refine -j $(SIGNOFF_JOBS)
+
+test-early: place-kfd_screen synth-kfd_refine synth-kfd_top
+	signoff run signoff/kfd_screen.toml --early $(BUILD)/kfd_screen/4_place.odb --out $(BUILD)/signoff/early-kfd_screen -j $(SIGNOFF_JOBS)
+	signoff run signoff/kfd_refine.toml --early $(BUILD)/kfd_refine/1_synth.v --out $(BUILD)/signoff/early-kfd_refine -j $(SIGNOFF_JOBS)
+	signoff run signoff/kfd_top.toml --early $(BUILD)/kfd_top/1_synth.v --out $(BUILD)/signoff/early-kfd_top -j $(SIGNOFF_JOBS)

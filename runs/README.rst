@@ -161,6 +161,126 @@ routing yet, so there is no DRC count.
      - 
      - 16,136
      - r04_refine_placement
+   * - g
+     - kfd_top
+     - placed
+     - -81
+     - -2.0
+     - -6.5
+     - 
+     - 
+     - 167,816
+     - r05_top_placement
+   * - h
+     - kfd_screen
+     - placed
+     - -78
+     - -0.19
+     - -6.5
+     - 
+     - 
+     - 17,479
+     - r03_screen_placement
+   * - i
+     - kfd_screen
+     - placed
+     - -190
+     - -0.53
+     - 
+     - 
+     - 
+     - 
+     - r03_screen_placement
+   * - i
+     - kfd_refine
+     - placed
+     - -71
+     - -0.26
+     - 
+     - 
+     - 
+     - 
+     - r04_refine_placement
+   * - i
+     - kfd_top
+     - detailed placement failed (DPL-0036)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r05_top_placement
+   * - j
+     - kfd_screen
+     - placed
+     - -139
+     - -0.28
+     - 
+     - 
+     - 
+     - 17,479
+     - r03_screen_placement
+   * - j
+     - kfd_refine
+     - placed
+     - -94
+     - -1.5
+     - 
+     - 
+     - 
+     - 16,214
+     - r04_refine_placement
+   * - j
+     - kfd_top
+     - placement check failed (DPL-0008)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r05_top_placement
+   * - k
+     - kfd_top
+     - placed
+     - -148
+     - -2.4
+     - -6.6
+     - 
+     - 
+     - 169,817
+     - r05_top_placement
+   * - l
+     - kfd_screen
+     - placed
+     - -139
+     - -0.28
+     - -6.5
+     - 
+     - 
+     - 17,479
+     - r03_screen_placement
+   * - l
+     - kfd_refine
+     - placed
+     - -124
+     - -0.17
+     - -6.6
+     - 
+     - 
+     - 16,263
+     - r04_refine_placement
+   * - l
+     - kfd_top
+     - placed
+     - -521
+     - -20.4
+     - -6.5
+     - TOP_OVERFLOW
+     - 
+     - 170,016
+     - r05_top_placement
 
 Run records:
 
@@ -169,6 +289,6 @@ Run records:
 - r03_screen_placement, r04_refine_placement, r05_top_placement: each level's worst paths and their causes.
 - r06_floorplan_check: the floorplan and scan check failing on a damaged database.
 
-Run times on 8 threads, for the latest round: synthesis 25 to 30 s a partition and 18 s for the top, floorplan
-15 s, power grid 60 s (most of it the grid check), placement 6.5 to 7.5 min a partition, views 30 s a corner, and
-placement of the top about 4 min.
+Run times of round l on 8 threads, two levels side by side: synthesis 26 to 32 s a partition and 14 s for the top,
+floorplan 17 s, power grid 68 s (most of it the grid check), placement 6 min a partition, views 14 to 18 s a corner,
+and placement of the top 5 min. The whole of ``make place`` from synthesis takes about 15 minutes.

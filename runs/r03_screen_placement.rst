@@ -47,6 +47,26 @@ figures move with the RTL, which changed between the runs below; each row names 
      - -160
      - -4.7
      - 255
+   * - h
+     - same flow, later RTL
+     - -78
+     - -0.19
+     - 6
+   * - i
+     - output registers moved to their pins
+     - -190
+     - -0.53
+     - 7
+   * - j
+     - only registers with no other load moved
+     - -139
+     - -0.28
+     - 6
+   * - l
+     - same flow and RTL as j
+     - -139
+     - -0.28
+     - 6
 
 Run a could not be read: abc had renamed every flop. Synthesis now runs ``rename -wire`` before mapping, so each
 flop carries its register's name.
@@ -69,6 +89,10 @@ Its 22-bit add was a ripple carry through about twenty cells (MAJx2, OA211, OA31
 The flow caused it: Yosys maps carries as a ripple unless it is given another carry map. Synthesis now takes the
 Kogge-Stone map, for 218 more cells (0.7%).
 
+The output registers of the hit and survivor links (hit_data, surv_data) missed their 206 ps by up to 27 ps. They sat
+with the link logic in the shared channel, 60 to 100 um from the east-edge pins, and were left for repair after the
+clock tree until run i.
+
 Run d also showed the scan enable unbuffered: 7,599 SE pins on one net, with 70 ns of slew. The functional mode holds
 scan_en at zero by case analysis, and repair leaves a constant net alone. For run e the flow lifted that case analysis
 after reading the constraints, so that repair would buffer the net and time the shift paths with the rest (the
@@ -87,13 +111,26 @@ Run g's worst path is an output of the hit link::
 
    hit_valid$_DFF_P_ -> INVx1 (116 ps into 26 um of wire) -> BUFx3 -> hit_valid   -160.1
 
-SDFHx1 has only an inverted output, so every output register drives its port through an inverter, and this one stands
-about 60 um from its pin. Repair after the clock tree is expected to size and move it. The remaining misses are in
-the lanes, from ``readout_shift[0]`` to ``out_data[69]`` (-98 ps) and in 160 bits of the landmark slots. They went back
-to the RTL.
+SDFHx1 has only an inverted output, so every output register drives its port through an inverter, and this one stood
+about 60 um from its pin. The remaining misses were in the lanes, from ``readout_shift[0]`` to ``out_data[69]``
+(-98 ps) and in 160 bits of the landmark slots. They went back to the RTL.
 
-The output registers of the hit and survivor links (hit_data, surv_data) miss their 206 ps by up to 27 ps. They sit
-with the link logic in the shared channel, 60 to 100 um from the east-edge pins. Repair after the clock tree is
-expected to move or size them, so the floorplan stays as it is.
+In run h the RTL had taken the lane paths out, and only six output ports missed, all of them registers left with
+their fan-in in the shared channel::
+
+   surv_valid (output)     205.75  284.22  -78.47 (VIOLATED)
+   hit_data[3] (output)    205.75  254.97  -49.22 (VIOLATED)
+   hit_valid (output)      205.75  248.42  -42.67 (VIOLATED)
+
+For run i the flow moved each output port's driver, and the register behind it when the driver is an inverter or a
+buffer, next to the pin after global placement, and let detailed placement legalize them. The register's own fan-in
+has the whole period, against a quarter for the port. It made the worst port worse (hit_data[3] from -49 to -190 ps):
+that register's output and its inverter also feed the link's own logic, and the move stretched those wires instead::
+
+   hit_data[3]$_DFFE_PP_/QN (17.3 fF, 189 ps) -> INVx2 (15.1 fF, 142 ps) -> BUFx6f -> hit_data[3]   -189.6
+
+From run j only a register whose output and inverter drive the port alone is moved (270 cells). The six ports that
+still miss all have a register that also feeds logic inside. A register of their own for each port, duplicated in
+the RTL, would let them move too; repair after the clock tree can otherwise split their loads.
 
 Global routing of run d on M2 to M6 found no overflow (usage 19%, 406 mm of wire).

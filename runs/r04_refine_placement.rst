@@ -36,6 +36,26 @@ Timed as kfd_screen is, at the slow corner with ideal clocks.
      - -107
      - -40.3
      - 896
+   * - i
+     - output registers moved to their pins, later RTL
+     - -71
+     - -0.26
+     - 15
+   * - j
+     - only registers with no other load moved, later RTL
+     - -94
+     - -1.5
+     - 37
+   * - k
+     - same flow, later RTL
+     - -95
+     - -0.19
+     - 2
+   * - l
+     - same flow, later RTL
+     - -124
+     - -0.17
+     - 5
 
 In run b the merge table's read index drove every entry's write-back through a 16-way select::
 
@@ -61,3 +81,14 @@ This went back to the RTL.
 The link strip above the memory columns is 62 um tall, and the channel between the columns is 41 um wide, wider than
 the plan's because the block holds twice its estimated cells. Global routing of run d on M2 to M6 found no overflow
 (usage 22%, 488 mm of wire).
+
+Runs i and j follow kfd_screen's handling of the output registers (see its record). In run j the misses are again at
+the edge: surv3_ready (-94 ps), det_valid (-55 ps) and idle, whose registers also feed logic inside, the registers of
+surv0_ready and surv2_ready (-87 ps), and the address of the second window buffer (-86 ps).
+
+In run k only surv1_ready and surv3_ready miss (-95 and -93 ps). Each ready register also feeds the skid buffer's
+own logic, so the flow leaves it with that logic, 60 um or more from the east-edge pins.
+
+In run l the worst miss is the idle output (-124 ps), whose register also feeds logic inside, then
+u_merge.write_entry[104] (-35 ps) and merge_drop (-2 ps).
+

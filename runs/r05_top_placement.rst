@@ -66,11 +66,26 @@ Timing
      - -81
      - -2.0
      - 68
-   * - h
-     - result port fenced in the south-east strip
-     - RESULT_H_WNS
-     - RESULT_H_TNS
-     - RESULT_H_FAIL
+   * - i
+     - result port fenced, exclusive
+     - DPL-0036
+     - 
+     - 
+   * - j
+     - result port in an inclusive fence, buffers joined to it
+     - DPL-0008
+     - 
+     - 
+   * - k
+     - no fence, output registers moved to their pins
+     - -148
+     - -2.4
+     - 94
+   * - l
+     - result port moved into the south-east strip
+     - -521
+     - -20.4
+     - 179
 
 In run c the top's scan inputs missed by 197 ps on their way into the partitions, because both levels gave half the
 period to the ports. The top's scan ports now take a fifth.
@@ -84,4 +99,32 @@ some as far up as the top region, and det_data still missed by 77 ps::
 
    u_det_port/det_data[38]$_DFF_P_ -> BUFx5 -> BUFx3 -> BUFx3 (179 ps of wire) -> INVx1 -> BUFx2 -> det_data[38]   -76.9
 
-For run h the region is exclusive and its cells are members of a group, which is how the placers take a fence.
+Two fences followed. In run i the region was exclusive and its cells members of a group. Detailed placement then
+failed on 337 cells (DPL-0036): repair buffers that stood in the fence without belonging to it, and long-wire buffers
+that repair had put over u_screen3, more than 27 um from any row. In run j the region was inclusive, every cell that
+stood in it joined the group before legalization, and the displacement limit was raised to 100 um. Legalization then
+finished, but 162 members stayed outside the region and the placement check failed::
+
+   [WARNING DPL-0008] Region placement check failed (162).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The global placer spreads a group past its region, and the detailed placer does not bring the members back, even when
+they are moved into the box first. Run k therefore had no fence, and 56 det_data outputs missed by up to 148 ps. Their
+registers hold the record while det_ready is low, so each also feeds its own hold mux, and the flow's move of output
+registers left them 300 um from the pins::
+
+   u_det_port/det_data[127]$_DFF_P_ -> INVx4 -> BUFx6f x2 -> BUFx16f (139 ps of wire) -> ... -> det_data[127]   -147.9
+
+For run l the flow moves every cell of kfd_det_port into the south-east strip after global placement, keeping their
+relative places, and detailed placement legalizes them there. The det_ outputs then meet with 219 ps to spare, and so
+does the link from the refinement engine. The new worst path is the core reset, which runs from its synchronizer in
+the south-west strip to every register of the result port in one cycle::
+
+   u_core_reset.delay1$_DFF_P_ -> NOR2 -> AOI21 -> 8 buffers across the die -> u_det_port/counted$_SDFF_PN0_   -521.2
+
+A local copy of the reset in the result port, one register more, was reported to the RTL. The 100 um displacement
+limit stays, for the long-wire buffers over the partitions.
+
+The other misses of run l are the tile links' data registers (``g_engine[*].u_tile_tx.tile_data``, 97 endpoints),
+fed from the dealer's beat_ready through eight levels and a buffer with 28 loads, and were reported to the RTL.
+

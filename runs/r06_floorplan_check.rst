@@ -27,6 +27,13 @@ The same database undamaged passes::
    check-floorplan: chain 3, 3160 flops
    check-floorplan: kfd_refine passed
 
+At the top the turned macro is u_refine, so the same run also reports the channels around it, the pins whose span it
+sets and the keep-out (323 findings in all).
+
+The first version of the channel check measured every pair of partitions that face each other, and failed the good
+top on the 133 um between u_screen0 and u_screen1, across the centre column. It now measures the gap to the nearest
+partition east and north only, which gives the five channels of the plan (11.47 to 11.54 um).
+
 The first version of the chain trace stopped at the first buffer that repair had put on a chain, and failed three of
 the four chains of a good database. It now follows buffers up to eight deep.
 

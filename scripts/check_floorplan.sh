@@ -16,8 +16,8 @@ for level in "$@"; do
       echo "check-floorplan: self-test of $level found no fault"
       status=1
     else
-      grep "check-floorplan: FAIL" $log.self
-      echo "check-floorplan: self-test of $level caught the injected faults"
+      grep "check-floorplan: FAIL" $log.self | head -10
+      echo "check-floorplan: self-test of $level caught the injected faults ($(grep -c 'check-floorplan: FAIL' $log.self) findings)"
     fi
     continue
   fi

@@ -219,20 +219,28 @@ if {$level eq "kfd_top"} {
   foreach name {u_screen0 u_screen1 u_screen2 u_screen3 u_refine} {
     lappend partition_boxes $name [[$block findInst $name] getBBox]
   }
+  # a channel is the gap to the nearest partition east or north that faces the same span
   foreach {name box} $partition_boxes {
+    set nearest_x {}
+    set nearest_y {}
     foreach {other other_box} $partition_boxes {
-      if {$name eq $other} {
-        continue
-      }
       set gap_x [expr {[$other_box xMin] - [$box xMax]}]
       set gap_y [expr {[$other_box yMin] - [$box yMax]}]
-      set overlap_x [expr {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]}]
-      set overlap_y [expr {[$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]}]
-      if {$overlap_y && $gap_x >= 0 && [microns $gap_x] > $max_channel} {
-        fail [format "channel from %s to %s is %.2f um wide" $name $other [microns $gap_x]]
+      if {$gap_x >= 0 && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend nearest_x [list $gap_x $other]
       }
-      if {$overlap_x && $gap_y >= 0 && [microns $gap_y] > $max_channel} {
-        fail [format "channel from %s to %s is %.2f um wide" $name $other [microns $gap_y]]
+      if {$gap_y >= 0 && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]} {
+        lappend nearest_y [list $gap_y $other]
+      }
+    }
+    foreach candidates [list $nearest_x $nearest_y] {
+      if {[llength $candidates]} {
+        lassign [lindex [lsort -integer -index 0 $candidates] 0] gap other
+        if {[microns $gap] > $max_channel} {
+          fail [format "channel from %s to %s is %.2f um wide" $name $other [microns $gap]]
+        } else {
+          puts [format "check-floorplan: channel from %s to %s, %.2f um" $name $other [microns $gap]]
+        }
       }
     }
   }

@@ -30,6 +30,8 @@ write_db build/$design/4_1_global.odb
 # constraint and supply checks
 source flow/common/checks.tcl
 
+source flow/common/module_areas.tcl
+source flow/common/port_registers.tcl
 source flow/common/scan_stitch.tcl
 if {$eco_module ne ""} {
   source flow/common/spares.tcl
@@ -39,7 +41,10 @@ if {$eco_module ne ""} {
 estimate_parasitics -placement
 repair_design
 global_connect
-detailed_placement
+
+# Repair buffers long wires over the partitions at the top, and those buffers must move up to a channel's width
+# and half a partition to find a row.
+detailed_placement -max_displacement {100 100}
 optimize_mirroring
 check_placement -verbose
 

@@ -88,19 +88,6 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
-# The result port fills the south-east strip beside the det_ pins, fenced, since the stream's 360 ps budget leaves no
-# time for a wire from the refinement engine. The placers honour a region only through a group.
-set region [odb::dbRegion_create $block det_port]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [ord::microns_to_dbu $east_x] $margin [expr {[$die xMax] - $margin}] \
-  [ord::microns_to_dbu [expr {$south_strip - $core_margin}]]
-set group [odb::dbGroup_create $region det_port]
-foreach inst [$block getInsts] {
-  if {[string match {u_det_port/*} [$inst getName]]} {
-    $group addInst $inst
-  }
-}
-
 # rows, taps and room for hold buffers
 set macro_halo 1.0
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo

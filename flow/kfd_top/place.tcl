@@ -7,4 +7,14 @@ set place_density 0.60
 set scan_groups {clk {0 1 2} lite_clk {3}}
 set eco_module {}
 
+# the result port stands in the south-east strip, under the south-east engine and beside the det_ pins
+proc south_east_strip {} {
+  set block [ord::get_db_block]
+  set engine [[$block findInst u_screen3] getBBox]
+  set die [$block getDieArea]
+  set margin [ord::microns_to_dbu 1.08]
+  return [list [$engine xMin] [expr {[$die yMin] + $margin}] [expr {[$die xMax] - $margin}] [expr {[$engine yMin] - $margin}]]
+}
+set module_areas {u_det_port/* south_east_strip}
+
 source flow/common/place.tcl
