@@ -56,3 +56,33 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by location after synthesis, and scan_en and test_mode are low in functional mode"
+
+# scan chains at the top take a fifth of the period outside, since the partitions' chains take half of theirs
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+# the interrupt is a lite_clk output with the AXI4-Lite budget
+[[timing.port]]
+name = "irq"
+output_ns = [0.0, 0.850]
+
+# shift mode keeps the functional port budgets as absolute delays
+[[timing.port]]
+name = "m_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "det_*"
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 0.850]
+output_ns = [0.0, 0.850]

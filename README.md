@@ -10,7 +10,31 @@ The design is not signed off. The RTL, its testbench, the constraints and the fl
 
 Each figure names the run that made it (a record in `runs/`) and the commit it was made on.
 
-TABLE
+| target | specification | result | run, commit |
+|---|---|---|---|
+| clock | 943 ps (clk), 1,886 ps (lite_clk), 10 ns in shift | constraints at these periods, 40 ps port skew between clk and lite_clk added as uncertainty | early constraint check of every level, `.ci/run` on 457faab |
+| macros | 50 | 50 (4 x 10 in kfd_screen, 8 in kfd_refine, 2 at the top) | r07_integration_round, 457faab |
+| cells | about 118,000 (22,000, 19,000, 11,000) | 188,644 at synthesis (kfd_screen 34,307 each, kfd_refine 35,871, kfd_top 15,545 of its own); the estimates are corrected, nothing padded or cut | r07_integration_round, 457faab |
+| utilization of the partitions | 53% | 52.96% in both | r07_integration_round, 457faab |
+| outline | rectangle of about 1.2:1 | 512.4 x 406.6 um (1.26:1); kfd_screen 189.2 x 176.0 um, kfd_refine 110.1 x 280.3 um | r07_integration_round, 457faab |
+| channels between partitions | at most 12 um | 11.47 to 11.54 um | r07_integration_round, 457faab |
+| keep-out | 40 x 40 um at the south-west corner, no cells or metal | empty, power included | r07_integration_round, 457faab |
+| placed setup at SS, ideal clocks | within 47 ps of the period at placement | missed: kfd_screen -144 ps, kfd_refine -124 ps (output port registers left far from their pins), kfd_top -661 ps (core reset and record counters across the die) | r07_integration_round, 457faab |
+| setup and hold at SS and FF after the clock tree, 30 and 8 ps uncertainty, 5% OCV | no negative slack | not run yet | |
+| SLVT share | at most 32% of cells per block | 0% (RVT and LVT only) | r07_integration_round, 457faab |
+| static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | not run yet | |
+| DRC, LVS | clean | not run yet | |
+| testbench | twelve self-checking runs | all pass; 53 to 65 s of run time on a loaded machine, over the 40 s aimed at | `.ci/run` on 457faab |
+| mutants | 26 of 30 and 14 of 20 caught | passed; one control survivor (`kfd_cfg_bus` request_q stuck at 0) | `.ci/run` on 457faab |
+| tile_cycles | at most the larger of 400 and 300 per early survivor (960 for the workload case) | 872 | `.ci/run` on 457faab |
+
+## Open work
+
+- Placed setup misses at every level. In the partitions only output-port paths fail, because the registers behind `surv_valid`, `hit_data` and `idle` are left far from their pins; at the top the core reset and the record counters cross the die in one cycle. The causes and fixes are in `runs/r07_integration_round.rst`.
+- Clock trees, hold repair, routing, GDS, the full sign-off run, flat timing over both levels, the scan shift simulation and the four-state simulation are not done yet. No `signoff/pending` list exists yet, because no full sign-off run has been made.
+- The twelve bench runs take 53 to 65 s together on a loaded machine, over the 40 s that the sign-off command aims at, which slows its gate-level and mutant checks.
+- One control mutant survives (`kfd_cfg_bus`, `request_q` stuck at 0) and needs a better test.
+- The synthesized cell counts are 56% (kfd_screen), 89% (kfd_refine) and 41% (kfd_top) above the plan's estimates; the merge table and the survivor skid buffers hold most of kfd_refine's flops.
 
 ## Running
 
