@@ -12,7 +12,7 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| clock | 943 ps (clk), 1,886 ps (lite_clk), 10 ns in shift | constraints at these periods, 40 ps port skew between clk and lite_clk added as uncertainty | early constraint check of every level, `.ci/run` on 457faab |
+| clock | 943 ps (clk), 1,886 ps (lite_clk), 10 ns in shift | constraints at these periods, 40 ps port skew between clk and lite_clk added as uncertainty | early constraint check of every level: kfd_screen and kfd_refine in `.ci/run` on 457faab, kfd_top on 26afd6c |
 | macros | 50 | 50 (4 x 10 in kfd_screen, 8 in kfd_refine, 2 at the top) | r07_integration_round, 457faab |
 | cells | about 118,000 (22,000, 19,000, 11,000) | 188,644 at synthesis (kfd_screen 34,307 each, kfd_refine 35,871, kfd_top 15,545 of its own); the estimates are corrected, nothing padded or cut | r07_integration_round, 457faab |
 | utilization of the partitions | 53% | 52.96% in both | r07_integration_round, 457faab |
