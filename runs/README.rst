@@ -277,10 +277,56 @@ routing yet, so there is no DRC count.
      - -521
      - -20.4
      - -6.5
-     - TOP_OVERFLOW
+     - not converged
      - 
      - 170,016
      - r05_top_placement
+   * - m
+     - kfd_screen
+     - placed
+     - -144
+     - -0.45
+     - -6.6
+     - 
+     - 
+     - 
+     - r07_integration_round
+   * - m
+     - kfd_refine
+     - placed
+     - -124
+     - -0.17
+     - -6.6
+     - 
+     - 
+     - 
+     - r07_integration_round
+   * - m
+     - kfd_top
+     - placed
+     - -661
+     - -19.9
+     - -6.5
+     - 
+     - 
+     - 
+     - r07_integration_round
+
+Global routing of the top of round l on M2 to M7, with the platform's 0.25 layer adjustment, still had overflow after
+19 of its 50 extra iterations (25 minutes) and was stopped. The partitions of run d routed without overflow. The
+top's channels, 11.5 um wide, carry the four tile links, the four survivor links and the configuration bus, and
+this is the first place to look when the top is routed.
+
+The early sign-off run on the placed databases of round l gave SIGNOFF PARTIAL for kfd_screen and kfd_refine (lock,
+placement, exceptions, constrained and sdc passed). For kfd_top the sdc check failed, because its sign-off
+configuration gives no budget for ports that the constraints delay::
+
+   fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 21 more: no [[timing.port]] gives input_ns
+   fail output_delay/func: irq: no [[timing.port]] gives output_ns (the SDC has [0, 0.85] ns as written at SS)
+   fail input_delay/shift: det_ready: no [[timing.port]] gives input_ns (the SDC has [0, 0.36] ns as written at SS)
+
+The scan ports take a fifth of the period and irq takes 850 ps on lite_clk, and in the shift mode every port keeps
+its functional delay. Those entries were then added to the configuration, and the early run of kfd_top passed its sdc check (21 of 21 items).
 
 Run records:
 
@@ -288,6 +334,7 @@ Run records:
 - r02_hold_room: why the room beside the memory pins is a soft blockage.
 - r03_screen_placement, r04_refine_placement, r05_top_placement: each level's worst paths and their causes.
 - r06_floorplan_check: the floorplan and scan check failing on a damaged database.
+- r07_integration_round: all levels rebuilt from a clean checkout, with the figures that the README quotes.
 
 Run times of round l on 8 threads, two levels side by side: synthesis 26 to 32 s a partition and 14 s for the top,
 floorplan 17 s, power grid 68 s (most of it the grid check), placement 6 min a partition, views 14 to 18 s a corner,

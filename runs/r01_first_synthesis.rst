@@ -78,5 +78,6 @@ The partitions keep the plan's aspect ratios and grow with their cells. The die 
 channels, so it is 12% wider and 9% taller than planned, and the top region above the refinement engine is
 109.4 x 112.7 um.
 
-Later RTL moved the counts a little (kfd_screen 31,650, kfd_refine 35,901, kfd_top 14,958 on the next full run); the
-outlines follow each synthesis.
+The outlines follow each synthesis. With the RTL of the last round (run l) the counts were 34,295 for kfd_screen,
+35,863 for kfd_refine and 15,538 for kfd_top, and the outlines 189.2 x 176.0 um, 110.1 x 280.3 um and a die of
+512.4 x 406.6 um, both partitions at 53.0%.

@@ -28,7 +28,7 @@ the grid was built found none. The project's floorplan check repeats that count 
 Unconstrained endpoints
 -----------------------
 
-The placement stops at its constraint check::
+Placement stopped at its constraint check in runs c and d::
 
    Warning: There are 3 unconstrained endpoints.
      u_det_port.in_data[124]$_DFF_P_/D
@@ -127,4 +127,13 @@ limit stays, for the long-wire buffers over the partitions.
 
 The other misses of run l are the tile links' data registers (``g_engine[*].u_tile_tx.tile_data``, 97 endpoints),
 fed from the dealer's beat_ready through eight levels and a buffer with 28 loads, and were reported to the RTL.
+
+Congestion
+----------
+
+Global routing of run l on M2 to M7 (platform layer adjustment 0.25) did not converge: it was still removing overflow
+after 19 of 50 extra iterations and 25 minutes, and was stopped. The channels are 11.5 um wide and carry 4 x 135
+tile-link wires out of the top region, 4 x 131 survivor-link wires into the refinement engine and the configuration
+bus to every partition, while M7 over the partitions runs north and south only. Where the overflow sits was not
+read yet.
 

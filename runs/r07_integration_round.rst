@@ -3,9 +3,11 @@ Integration round on a clean checkout
 
 All three levels were rebuilt with ``make -j2 place`` from a clean clone of commit 457faab, with nothing carried over
 from earlier builds. Timing is at the slow corner (0.63 V, 100 C) with ideal clocks, 5% OCV on cells and nets and
-10% on the memories; hold is at the fast corner before any hold repair. The same commit passed ``.ci/run`` on a
-second clean clone (lock, design, bench and mutants of kfd_top, lock, design and bench of both partitions, the flow
-of kfd_screen through placement with the floorplan check, and the early constraint check of every level).
+10% on the memories; hold is at the fast corner before any hold repair. The same commit went through ``.ci/run`` on a
+second clean clone: lock, design, bench and mutants of kfd_top, lock, design and bench of both partitions, the flow of
+kfd_screen through placement with the floorplan check, and the early constraint checks of both partitions passed. The
+early check of kfd_top failed on ports that its configuration gave no budget (scan, irq, and every port in shift
+mode); the budgets were added in the next commit and that check then passed.
 
 .. list-table::
    :header-rows: 1
