@@ -31,6 +31,7 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 ## Open work
 
 - Placed setup misses at every level. In the partitions only output-port paths fail, because the registers behind `surv_valid`, `hit_data` and `idle` are left far from their pins; at the top the core reset and the record counters cross the die in one cycle. The causes and fixes are in `runs/r07_integration_round.rst`.
+- A trial global route of the placed top still had overflow after 25 minutes and was stopped; the 11.5 um channels carry the four tile links, the four survivor links and the configuration bus (runs/README.rst, round l). The partitions routed globally without overflow (round d).
 - Clock trees, hold repair, routing, GDS, the full sign-off run, flat timing over both levels, the scan shift simulation and the four-state simulation are not done yet. No `signoff/pending` list exists yet, because no full sign-off run has been made.
 - The twelve bench runs take 53 to 65 s together on a loaded machine, over the 40 s that the sign-off command aims at, which slows its gate-level and mutant checks.
 - One control mutant survives (`kfd_cfg_bus`, `request_q` stuck at 0) and needs a better test.
