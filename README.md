@@ -12,7 +12,7 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| clock | 943 ps (clk), 1,886 ps (lite_clk), 10 ns in shift | constraints at these periods, 40 ps port skew between clk and lite_clk added as uncertainty | early constraint check of every level: kfd_screen and kfd_refine in `.ci/run` on 457faab, kfd_top on 26afd6c |
+| clock | 943 ps (clk), 1,886 ps (lite_clk), 10 ns in shift | constraints at these periods, 40 ps port skew between clk and lite_clk added as uncertainty | early constraint check of every level, `.ci/run` on 2b12d00 |
 | macros | 50 | 50 (4 x 10 in kfd_screen, 8 in kfd_refine, 2 at the top) | r07_integration_round, 457faab |
 | cells | about 118,000 (22,000, 19,000, 11,000) | 188,644 at synthesis (kfd_screen 34,307 each, kfd_refine 35,871, kfd_top 15,545 of its own); the estimates are corrected, nothing padded or cut | r07_integration_round, 457faab |
 | utilization of the partitions | 53% | 52.96% in both | r07_integration_round, 457faab |
@@ -24,9 +24,9 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 | SLVT share | at most 32% of cells per block | 0% (RVT and LVT only) | r07_integration_round, 457faab |
 | static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | not run yet | |
 | DRC, LVS | clean | not run yet | |
-| testbench | twelve self-checking runs | all pass; 53 to 65 s of run time on a loaded machine, over the 40 s aimed at | `.ci/run` on 457faab |
-| mutants | 26 of 30 and 14 of 20 caught | passed; one control survivor (`kfd_cfg_bus` request_q stuck at 0) | `.ci/run` on 457faab |
-| tile_cycles | at most the larger of 400 and 300 per early survivor (960 for the workload case) | 872 | `.ci/run` on 457faab |
+| testbench | twelve self-checking runs | all pass; 53 to 65 s of run time on a loaded machine, over the 40 s aimed at | `.ci/run` on 457faab and 2b12d00 |
+| mutants | 26 of 30 and 14 of 20 caught | passed; one control survivor (`kfd_cfg_bus` request_q stuck at 0) | `.ci/run` on 457faab and 2b12d00 |
+| tile_cycles | at most the larger of 400 and 300 per early survivor (960 for the workload case) | 872 | `.ci/run` on 457faab and 2b12d00 |
 
 ## Open work
 
