@@ -14,8 +14,8 @@ module kfd_det_port
   output logic [DATA_BITS-1:0] det_data,
 
   output logic                 empty,
-  output logic [31:0]          detections,
-  output logic [31:0]          evictions
+  output logic                 taken,
+  output logic                 taken_evicted
 );
 
   localparam int DEPTH = LINK_SLACK;
@@ -32,10 +32,6 @@ module kfd_det_port
   logic [2:0]                       count;
   logic                             load;
   logic                             output_clk;
-  logic                             taken;
-  logic                             taken_evicted;
-  logic                             counted;
-  logic                             counted_evicted;
 
   // link input registers
   always_ff @(posedge clk) begin
@@ -134,40 +130,16 @@ module kfd_det_port
   // the queue never overflows
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(in_valid && !load && (count == 3'(DEPTH))));
 
-  // DETECTIONS and EVICTIONS count records taken at the pins
-  // a second stage lets the flops on det_ready stay at the east edge, away
-  // from the counters
+  // records taken at the pins, for the DETECTIONS and EVICTIONS counters
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       taken <= 1'b0;
       taken_evicted <= 1'b0;
-      counted <= 1'b0;
-      counted_evicted <= 1'b0;
     end
     else begin
       taken <= det_valid && det_ready;
       taken_evicted <= det_valid && det_ready && det_data[DET_EVICTED];
-      counted <= taken;
-      counted_evicted <= taken_evicted;
     end
   end
-
-  kfd_counter u_detections (
-    .clk        (clk),
-    .clear      (!rst_n),
-    .load       (1'b0),
-    .load_value ('0),
-    .step       (counted),
-    .value      (detections)
-  );
-
-  kfd_counter u_evictions (
-    .clk        (clk),
-    .clear      (!rst_n),
-    .load       (1'b0),
-    .load_value ('0),
-    .step       (counted_evicted),
-    .value      (evictions)
-  );
 
 endmodule

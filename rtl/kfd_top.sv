@@ -49,7 +49,19 @@ module kfd_top
   output logic [DATA_BITS-1:0]     det_data
 );
 
-  logic                             core_rst_n;
+  // one copy of the core reset for each region that it reaches
+  localparam int RESET_JOB      = 0;
+  localparam int RESET_CFG_BUS  = 1;
+  localparam int RESET_FETCH    = 2;
+  localparam int RESET_STAGING  = 3;
+  localparam int RESET_DEALER   = 4;
+  localparam int RESET_LINK     = 5;
+  localparam int RESET_SCREEN   = RESET_LINK + ENGINES;
+  localparam int RESET_REFINE   = RESET_SCREEN + ENGINES;
+  localparam int RESET_DET_PORT = RESET_REFINE + 1;
+  localparam int RESET_COPIES   = RESET_DET_PORT + 1;
+
+  logic [RESET_COPIES-1:0]          core_rst_n;
   logic                             lite_core_rst_n;
   logic                             noc_core_rst_n;
 
@@ -132,9 +144,15 @@ module kfd_top
   logic                             merge_drop;
   logic                             refine_idle;
   logic                             det_empty;
+  logic                             det_taken;
+  logic                             det_taken_evicted;
+  logic                             counted;
+  logic                             counted_evicted;
 
   // reset synchronizers
-  kfd_reset_sync u_core_reset (
+  kfd_reset_sync #(
+    .COPIES (RESET_COPIES)
+  ) u_core_reset (
     .clk         (clk),
     .reset_pin_n (rst_n),
     .test_mode   (test_mode),
@@ -200,7 +218,7 @@ module kfd_top
   // job and status
   kfd_job u_job (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[RESET_JOB]),
     .scan_en       (scan_en),
     .start_request (start_request),
     .hold          (hold),
@@ -230,7 +248,7 @@ module kfd_top
   // configuration bus
   kfd_cfg_bus u_cfg_bus (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[RESET_CFG_BUS]),
     .scan_en       (scan_en),
     .model_request (model_request),
     .model_refine  (model_refine),
@@ -248,7 +266,7 @@ module kfd_top
   // tile fetch and staging
   kfd_fetch u_fetch (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_rst_n[RESET_FETCH]),
     .noc_rst_n       (noc_core_rst_n),
     .scan_en         (scan_en),
     .m_axi_arid      (m_axi_arid),
@@ -279,7 +297,7 @@ module kfd_top
 
   kfd_staging u_staging (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_rst_n[RESET_STAGING]),
     .scan_en      (scan_en),
     .claim        (claim),
     .claim_half   (claim_half),
@@ -300,7 +318,7 @@ module kfd_top
   // dealer and engine links
   kfd_dealer u_dealer (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_n[RESET_DEALER]),
     .scan_en     (scan_en),
     .busy        (busy),
     .hold        (hold_q),
@@ -327,7 +345,7 @@ module kfd_top
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     kfd_tile_tx u_tile_tx (
       .clk        (clk),
-      .rst_n      (core_rst_n),
+      .rst_n      (core_rst_n[RESET_LINK + e]),
       .scan_en    (scan_en),
       .send_valid (send_valid[e]),
       .send_kind  (send_kind[e]),
@@ -343,7 +361,7 @@ module kfd_top
 
     kfd_hit_rx u_hit_rx (
       .clk       (clk),
-      .rst_n     (core_rst_n),
+      .rst_n     (core_rst_n[RESET_LINK + e]),
       .hit_valid (hit_valid[e]),
       .hit_ready (hit_ready[e]),
       .hit_data  (hit_data[e]),
@@ -355,7 +373,7 @@ module kfd_top
   // screening engines
   kfd_screen u_screen0 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_rst_n[RESET_SCREEN]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[7:4]),
     .scan_out   (scan_out[7:4]),
@@ -379,7 +397,7 @@ module kfd_top
 
   kfd_screen u_screen1 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_rst_n[RESET_SCREEN + 1]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[11:8]),
     .scan_out   (scan_out[11:8]),
@@ -403,7 +421,7 @@ module kfd_top
 
   kfd_screen u_screen2 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_rst_n[RESET_SCREEN + 2]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[15:12]),
     .scan_out   (scan_out[15:12]),
@@ -427,7 +445,7 @@ module kfd_top
 
   kfd_screen u_screen3 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_rst_n[RESET_SCREEN + 3]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[19:16]),
     .scan_out   (scan_out[19:16]),
@@ -452,7 +470,7 @@ module kfd_top
   // refinement engine, whose survivor inputs take the engines' links as they are
   kfd_refine u_refine (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_n[RESET_REFINE]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[23:20]),
     .scan_out    (scan_out[23:20]),
@@ -484,18 +502,50 @@ module kfd_top
 
   // result stream
   kfd_det_port u_det_port (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .record_valid (record_valid),
-    .record_ready (record_ready),
-    .record_data  (record_data),
-    .det_valid    (det_valid),
-    .det_ready    (det_ready),
-    .det_data     (det_data),
-    .empty        (det_empty),
-    .detections   (detections),
-    .evictions    (evictions)
+    .clk           (clk),
+    .rst_n         (core_rst_n[RESET_DET_PORT]),
+    .scan_en       (scan_en),
+    .record_valid  (record_valid),
+    .record_ready  (record_ready),
+    .record_data   (record_data),
+    .det_valid     (det_valid),
+    .det_ready     (det_ready),
+    .det_data      (det_data),
+    .empty         (det_empty),
+    .taken         (det_taken),
+    .taken_evicted (det_taken_evicted)
+  );
+
+  // DETECTIONS and EVICTIONS
+  // The result port stands at the east edge and the registers at the north, so the record pulses take a cycle of
+  // their own across the die and the counters stand beside the registers.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n[RESET_JOB]) begin
+      counted <= 1'b0;
+      counted_evicted <= 1'b0;
+    end
+    else begin
+      counted <= det_taken;
+      counted_evicted <= det_taken_evicted;
+    end
+  end
+
+  kfd_counter u_detections (
+    .clk        (clk),
+    .clear      (!core_rst_n[RESET_JOB]),
+    .load       (1'b0),
+    .load_value ('0),
+    .step       (counted),
+    .value      (detections)
+  );
+
+  kfd_counter u_evictions (
+    .clk        (clk),
+    .clear      (!core_rst_n[RESET_JOB]),
+    .load       (1'b0),
+    .load_value ('0),
+    .step       (counted_evicted),
+    .value      (evictions)
   );
 
   // the flow stitches the top's own chains

@@ -1,4 +1,4 @@
-set_thread_count 8
+set_thread_count $threads
 
 # timing views: slow corner for setup, fast corner for hold
 define_corners ss ff

@@ -32,6 +32,9 @@ source flow/common/checks.tcl
 
 source flow/common/module_areas.tcl
 source flow/common/port_registers.tcl
+if {[llength $split_around] > 0} {
+  source flow/common/split_nets.tcl
+}
 source flow/common/scan_stitch.tcl
 if {$eco_module ne ""} {
   source flow/common/spares.tcl
@@ -44,6 +47,11 @@ global_connect
 
 # Repair buffers long wires over the partitions at the top, and those buffers must move up to a channel's width
 # and half a partition to find a row.
+detailed_placement -max_displacement {100 100}
+
+# setup repair on the legal placement, then the few moved cells legalized again
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 10
 detailed_placement -max_displacement {100 100}
 optimize_mirroring
 check_placement -verbose

@@ -1,6 +1,7 @@
-# An output port keeps only a quarter of the period inside the block, so the register behind it and the inverter
-# that its QN needs are moved next to the pin. Timing-driven placement left them with their fan-in, up to 100 um away.
-# A register whose output also feeds logic inside stays where it is, because the move would stretch that wire instead.
+# A link port keeps only a quarter of the period inside the block, so the register behind an output is moved next
+# to the pin with the buffers and inverters between them, and so are the few registers that an input reaches through
+# at most three gates. Timing-driven placement left such registers with their other loads, up to 200 um away.
+# Those other loads have the whole period.
 set block [ord::get_db_block]
 set inset [ord::microns_to_dbu 3.0]
 set die [$block getDieArea]
@@ -20,30 +21,94 @@ foreach bterm [$block getBTerms] {
   set x [expr {max([$die xMin] + $inset, min([$die xMax] - $inset, $x))}]
   set y [expr {max([$die yMin] + $inset, min([$die yMax] - $inset, $y))}]
 
-  # the driver, and the flop behind it when the driver is an inverter or a buffer, each with no other load
+  # back from the pin through buffers and inverters to a register
   set chain {}
+  set register ""
   set net [$bterm getNet]
-  for {set depth 0} {$depth < 2 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || [$driver isFixed] || [llength [$net getITerms]] > $depth + 1} {
-      set chain {}
+    if {$driver eq "" || [$driver isFixed] || [$driver isBlock]} {
       break
     }
-    lappend chain $driver
     set master [[$driver getMaster] getName]
+    if {[string match {SDF*} $master] || [string match {DFF*} $master]} {
+      set register $driver
+      break
+    }
     if {![string match {INV*} $master] && ![string match {BUF*} $master]} {
       break
     }
+    lappend chain $driver
     set net [[$driver findITerm A] getNet]
   }
-  foreach inst $chain {
+  if {$register eq ""} {
+    continue
+  }
+  foreach inst [concat $chain [list $register]] {
     $inst setLocation $x $y
     incr moved
   }
 }
-puts "port registers: $moved cells moved to their output pins"
+
+# inputs: the registers within three gates of the pin, when there are at most four of them
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set pin [lindex [$bterm getBPins] 0]
+  if {$pin eq "" || [llength [$pin getBoxes]] == 0} {
+    continue
+  }
+  set box [lindex [$pin getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {max([$die xMin] + $inset, min([$die xMax] - $inset, $x))}]
+  set y [expr {max([$die yMin] + $inset, min([$die yMax] - $inset, $y))}]
+
+  set gates {}
+  set registers {}
+  set nets [list [$bterm getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {[$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$inst isFixed] || [$master isBlock] || [string match {ICG*} [$master getName]]} {
+          continue
+        }
+        if {[$master isSequential]} {
+          lappend registers $inst
+        } elseif {$depth < 3} {
+          lappend gates $inst
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  set registers [lsort -unique $registers]
+  if {[llength $registers] == 0 || [llength $registers] > 4 || [llength $gates] > 8} {
+    continue
+  }
+  foreach inst [concat $gates $registers] {
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+puts "port registers: $moved cells moved to their pins"

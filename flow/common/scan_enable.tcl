@@ -25,7 +25,7 @@ proc buffer_by_bins {iterms size prefix master} {
     set buffer [odb::dbInst_create $block $master ${prefix}_$index]
     $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_net_$index]
     [$buffer findITerm Y] connect $net
     foreach iterm $members {
       $iterm disconnect

@@ -17,6 +17,10 @@ read_slang {*}$slang_args {*}[lsort [glob rtl/*.sv]]
 setattr -unset init
 hierarchy -check -top $design
 
+# The copies of a reset synchronizer's last flop are equal registers, which synthesis would otherwise merge.
+yosys proc
+yosys setattr -set keep 1 {w:reset_copy} {%ci1:+$dff[Q]} {t:$dff} %i
+
 # The front end copies loop variables of a black box's body onto its instances as parameters, which OpenROAD's
 # netlist reader refuses, so they are dropped.
 foreach module $blackbox_modules {

@@ -1,5 +1,6 @@
 # The survivor links enter beside the strip above the memory columns, from the engines on either side.
-# The detection records leave on the east toward the result port, and the configuration bus comes in from the top region.
+# The detection records leave at the foot of the east edge, beside the result port in the south-east strip, so
+# that they stay out of the channel that the east engines' links fill. The configuration bus comes in from the top region.
 set columns_top 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -8,8 +9,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set die_top [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]]
 set strip_bottom [expr {$columns_top + 1.0}]
+set det_top 36.0
 
 set_io_pin_constraint -pin_names [ports_matching {surv0_* surv2_*}] -region left:$strip_bottom-$die_top
-set_io_pin_constraint -pin_names [ports_matching {surv1_* surv3_* det_*}] -region right:$strip_bottom-$die_top
+set_io_pin_constraint -pin_names [ports_matching {surv1_* surv3_*}] -region right:$strip_bottom-$die_top
+set_io_pin_constraint -pin_names [ports_matching {det_*}] -region right:0-$det_top
 set_io_pin_constraint -pin_names [ports_matching {clk rst_n cfg_* idle merge_drop scan_*}] -region top:*
 place_pins -hor_layers {M4 M6} -ver_layers {M5}

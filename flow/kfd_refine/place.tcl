@@ -6,6 +6,7 @@ source flow/common/macros.tcl
 set place_density 0.60
 set scan_groups {clk {0 1 2 3}}
 set module_areas {}
+set split_around {}
 set eco_module {}
 
 source flow/common/place.tcl

@@ -17,4 +17,8 @@ proc south_east_strip {} {
 }
 set module_areas {u_det_port/* south_east_strip}
 
+# nets from the top region to both sides of the refinement engine cross above it
+set split_around {u_refine}
+set split_buffer BUFx6f_ASAP7_75t_R
+
 source flow/common/place.tcl

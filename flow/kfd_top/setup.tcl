@@ -1,5 +1,6 @@
 set design kfd_top
 set clock_period 943
+set threads 8
 set blackbox_modules {kfd_screen kfd_refine}
 set keep_modules {kfd_det_port}
 
@@ -18,3 +19,9 @@ set top_layer M7
 # scan; the reset synchronizers stay plain flops
 set scan_chains 4
 set scan_exclude {u_core_reset.* u_lite_reset.* u_noc_reset.*}
+
+# timing repair after the clock tree, with room for the flat timing of the levels together
+set hold_margin 10
+
+# routing
+set route_adjustments {M2-M7 0.25}
