@@ -13,9 +13,15 @@ PDN_TCL := $(PLATFORM_TCL) flow/common/pdn_partition.tcl
 PLACE_TCL := $(PLATFORM_TCL) flow/common/macros.tcl flow/common/place.tcl flow/common/checks.tcl \
   flow/common/scan_enable.tcl flow/common/module_areas.tcl flow/common/port_registers.tcl \
   flow/common/scan_stitch.tcl flow/common/spares.tcl
-ABSTRACT_TCL := $(PLATFORM_TCL) flow/common/abstract.tcl
+CTS_TCL := $(PLATFORM_TCL) flow/common/macros.tcl flow/common/cts.tcl
+GRT_TCL := $(PLATFORM_TCL) flow/common/macros.tcl flow/common/grt.tcl
+ROUTE_TCL := $(PLATFORM_TCL) flow/common/macros.tcl flow/common/route.tcl
+ABSTRACT_TCL := flow/common/platform.tcl flow/common/abstract.tcl
 
-.PHONY: all synth floorplan pdn place abstract images ci-flow check-floorplan check-floorplan-self-test clean FORCE
+# partition views for the top come from the routed partitions; PARTITION_STAGE=4_place starts the top early
+PARTITION_STAGE ?= 6_final
+
+.PHONY: all synth floorplan pdn place cts grt route gds abstract images ci-flow check-floorplan check-floorplan-self-test clean FORCE
 all: place
 
 # Each stage runs again when the content of one of its inputs changes: the stage depends on a stamp of
@@ -48,22 +54,50 @@ $(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/3_pdn.odb FORCE
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/place.sum
 	$(TIME) $(OPENROAD) flow/$(1)/place.tcl > $(BUILD)/$(1)/place.log 2>&1
 
+$(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/4_place.odb FORCE
+	@scripts/stamp.sh $$@ $$< $(CTS_TCL) flow/$(1)/setup.tcl flow/$(1)/cts.tcl constraints/$(1).func.sdc
+
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/cts.sum
+	$(TIME) $(OPENROAD) flow/$(1)/cts.tcl > $(BUILD)/$(1)/cts.log 2>&1
+
+$(BUILD)/$(1)/grt.sum: $(BUILD)/$(1)/5_cts.odb FORCE
+	@scripts/stamp.sh $$@ $$< $(GRT_TCL) flow/$(1)/setup.tcl flow/$(1)/grt.tcl constraints/$(1).func.sdc
+
+$(BUILD)/$(1)/6_1_grt.odb: $(BUILD)/$(1)/grt.sum
+	$(TIME) $(OPENROAD) flow/$(1)/grt.tcl > $(BUILD)/$(1)/grt.log 2>&1
+
+$(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/6_1_grt.odb FORCE
+	@scripts/stamp.sh $$@ $$< $(ROUTE_TCL) flow/$(1)/setup.tcl flow/$(1)/route.tcl
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/route.sum
+	$(TIME) $(OPENROAD) flow/$(1)/route.tcl > $(BUILD)/$(1)/route.log 2>&1
+
+$(BUILD)/$(1)/gds.sum: $(BUILD)/$(1)/6_final.odb $(4) FORCE
+	@scripts/stamp.sh $$@ $$(filter-out FORCE,$$^) scripts/stream_gds.sh
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/gds.sum
+	$(TIME) scripts/stream_gds.sh $(1) $(5) > $(BUILD)/$(1)/gds.log 2>&1
+
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
 pdn-$(1): $(BUILD)/$(1)/3_pdn.odb
 place-$(1): $(BUILD)/$(1)/4_place.odb
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1)
+cts-$(1): $(BUILD)/$(1)/5_cts.odb
+grt-$(1): $(BUILD)/$(1)/6_1_grt.odb
+route-$(1): $(BUILD)/$(1)/6_final.odb
+gds-$(1): $(BUILD)/$(1)/6_final.gds
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) gds-$(1)
 endef
 
 # partition views for the top: an abstract LEF and one Liberty model a corner, each corner in a session of its own
 define views
-$(BUILD)/$(1)/views.sum: $(BUILD)/$(1)/4_place.odb FORCE
+$(BUILD)/$(1)/views.sum: $(BUILD)/$(1)/$(PARTITION_STAGE).odb FORCE
 	@scripts/stamp.sh $$@ $$< $(ABSTRACT_TCL) flow/$(1)/setup.tcl constraints/$(1).func.sdc
 
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/views.sum
-	LEVEL=$(1) CORNER=ss $(TIME) $(OPENROAD) flow/common/abstract.tcl > $(BUILD)/$(1)/views.ss.log 2>&1
-	LEVEL=$(1) CORNER=ff $(TIME) $(OPENROAD) flow/common/abstract.tcl > $(BUILD)/$(1)/views.ff.log 2>&1
-	LEVEL=$(1) CORNER=tt $(TIME) $(OPENROAD) flow/common/abstract.tcl > $(BUILD)/$(1)/views.tt.log 2>&1
+	LEVEL=$(1) CORNER=ss STAGE=$(PARTITION_STAGE) $(TIME) $(OPENROAD) flow/common/abstract.tcl > $(BUILD)/$(1)/views.ss.log 2>&1
+	LEVEL=$(1) CORNER=ff STAGE=$(PARTITION_STAGE) $(TIME) $(OPENROAD) flow/common/abstract.tcl > $(BUILD)/$(1)/views.ff.log 2>&1
+	LEVEL=$(1) CORNER=tt STAGE=$(PARTITION_STAGE) $(TIME) $(OPENROAD) flow/common/abstract.tcl > $(BUILD)/$(1)/views.tt.log 2>&1
 
 abstract-$(1): $(BUILD)/$(1)/$(1).lef
 .PHONY: abstract-$(1)
@@ -71,14 +105,20 @@ endef
 
 PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef)
 
-$(foreach level,$(PARTITIONS),$(eval $(call stages,$(level),flow/common/pdn_partition.tcl,)))
+PARTITION_GDS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/6_final.gds)
+
+$(foreach level,$(PARTITIONS),$(eval $(call stages,$(level),flow/common/pdn_partition.tcl,,,)))
 $(foreach level,$(PARTITIONS),$(eval $(call views,$(level))))
-$(eval $(call stages,kfd_top,flow/kfd_top/pdn.tcl,$(PARTITION_VIEWS)))
+$(eval $(call stages,kfd_top,flow/kfd_top/pdn.tcl,$(PARTITION_VIEWS),$(PARTITION_GDS),$(PARTITIONS)))
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 pdn: $(foreach level,$(LEVELS),pdn-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
+cts: $(foreach level,$(LEVELS),cts-$(level))
+grt: $(foreach level,$(LEVELS),grt-$(level))
+route: $(foreach level,$(LEVELS),route-$(level))
+gds: $(foreach level,$(LEVELS),gds-$(level))
 abstract: $(foreach level,$(PARTITIONS),abstract-$(level))
 
 # placement pictures, offscreen
@@ -105,13 +145,34 @@ clean:
 # tests, as continuous integration runs them
 SIGNOFF_JOBS ?= 12
 PYTHON ?= python3
-.PHONY: test test-model test-docs test-signoff test-early
+.PHONY: flat-timing flat-timing-placed
 
-test: test-model test-docs test-signoff ci-flow test-early
+# both levels flat with extracted parasitics, in all four contexts of kfd_screen; ASAP7 has one set of RC rules,
+# so the one SPEF of each level serves both corners
+FLAT_SPEF := $(foreach level,$(LEVELS),--spef $(level)=$(BUILD)/$(level)/6_final.spef)
+flat-timing: route
+	scripts/flat_timing.sh $(FLAT_SPEF)
+
+# the same on placed databases, with estimated parasitics and ideal clocks
+flat-timing-placed: place
+	scripts/flat_timing.sh --placed
+
+.PHONY: test test-model test-docs test-signoff test-early four-state four-state-netlist
+
+test: test-model test-docs four-state test-signoff ci-flow test-early
 	scripts/check_floorplan.sh --self-test kfd_screen
 
 test-model:
 	$(PYTHON) -m pytest -q model
+
+# no control output unknown after reset, in Icarus on the RTL, then the same with one reset copy forced unknown
+four-state:
+	scripts/four_state.sh
+	scripts/four_state.sh --self-test
+
+four-state-netlist: synth
+	scripts/four_state.sh --netlist
+	scripts/four_state.sh --netlist --self-test
 
 test-docs:
 	for file in doc/*.rst; do $(PYTHON) -m docutils --halt=warning $$file /dev/null || exit 1; done

@@ -1,18 +1,31 @@
 set design $::env(LEVEL)
 set corner $::env(CORNER)
+set stage $::env(STAGE)
 source flow/common/platform.tcl
 source flow/$design/setup.tcl
-set_thread_count 8
+set_thread_count $threads
 
 # one corner a session, or the fast view takes the slow clock-to-output
 foreach lib [concat [stdcell_libs $corner {rvt lvt slvt}] $sram_libs] {
   read_liberty $lib
 }
-read_db build/$design/4_place.odb
+read_db build/$design/$stage.odb
 set ::kfd_views 1
+if {$stage eq "6_final"} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/$design.func.sdc
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+
+# routed views on extracted wires, placed ones on estimates
+if {$stage eq "6_final"} {
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef build/$design/$design.$corner.spef
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner -cell_name $design build/$design/$design.$corner.lib
 if {$corner eq "ss"} {

@@ -62,3 +62,9 @@ set dont_use_place [list {*x1p*_ASAP7*} {*xp*_ASAP7*} {SDF*} {ICG*} {DFF*} {DHL*
 # routing
 set min_layer M2
 set min_clock_layer M4
+
+# fill, decap among it
+set fill_cells {
+  FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+}

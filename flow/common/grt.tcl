@@ -1,0 +1,38 @@
+read_db build/$design/5_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+unset_case_analysis [get_ports [ports_matching {scan_en test_mode}]]
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use [get_lib_cells [concat $dont_use_place $dont_use_slvt]]
+
+# global routing, stopping on overflow
+set_routing_layers -signal $min_layer-$top_layer -clock $min_clock_layer-$top_layer
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+pin_access
+global_route -congestion_report_file build/$design/6_1_congestion.rpt -congestion_iterations 50
+
+# repair against the routed wires, then the moved cells routed again
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement -max_displacement {100 100}
+global_route -end_incremental -congestion_report_file build/$design/6_1_congestion_repair.rpt
+global_connect
+
+set_case_analysis 0 [get_ports [ports_matching {scan_en test_mode}]]
+set reports build/$design/6_1_grt
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout input_pin} -digits 1 > $reports.setup.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports.hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.electrical.txt
+
+write_db build/$design/6_1_grt.odb

@@ -1,0 +1,34 @@
+read_db build/$design/6_1_grt.odb
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+# detailed routing on the global guides, which the database keeps
+if {![grt::have_routes]} {
+  error "no global routes in build/$design/6_1_grt.odb"
+}
+detailed_route -output_drc build/$design/6_2_route_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $top_layer \
+  -verbose 1
+
+# fill every free site, as the deck wants every row filled
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db build/$design/6_final.odb
+write_def build/$design/6_final.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] build/$design/6_final.v
+
+# reports on extracted parasitics, after the database is written because extraction drops the router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef build/$design/6_final.spef
+set reports build/$design/6_final
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout input_pin} -digits 1 > $reports.setup.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports.hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.electrical.txt
