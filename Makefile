@@ -142,10 +142,39 @@ check-floorplan-self-test: place
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
 
+# every level from a clean checkout to GDS, the installed sign-off on each, then the project's own checks;
+# it takes hours and runs outside continuous integration
+signoff: gds
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	for check in scan-sim scan-sim-self-test four-state four-state-netlist flat-timing targets targets-self-test; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
 # tests, as continuous integration runs them
 SIGNOFF_JOBS ?= 12
 PYTHON ?= python3
-.PHONY: flat-timing flat-timing-placed
+.PHONY: flat-timing flat-timing-placed scan-sim scan-sim-self-test signoff targets targets-self-test
+
+# targets that the sign-off command does not measure (SLVT share, insertion delay and skew, the links' clock
+# arrivals, the floorplan), on the furthest database of each level
+targets:
+	scripts/targets.sh $(LEVELS)
+
+targets-self-test:
+	scripts/targets.sh --self-test $(LEVELS)
+
+# scan shift simulation of every chain of every level, on the routed databases
+scan-sim: route
+	scripts/scan_shift.sh $(LEVELS)
+
+# breaks one chain of each level in the simulated netlist and passes only if the flush then fails
+scan-sim-self-test: route
+	scripts/scan_shift.sh --self-test $(LEVELS)
+
 
 # both levels flat with extracted parasitics, in all four contexts of kfd_screen; ASAP7 has one set of RC rules,
 # so the one SPEF of each level serves both corners

@@ -9,6 +9,9 @@ status=0
 
 for level in "$@"; do
   log=build/$level/check_floorplan.log
+  if [ -n "$LOG_DIR" ]; then
+    log=$LOG_DIR/$level.check_floorplan.log
+  fi
 
   # the self-test damages the placed database in memory and must see the check fail
   if [ $self_test = 1 ]; then

@@ -81,7 +81,12 @@ if {$stage eq "floorplan"} {
   exit [expr {[llength $failures] ? 1 : 0}]
 }
 
-read_db build/$level/4_place.odb
+# the placed database unless another stage's is named
+if {[info exists ::env(DB)]} {
+  read_db $::env(DB)
+} else {
+  read_db build/$level/4_place.odb
+}
 set block [ord::get_db_block]
 set die [$block getDieArea]
 

@@ -36,7 +36,37 @@ foreach inst [$block getInsts] {
 }
 
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets \
+  -balance_levels
+
+# The tree builder puts its root buffers at the middle of the sinks, which left the wire from the clock pin on the
+# port's own driver (74 ps in kfd_screen). They are moved next to the pin.
+set die [$block getDieArea]
+set inset [ord::microns_to_dbu 3.0]
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {max([$die xMin] + $inset, min([$die xMax] - 2 * $inset, [$pin_box xMin]))}]
+    set y [expr {max([$die yMin] + $inset, min([$die yMax] - $inset, [$pin_box yMin]))}]
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+        [$iterm getInst] setLocation $x $y
+      }
+    }
+  }
+}
+
+# the net above a clock net, through the tree's buffers only, so that a gated branch is never taken for a root one
+proc clock_root_of {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
 
 # each memory on the leaf net of the nearest register that the same clock net fed before the tree was built
 foreach {iterm root_net} $sram_clocks {
@@ -55,6 +85,9 @@ foreach {iterm root_net} $sram_clocks {
     set leaf [$clock_pin getNet]
     set driver [$leaf getFirstOutput]
     if {$driver eq "NULL" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[clock_root_of $leaf] ne $root_net} {
       continue
     }
     lassign [$inst getLocation] inst_x inst_y
@@ -108,7 +141,7 @@ estimate_parasitics -placement
 
 # setup first, then hold at the fast corner with a margin for the flat timing of the levels together
 repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement -max_displacement {100 100}
 optimize_mirroring
 check_placement -verbose

@@ -18,7 +18,7 @@ global_route -congestion_report_file build/$design/6_1_congestion.rpt -congestio
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement -max_displacement {100 100}
 global_route -end_incremental -congestion_report_file build/$design/6_1_congestion_repair.rpt

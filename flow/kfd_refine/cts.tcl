@@ -3,9 +3,11 @@ source flow/kfd_refine/setup.tcl
 source flow/common/open.tcl
 source flow/common/macros.tcl
 
-set cts_root_buffer BUFx12f_ASAP7_75t_R
-set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set cts_cluster_size 16
+# low-threshold clock buffers and large clusters keep the insertion delay near 400 ps, where the 5% derate on the
+# clock paths still leaves the link ports a workable hold and setup window
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_cluster_size 24
 set cts_cluster_diameter 40
 
 source flow/common/cts.tcl

@@ -1,0 +1,115 @@
+#!/bin/sh
+# scan_shift.sh [--self-test] LEVEL[=DATABASE]...
+cd "$(dirname "$0")/.." || exit 1
+
+self_test=0
+if [ "$1" = "--self-test" ]; then
+  self_test=1
+  shift
+fi
+if [ $# = 0 ]; then
+  echo "usage: scripts/scan_shift.sh [--self-test] LEVEL[=DATABASE]..."
+  exit 1
+fi
+status=0
+
+for argument in "$@"; do
+  started=$(date +%s)
+  level=${argument%%=*}
+  database=${argument#*=}
+  if [ "$database" = "$argument" ]; then
+    database=build/$level/6_final.odb
+    if [ ! -f $database ]; then
+      database=build/$level/4_place.odb
+    fi
+  fi
+  echo "scan-shift: $level from $database"
+  if [ ! -f "$database" ] || [ ! -f "tb/scan/${level}_scan.sv" ]; then
+    echo "scan-shift: $level FAIL no database or no bench for this level"
+    status=1
+    continue
+  fi
+  out=build/scan/$level
+  if [ $self_test = 1 ]; then
+    out=build/scan/self_test/$level
+  fi
+  rm -rf $out
+  mkdir -p $out
+
+  # netlist, chain trace and partition stubs
+  # A chain that cannot be traced fails here, and the flush reports it again as untraced.
+  traced=1
+  if ! LEVEL=$level DATABASE=$database OUT=$out SELF_TEST=$self_test \
+      openroad -exit -no_init scripts/scan_shift.tcl > $out/trace.log 2>&1; then
+    traced=0
+  fi
+  grep "^scan-shift:" $out/trace.log | grep -v " traced, "
+  if [ ! -s $out/netlist.v ] || [ ! -s $out/masters.txt ]; then
+    tail -5 $out/trace.log
+    echo "scan-shift: $level FAIL the netlist was not written"
+    status=1
+    continue
+  fi
+
+  # cell models from the Liberty files in place, but for the clock gate, which read_liberty leaves out
+  reads=$(sed 's/^/read_liberty -ignore_miss_func /; s/$/;/' $out/liberty.txt)
+  cells=$(grep -v '^ICG' $out/masters.txt | tr '\n' ' ')
+  if ! yosys -q -l $out/cells.log -p "$reads select -none; select -add $cells; write_verilog -noattr -selected $out/cells.v" \
+      > /dev/null 2>&1; then
+    tail -5 $out/cells.log
+    echo "scan-shift: $level FAIL no cell models"
+    status=1
+    continue
+  fi
+
+  # The C++ is compiled without optimization, which halves the build, and the flush itself still takes about a second.
+  if ! timeout 900 verilator --binary --timing -j 2 --timescale 1ns/1ps --top-module ${level}_scan \
+      -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir $out/obj -o scan_flush \
+      tb/scan/kfd_scan_flush.sv tb/scan/${level}_scan.sv $out/netlist.v $out/cells.v $out/stubs.v sim/*.sv \
+      > $out/build.log 2>&1; then
+    grep "%Error" $out/build.log | head -10
+    echo "scan-shift: $level FAIL Verilator could not build the netlist"
+    status=1
+    continue
+  fi
+  chains=$(awk '{printf "+length%d=%d +inversions%d=%d +lite%d=%d ", $1, $3, $1, $4, $1, ($2 == "lite_clk")}' $out/chains.txt)
+
+  # the self-test passes only if the flush fails on the chain that the trace step broke
+  if [ $self_test = 1 ]; then
+    timeout 300 $out/obj/scan_flush +level=$level $chains +verilator+rand+reset+0 > $out/flush.log 2>&1
+    result=$?
+    grep "^scan-shift:" $out/flush.log
+    if [ $result != 0 ] && grep -q "^scan-shift: $level chain 0, .*: FAIL" $out/flush.log; then
+      echo "scan-shift: self-test of $level caught the broken chain 0 ($(($(date +%s) - started)) s)"
+    else
+      echo "scan-shift: self-test of $level FAIL the broken chain 0 was not caught"
+      status=1
+    fi
+    continue
+  fi
+
+  # Verilator has two states, so the flush runs once with every flop starting at 0 and once at 1. An output that
+  # depends on the starting state, as an unknown one would, fails in one of the two runs.
+  passed=1
+  for start in 0 1; do
+    timeout 300 $out/obj/scan_flush +level=$level +start=$start $chains +verilator+rand+reset+$start \
+      > $out/flush.$start.log 2>&1
+    result=$?
+    if [ $start = 0 ]; then
+      grep "^scan-shift: $level chain" $out/flush.$start.log
+    else
+      grep "^scan-shift: $level chain.*FAIL" $out/flush.$start.log | grep -v "not traced"
+    fi
+    if [ $result != 0 ] || [ $(grep -c "^scan-shift: $level chain .*: pass" $out/flush.$start.log) != $(grep -c . $out/chains.txt) ]; then
+      passed=0
+    fi
+  done
+  if [ $passed = 1 ] && [ $traced = 1 ]; then
+    echo "scan-shift: $level PASS ($(($(date +%s) - started)) s)"
+  else
+    echo "scan-shift: $level FAIL ($(($(date +%s) - started)) s)"
+    status=1
+  fi
+done
+exit $status

@@ -1,0 +1,25 @@
+module kfd_refine_scan;
+
+  logic       clk;
+  logic [3:0] scan_in;
+  logic [3:0] scan_out;
+
+  kfd_scan_flush #(
+    .CHAINS (4)
+  ) u_flush (
+    .clk      (clk),
+    .lite_clk (),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
+
+  // shift mode with the reset released
+  kfd_refine u_level (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .scan_en  (1'b1),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
+
+endmodule
