@@ -94,7 +94,7 @@ define views
 $(BUILD)/$(1)/views.sum: $(BUILD)/$(1)/$(PARTITION_STAGE).odb FORCE
 	@scripts/stamp.sh $$@ $$< $(ABSTRACT_TCL) flow/$(1)/setup.tcl constraints/$(1).func.sdc
 
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/views.sum
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).ss.lib $(BUILD)/$(1)/$(1).ff.lib $(BUILD)/$(1)/$(1).tt.lib &: $(BUILD)/$(1)/views.sum
 	LEVEL=$(1) CORNER=ss STAGE=$(PARTITION_STAGE) $(TIME) $(OPENROAD) flow/common/abstract.tcl > $(BUILD)/$(1)/views.ss.log 2>&1
 	LEVEL=$(1) CORNER=ff STAGE=$(PARTITION_STAGE) $(TIME) $(OPENROAD) flow/common/abstract.tcl > $(BUILD)/$(1)/views.ff.log 2>&1
 	LEVEL=$(1) CORNER=tt STAGE=$(PARTITION_STAGE) $(TIME) $(OPENROAD) flow/common/abstract.tcl > $(BUILD)/$(1)/views.tt.log 2>&1
@@ -103,7 +103,7 @@ abstract-$(1): $(BUILD)/$(1)/$(1).lef
 .PHONY: abstract-$(1)
 endef
 
-PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef)
+PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(foreach view,lef ss.lib ff.lib tt.lib,$(BUILD)/$(level)/$(level).$(view)))
 
 PARTITION_GDS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/6_final.gds)
 

@@ -205,7 +205,7 @@ lite_clk  1,886 ps input port, clk divided by 2 outside the block,  kfd_regs
 
 Both clocks are created on their ports. They are related, so paths between them are timed as ordinary synchronous paths, with 40 ps of added uncertainty between the two for the skew the chip may put between the ports. The top's clock tree balances lite_clk against clk at the registers.
 
-``rst_n``, ``lite_rst_n`` and ``noc_rst_n`` are asynchronous and active low. Each goes through a two-stage synchronizer with asynchronous assertion and synchronous release, followed by two plain flops, and only their output is used. Assertion and release then both reach the logic synchronously and are timed. The core reset reaches each partition as the synchronous input ``rst_n``, registered at the partition edge. Every other flop has a synchronous reset or none, because the kit's scan flop has no asynchronous reset. A clock gate's enable is forced on while its domain's reset is asserted, so synchronous resets take effect behind it.
+``rst_n``, ``lite_rst_n`` and ``noc_rst_n`` are asynchronous and active low. Each goes through a two-stage synchronizer with asynchronous assertion and synchronous release, followed by two plain flops, and only their output is used. Assertion and release then both reach the logic synchronously and are timed. The second plain flop of the core reset is built fifteen times, once for each region that the reset reaches (the job control, the configuration bus, the fetch, the staging buffer, the dealer, each engine's link registers, each partition and the result port), so that each copy is placed beside its loads and the wire across the die takes the cycle before it. Every copy releases in the same cycle. The core reset reaches each partition as the synchronous input ``rst_n``, registered at the partition edge. Every other flop has a synchronous reset or none, because the kit's scan flop has no asynchronous reset. A clock gate's enable is forced on while its domain's reset is asserted, so synchronous resets take effect behind it.
 
 What each reset does alone is specified in the interface document.
 
@@ -254,7 +254,7 @@ A lane's five macros cannot stack in one 158 um column, because two tile copies 
 kfd_refine
 ~~~~~~~~~~
 
-Two macro columns stand around one channel. One holds the two window buffer memories and one node memory, the other holds the second node memory and the four leaf memories, each 214.8 um tall in a 232 um outline.
+Two macro columns stand around one channel. One holds the two window buffer memories and one node memory, the other holds the second node memory and the four leaf memories, each 214.8 um tall in a 232 um outline. The survivor links enter the strip above the columns from both sides. The detection records leave at the foot of the east edge, beside the result port in the south-east strip, and the scan chains at the foot of the west edge, beside the test pins in the south-west strip, so that neither runs along the channels beside the partition.
 
 Die
 ~~~
@@ -274,7 +274,9 @@ south-west strip            0 to 170         0 to 42
 south-east strip            284 to 454       0 to 42
 =========================== ================ ================ ===========
 
-With the east pair mirrored, every engine's link and clock pins face the centre column. The top region holds the staging buffer, fetch, dealer and registers under the AXI pins, which stay within its 90 um of the north edge. ``kfd_det_port`` sits in the south-east strip beside the ``det_`` pins on the east edge. The reset and test logic sits in the south-west strip, beside its pins on the south edge under the south-west engine.
+With the east pair mirrored, every engine's link and clock pins face the centre column. The top region holds the staging buffer, fetch, dealer and registers under the AXI pins, which stay within its 90 um of the north edge. ``kfd_det_port`` sits in the south-east strip beside the ``det_`` pins on the east edge. The DETECTIONS and EVICTIONS counters stand in the top region beside the registers, and the result port sends them one pulse a record, registered at both ends, so that only two wires cross the die. The reset and test logic sits in the south-west strip, beside its pins on the south edge under the south-west engine.
+
+No horizontal track crosses u_refine below its top edge, because M7 runs north and south and M8 and M9 carry power. The flow therefore gives every net that runs from the top region into both side channels a buffer at each upper corner of u_refine, so that it branches above the partition.
 
 The south-west corner holds a keep-out of 40 x 40 um for the camera PLL, in which nothing is placed or routed, power included. The engines of the south row stand 42 um above the south edge, 2 um clear of the keep-out.
 

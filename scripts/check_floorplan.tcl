@@ -18,7 +18,7 @@ if {$level in $partitions} {
   set chains {clk 3 lite_clk 1}
 }
 set pin_sides(kfd_screen) {* right}
-set pin_sides(kfd_refine) {surv0_* left surv2_* left surv1_* right surv3_* right det_* right * top}
+set pin_sides(kfd_refine) {surv0_* left surv2_* left surv1_* right surv3_* right det_* right scan_* left * top}
 set pin_sides(kfd_top) {m_axi_* top s_axil_* top irq top clk top lite_clk top det_* right * bottom}
 set plain_flops(kfd_screen) {}
 set plain_flops(kfd_refine) {}

@@ -11,19 +11,22 @@ foreach lib [concat [stdcell_libs $corner {rvt lvt slvt}] $sram_libs] {
 }
 read_db build/$design/$stage.odb
 set ::kfd_views 1
-if {$stage eq "6_final"} {
+if {$stage ne "4_place"} {
   set ::clock_tree_built 1
 }
 read_sdc constraints/$design.func.sdc
+if {$stage ne "4_place"} {
+  set_propagated_clock [all_clocks]
+}
 
 # routed views on extracted wires, placed ones on estimates
 if {$stage eq "6_final"} {
-  set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef build/$design/$design.$corner.spef
 } else {
   source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 

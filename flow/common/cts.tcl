@@ -5,6 +5,10 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_layer-$top_layer -clock $min_clock_layer-$top_layer
 set_dont_use [get_lib_cells [concat $dont_use_place $dont_use_slvt]]
 
+# Hold repair may take the kit's delay cells, which the pattern for the thinnest cells bars elsewhere. With plain
+# buffers alone, the scan paths between neighbouring flops took 13,755 buffers in kfd_refine.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+
 # The platform estimates clock wires at 51 ohm/um, but the tree is routed mostly on M5 with 19.
 set_wire_rc -clock -layer M5
 
@@ -21,41 +25,10 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
-# A partition's registers lie behind its own tree, so its clock pin must be reached well before the top's registers.
-# Its pin is taken off the net and fed by a branch of its own from the clock port after the tree is built,
-# so that it is reached earlier than the registers by about the partition's own insertion delay.
-set partition_clocks {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] || [$master getName] in $sram_masters} {
-    continue
-  }
-  set iterm [$inst findITerm clk]
-  lappend partition_clocks $iterm [$iterm getNet]
-  $iterm disconnect
-}
-
+# A partition's clock pin is a sink with the insertion delay of its own tree, which its timing view gives, and the
+# tree builder reaches it earlier than the registers by that delay.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets \
-  -balance_levels
-
-# The tree builder puts its root buffers at the middle of the sinks, which left the wire from the clock pin on the
-# port's own driver (74 ps in kfd_screen). They are moved next to the pin.
-set die [$block getDieArea]
-set inset [ord::microns_to_dbu 3.0]
-foreach clock [all_clocks] {
-  foreach port [get_property $clock sources] {
-    set bterm [$block findBTerm [get_full_name $port]]
-    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-    set x [expr {max([$die xMin] + $inset, min([$die xMax] - 2 * $inset, [$pin_box xMin]))}]
-    set y [expr {max([$die yMin] + $inset, min([$die yMax] - $inset, [$pin_box yMin]))}]
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
-        [$iterm getInst] setLocation $x $y
-      }
-    }
-  }
-}
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
 
 # the net above a clock net, through the tree's buffers only, so that a gated branch is never taken for a root one
 proc clock_root_of {net} {
@@ -105,31 +78,6 @@ foreach {iterm root_net} $sram_clocks {
   }
 }
 
-# partition branches: one buffer at the level's clock root and one beside each partition's clock pin
-set branch_count 0
-foreach {iterm port_net} $partition_clocks {
-  if {$branch_count == 0} {
-    set trunk_net [odb::dbNet_create $block partition_clock_trunk]
-    set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $partition_clock_buffer] partition_clock_root]
-    [$trunk findITerm A] connect $port_net
-    [$trunk findITerm Y] connect $trunk_net
-    $trunk setLocation {*}[partition_clock_root]
-    $trunk setPlacementStatus PLACED
-  }
-  incr branch_count
-  set partition [$iterm getInst]
-  lassign [$iterm getAvgXY] found x y
-  set branch_net [odb::dbNet_create $block partition_clock_$branch_count]
-  set branch [odb::dbInst_create $block [[ord::get_db] findMaster $partition_clock_buffer] partition_clock_buffer_$branch_count]
-  [$branch findITerm A] connect $trunk_net
-  [$branch findITerm Y] connect $branch_net
-  $iterm connect $branch_net
-  $branch setLocation $x $y
-  $branch setPlacementStatus PLACED
-  $trunk_net setSigType CLOCK
-  $branch_net setSigType CLOCK
-  puts "partition [$partition getName]: clock pin on its own branch"
-}
 repair_clock_nets
 
 # the constraints again, now that port delays can refer to the built tree
@@ -137,7 +85,63 @@ set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 unset_case_analysis [get_ports [ports_matching {scan_en test_mode}]]
 set_propagated_clock [all_clocks]
+
+# Scan enable changes only in the shift mode's 10 ns cycle, so the flow keeps only its hold checks. Repair otherwise
+# rebuilt its tree for the functional period.
+set_false_path -setup -from [get_ports [ports_matching {scan_en test_mode}]]
 estimate_parasitics -placement
+
+# Related clocks from separate ports get separate trees. The earlier one is delayed at its port, one delay cell at
+# a time, until the mean arrivals at their registers are within balance_tolerance.
+proc mean_register_arrival {clock_name} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match {SDF*} [get_property $cell ref_name]] && ![string match {DFF*} [get_property $cell ref_name]]} {
+      continue
+    }
+    if {[lsearch -exact [get_property $pin clocks] [get_clocks $clock_name]] < 0} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$total / max(1, $count)}]
+}
+
+if {[llength $balance_clocks] == 2} {
+  set delay_master [[ord::get_db] findMaster $balance_delay_cell]
+  for {set cells 0} {$cells < 40} {incr cells} {
+    lassign $balance_clocks first second
+    set early [expr {[mean_register_arrival $first] - [mean_register_arrival $second]}]
+    puts [format "clock balance: %s registers %.1f ps after %s" $first $early $second]
+    if {abs($early) <= $balance_tolerance} {
+      break
+    }
+    set port [expr {$early < 0 ? $first : $second}]
+    set port_net [[$block findBTerm $port] getNet]
+    set cell [odb::dbInst_create $block $delay_master clock_balance_$cells]
+    set net [odb::dbNet_create $block clock_balance_net_$cells]
+    $net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$cell findITerm A] connect $port_net
+    [$cell findITerm Y] connect $net
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set die [$block getDieArea]
+    set inset [ord::microns_to_dbu 3.0]
+    $cell setLocation [expr {max([$die xMin] + $inset, min([$die xMax] - 2 * $inset, [$pin_box xMin]))}] \
+      [expr {max([$die yMin] + $inset, min([$die yMax] - 2 * $inset, [$pin_box yMin]))}]
+    $cell setPlacementStatus PLACED
+    estimate_parasitics -placement
+  }
+}
 
 # setup first, then hold at the fast corner with a margin for the flat timing of the levels together
 repair_timing -setup -repair_tns 100 -max_passes 10

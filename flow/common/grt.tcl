@@ -3,8 +3,16 @@ set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 unset_case_analysis [get_ports [ports_matching {scan_en test_mode}]]
 set_propagated_clock [all_clocks]
+
+# Scan enable changes only in the shift mode's 10 ns cycle, so the flow keeps only its hold checks. Repair otherwise
+# rebuilt its tree for the functional period.
+set_false_path -setup -from [get_ports [ports_matching {scan_en test_mode}]]
 source $platform_dir/setRC.tcl
 set_dont_use [get_lib_cells [concat $dont_use_place $dont_use_slvt]]
+
+# Hold repair may take the kit's delay cells, which the pattern for the thinnest cells bars elsewhere. With plain
+# buffers alone, the scan paths between neighbouring flops took 13,755 buffers in kfd_refine.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 
 # global routing, stopping on overflow
 set_routing_layers -signal $min_layer-$top_layer -clock $min_clock_layer-$top_layer

@@ -9,6 +9,9 @@ foreach {pattern area} $module_areas {
       lappend members $inst
     }
   }
+  if {[llength $members] == 0} {
+    error "module area: no cell matches $pattern"
+  }
   set xs {}
   set ys {}
   foreach inst $members {

@@ -30,15 +30,21 @@ write_db build/$design/4_1_global.odb
 # constraint and supply checks
 source flow/common/checks.tcl
 
+# The chains are stitched before the port registers move, so that the first and last flop of each chain go to
+# their scan pins too.
 source flow/common/module_areas.tcl
+source flow/common/scan_stitch.tcl
 source flow/common/port_registers.tcl
 if {[llength $split_around] > 0} {
   source flow/common/split_nets.tcl
 }
-source flow/common/scan_stitch.tcl
 if {$eco_module ne ""} {
   source flow/common/spares.tcl
 }
+
+# A buffer at every switching port, beside its pin, so that the port sees one known load and the input paths can
+# take hold delay behind it.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
 # repair and legalization
 estimate_parasitics -placement

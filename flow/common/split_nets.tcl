@@ -14,6 +14,8 @@ foreach inst [$block getInsts] {
 if {[llength $placer_buffers] > 0} {
   remove_buffers {*}$placer_buffers
 }
+puts "split nets: [llength $placer_buffers] placer buffers removed"
+
 
 set split 0
 set buffer_master [[ord::get_db] findMaster $split_buffer]
@@ -30,8 +32,8 @@ foreach name $split_around {
       continue
     }
     set driver_side ""
-    set loads(west) {}
-    set loads(east) {}
+    set side_loads(west) {}
+    set side_loads(east) {}
     foreach iterm [$net getITerms] {
       lassign [$iterm getAvgXY] found x y
       if {!$found} {
@@ -41,7 +43,7 @@ foreach name $split_around {
       if {[$iterm isOutputSignal]} {
         set driver_side $side
       } elseif {$side in {west east}} {
-        lappend loads($side) $iterm
+        lappend side_loads($side) $iterm
       }
     }
     foreach bterm [$net getBTerms] {
@@ -49,7 +51,7 @@ foreach name $split_around {
         set driver_side port
       }
     }
-    if {[llength $loads(west)] == 0 || [llength $loads(east)] == 0} {
+    if {[llength $side_loads(west)] == 0 || [llength $side_loads(east)] == 0} {
       continue
     }
     foreach side {west east} {
@@ -61,7 +63,7 @@ foreach name $split_around {
       set branch [odb::dbNet_create $block split_net_$split]
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $branch
-      foreach iterm $loads($side) {
+      foreach iterm $side_loads($side) {
         $iterm disconnect
         $iterm connect $branch
       }

@@ -1,6 +1,7 @@
 # The survivor links enter beside the strip above the memory columns, from the engines on either side.
 # The detection records leave at the foot of the east edge, beside the result port in the south-east strip, so
-# that they stay out of the channel that the east engines' links fill. The configuration bus comes in from the top region.
+# that they stay out of the channel that the east engines' links fill. The scan chains meet the top's test pins in
+# the south-west strip at the foot of the west edge. The configuration bus comes in from the top region.
 set columns_top 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -14,5 +15,6 @@ set det_top 36.0
 set_io_pin_constraint -pin_names [ports_matching {surv0_* surv2_*}] -region left:$strip_bottom-$die_top
 set_io_pin_constraint -pin_names [ports_matching {surv1_* surv3_*}] -region right:$strip_bottom-$die_top
 set_io_pin_constraint -pin_names [ports_matching {det_*}] -region right:0-$det_top
-set_io_pin_constraint -pin_names [ports_matching {clk rst_n cfg_* idle merge_drop scan_*}] -region top:*
+set_io_pin_constraint -pin_names [ports_matching {scan_*}] -region left:0-$det_top
+set_io_pin_constraint -pin_names [ports_matching {clk rst_n cfg_* idle merge_drop}] -region top:*
 place_pins -hor_layers {M4 M6} -ver_layers {M5}

@@ -10,4 +10,6 @@ set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_cluster_size 24
 set cts_cluster_diameter 40
 
+set balance_clocks {}
+
 source flow/common/cts.tcl

@@ -9,12 +9,10 @@ set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_cluster_size 24
 set cts_cluster_diameter 40
-set partition_clock_buffer BUFx16f_ASAP7_75t_R
 
-# the partitions' clock root stands in the centre column, between the top region and u_refine
-proc partition_clock_root {} {
-  set box [[[ord::get_db_block] findInst u_refine] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + [ord::microns_to_dbu 4.0]}]]
-}
+# lite_clk's tree is balanced against clk's at the registers
+set balance_clocks {clk lite_clk}
+set balance_delay_cell HB2xp67_ASAP7_75t_L
+set balance_tolerance 10.0
 
 source flow/common/cts.tcl

@@ -15,7 +15,33 @@ proc south_east_strip {} {
   set margin [ord::microns_to_dbu 1.08]
   return [list [$engine xMin] [expr {[$die yMin] + $margin}] [expr {[$die xMax] - $margin}] [expr {[$engine yMin] - $margin}]]
 }
-set module_areas {u_det_port/* south_east_strip}
+
+# The south engines' tile link registers stand at the corners of the top region above u_refine, so that the dealer's
+# wide beat bus stays inside the top region and only the registered link runs down the channel.
+proc link_corner {side} {
+  set block [ord::get_db_block]
+  set refine [[$block findInst u_refine] getBBox]
+  set width [ord::microns_to_dbu 30.0]
+  set height [ord::microns_to_dbu 20.0]
+  set bottom [expr {[$refine yMax] + [ord::microns_to_dbu 13.0]}]
+  if {$side eq "west"} {
+    return [list [$refine xMin] $bottom [expr {[$refine xMin] + $width}] [expr {$bottom + $height}]]
+  }
+  return [list [expr {[$refine xMax] - $width}] $bottom [$refine xMax] [expr {$bottom + $height}]]
+}
+proc south_west_link {} {
+  return [link_corner west]
+}
+proc south_east_link {} {
+  return [link_corner east]
+}
+
+# the database keeps the backslashes of escaped names, which the patterns match literally
+set module_areas {
+  u_det_port/* south_east_strip
+  {g_engine\\\[2\\\].u_tile_tx.*} south_west_link
+  {g_engine\\\[3\\\].u_tile_tx.*} south_east_link
+}
 
 # nets from the top region to both sides of the refinement engine cross above it
 set split_around {u_refine}
