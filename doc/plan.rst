@@ -328,6 +328,22 @@ Each partition's constraints set input and output delays of 75% of the period on
 
 for the top's wire, where the clock OCV is 5% on each end of about 400 ps of clock path that the ends do not share. The longest link, from u_screen1 to u_refine, is about 250 um and needs about 215 ps when buffered, so it keeps about 216 ps.
 
+Clock trees
+~~~~~~~~~~~
+
+Each level builds its own tree with OpenROAD's tree builder, from LVT buffers (BUFx8 to BUFx16f) in leaves of up to
+24 registers within 40 um, with the clock wires estimated on M5 (19 ohm/um) rather than at the platform's 51 ohm/um.
+Clock gates stay in the tree and each gets a subtree for its registers. The SRAM clock pins are taken off the net
+before the tree is built and joined afterwards to the leaf of the nearest register on the same ungated net, because
+the builder otherwise puts them on a tree of their own that reached them about 150 ps before the registers.
+
+At the top, each partition's clock pin is a sink whose insertion delay the partition's timing view gives, and the
+builder reaches it earlier than the top's registers by that delay. lite_clk has a tree of its own. The earlier of
+the two trees is delayed at its port by delay cells until the mean arrivals at their registers agree within 10 ps.
+
+The project's target script (``scripts/targets.sh``) reports the insertion delay and skew of every level, and at the
+top the arrival at each link's registers on both sides, against the 30 ps of the link budget.
+
 Cell flavours
 ~~~~~~~~~~~~~
 

@@ -101,7 +101,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       }
       break
     }
-    if {[[$object getMaster] getName] ne $scan_flop} {
+    if {![string match {SDFH*} [[$object getMaster] getName]]} {
       set problem "[$object getName] is a [[$object getMaster] getName], not a scan flop"
       break
     }
@@ -120,7 +120,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       lappend clocks $clock
     }
 
-    # SDFHx1 has only QN, so every flop inverts
+    # the SDFH flops have only QN, so every flop inverts
     incr inversions
     set net [[$object findITerm QN] getNet]
   }

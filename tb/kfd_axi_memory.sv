@@ -144,10 +144,16 @@ module kfd_axi_memory
       fail($sformatf("%0d bursts outstanding, the limit is %0d", outstanding, MAX_OUTSTANDING));
   endtask
 
+  // a core reset pulse shorter than a cycle counts as one cycle of reset
+  logic reset_pulse = 1'b0;
+
+  always @(negedge core_rst_n)
+    reset_pulse = 1'b1;
+
   always @(posedge clk) begin
     cycle = cycle + 1;
 
-    if (!core_rst_n) begin
+    if (!core_rst_n || reset_pulse) begin
       reset_cycles = reset_cycles + 1;
       release_cycles = 0;
     end
@@ -155,6 +161,7 @@ module kfd_axi_memory
       reset_cycles = 0;
       release_cycles = release_cycles + 1;
     end
+    reset_pulse = 1'b0;
     if (!noc_rst_n) begin
       noc_reset_cycles = noc_reset_cycles + 1;
       noc_release_cycles = 0;

@@ -35,6 +35,11 @@ module kfd_lite_master #(
   logic enabled = 1'b0;
   logic aborted = 1'b0;
 
+  // rising edges of clk, and those at which the last write address was presented and taken
+  longint edges = 0;
+  longint address_presented = 0;
+  longint address_taken_edge = 0;
+
   int reset_cycles = 0;
   int addresses_open = 0;
   int data_open = 0;
@@ -84,6 +89,7 @@ module kfd_lite_master #(
           next_cycle();
         s_axil_awaddr = address;
         s_axil_awvalid = 1'b1;
+        address_presented = edges;
         do begin
           address_taken = s_axil_awready;
           if (!lite_rst_n)
@@ -91,6 +97,7 @@ module kfd_lite_master #(
           next_cycle();
         end
         while (!address_taken && !aborted);
+        address_taken_edge = edges;
         s_axil_awvalid = 1'b0;
         s_axil_awaddr = 16'($urandom);
       end
@@ -160,6 +167,65 @@ module kfd_lite_master #(
     accesses = accesses + 1;
   endtask
 
+  // A run of writes with the next address and data presented while the response of the one before is still
+  // due, so that the slave is never left waiting for the master. Every response is taken at once.
+  task automatic write_stream(input logic [15:0] addresses [$], input logic [31:0] values [$], output int refused);
+    int presented;
+    int answered;
+    logic address_done;
+    logic data_done;
+    refused = 0;
+    presented = 0;
+    answered = 0;
+    address_done = 1'b1;
+    data_done = 1'b1;
+    aborted = 1'b0;
+    next_cycle();
+    s_axil_bready = 1'b1;
+    while (answered < addresses.size() && !aborted) begin
+      logic address_taken;
+      logic data_taken;
+      logic response_taken;
+      logic [1:0] response;
+      if (address_done && data_done && presented < addresses.size()) begin
+        s_axil_awaddr = addresses[presented];
+        s_axil_awvalid = 1'b1;
+        s_axil_wdata = values[presented];
+        s_axil_wstrb = 4'hF;
+        s_axil_wvalid = 1'b1;
+        address_done = 1'b0;
+        data_done = 1'b0;
+        presented++;
+      end
+      address_taken = s_axil_awvalid && s_axil_awready;
+      data_taken = s_axil_wvalid && s_axil_wready;
+      response_taken = s_axil_bvalid && s_axil_bready;
+      response = s_axil_bresp;
+      if (!lite_rst_n)
+        aborted = 1'b1;
+      next_cycle();
+      if (address_taken) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_awaddr = 16'($urandom);
+        address_done = 1'b1;
+      end
+      if (data_taken) begin
+        s_axil_wvalid = 1'b0;
+        s_axil_wdata = $urandom;
+        data_done = 1'b1;
+      end
+      if (response_taken) begin
+        answered++;
+        accesses = accesses + 1;
+        if (response != 2'b00)
+          refused++;
+      end
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+  endtask
+
   task automatic write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
                        output logic [1:0] response);
     next_cycle();
@@ -170,6 +236,9 @@ module kfd_lite_master #(
     next_cycle();
     read_now(address, data, response);
   endtask
+
+  always @(posedge clk)
+    edges <= edges + 1;
 
   // protocol checks
   always @(posedge lite_clk) begin

@@ -306,7 +306,21 @@ module kfd_tb;
       return;
     check(lines <= MAX_WRITES, $sformatf("%s has %0d writes", path, lines));
     $readmemh(path, model_writes);
-    for (int i = registers_only ? lines - registers : 0; i < lines; i++)
+
+    // the node and leaf words go back to back, the registers one at a time
+    if (!registers_only && lines > registers) begin
+      logic [15:0] addresses [$];
+      logic [31:0] values [$];
+      int refused;
+      for (int i = 0; i < lines - registers; i++) begin
+        addresses.push_back(window + 16'(4 * model_writes[i][43:32]));
+        values.push_back(model_writes[i][31:0]);
+      end
+      u_lite.write_stream(addresses, values, refused);
+      check(!u_lite.aborted, $sformatf("model writes to %h abandoned", window));
+      check(refused == 0, $sformatf("%0d of %0d model writes to %h refused", refused, lines - registers, window));
+    end
+    for (int i = lines - registers; i < lines; i++)
       write_register(window + 16'(4 * model_writes[i][43:32]), model_writes[i][31:0]);
   endtask
 
@@ -342,18 +356,29 @@ module kfd_tb;
       read_register(16'(counter_address(i)), values[i]);
   endtask
 
+  // A run can take only the first tiles of a job to save time. Their records are fixed, because records of
+  // different tiles do not interact, but the job's eviction and drop figures are not, so such a job must have none.
+  int tile_limit = 0;
+
   task automatic set_job(input int job);
     logic [AXI_ADDR_BITS-1:0] base;
     base = image_base + AXI_ADDR_BITS'(4096 * job_word(job, 0));
     job_tiles = job_word(job, 1);
-    job_expected = job_word(job, 7);
+    if (tile_limit > 0 && tile_limit < job_tiles) begin
+      check(job_word(job, 8) == 0 && job_word(job, 9) == 0,
+            $sformatf("job %0d of %s evicts, so it cannot be cut to %0d tiles", job, case_dir, tile_limit));
+      job_tiles = tile_limit;
+    end
     write_register(REG_TILE_BASE_LO, base[31:0]);
     write_register(REG_TILE_BASE_HI, 32'(base[39:32]));
     write_register(REG_TILE_COUNT, 32'(job_tiles));
     write_register(REG_TILE_LEVEL, 32'(job_word(job, 2)));
     u_memory.new_job(base, job_tiles);
     u_sink.clear();
-    u_sink.load_expected($sformatf("%s/job%0d_expected.hex", case_dir, job), job_expected, 1'b0);
+    u_sink.load_expected($sformatf("%s/job%0d_expected.hex", case_dir, job), job_word(job, 7), 1'b0);
+    job_expected = 0;
+    for (int tile = 0; tile < job_tiles; tile++)
+      job_expected += u_sink.expected_tile_records(1'b0, tile);
     foreach (tile_start[i])
       tile_start[i] = 0;
     read_counters(counters_before);
@@ -495,6 +520,7 @@ module kfd_tb;
     u_memory.latency_max = 60;
     u_memory.gap_percent = 5;
     load_model(0, 1'b0);
+    tile_limit = 24;
     run_job(0, 300000);
     first = ENGINES * LANES + 2;
     last = job_tiles - 1;
@@ -539,6 +565,18 @@ module kfd_tb;
     check(u_memory.stale == 0, $sformatf("%0d bursts from before the core reset still undrained", u_memory.stale));
   endtask
 
+  // With HOLD set the fetch stops once both staging halves hold a tile. The caller checks the burst count after
+  // some more quiet cycles.
+  task automatic wait_held_fetch(input longint limit);
+    longint deadline;
+    int bursts;
+    deadline = cycle + limit;
+    bursts = BURSTS_PER_TILE * (job_tiles < 2 ? job_tiles : 2);
+    while ((u_memory.bursts_accepted < bursts || u_memory.outstanding > 0) && cycle < deadline)
+      @(posedge clk);
+    repeat (500) @(posedge clk);
+  endtask
+
   task automatic check_counters_clear();
     for (int i = 0; i < 4; i++)
       read_expect(16'(counter_address(i)), 32'h0, 32'hFFFF_FFFF, OKAY);
@@ -576,6 +614,7 @@ module kfd_tb;
     read_expect(REG_TILE_COUNT, 32'(job_tiles), 32'hFFFF_FFFF, OKAY);
     read_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, OKAY);
     check_counters_clear();
+    tile_limit = 3;
     set_job(0);
     check(u_memory.outstanding > 0, "the bursts drained while the R channel was stalled");
 
@@ -591,11 +630,11 @@ module kfd_tb;
     read_expect(REG_STATUS, STATUS_BUSY, STATUS_BUSY | STATUS_DONE, OKAY);
 
     // with HOLD the job fills both staging halves and deals nothing
-    repeat (2500) @(posedge clk);
+    wait_held_fetch(5000);
+    load_model(0, 1'b1);
     check(u_memory.bursts_accepted == BURSTS_PER_TILE * (job_tiles < 2 ? job_tiles : 2),
           $sformatf("%0d bursts requested with HOLD set, expected two tiles", u_memory.bursts_accepted));
     check(u_sink.received_count == 0, "records sent with HOLD set before any tile was dealt");
-    load_model(0, 1'b1);
     write_register(REG_CTRL, 32'h0);
     wait_done(200000);
     check_job(0, 1'b0);
@@ -614,7 +653,9 @@ module kfd_tb;
     power_up();
     open_case("lite_reset");
     load_model(0, 1'b0);
+    tile_limit = 2;
     start_job(0, 1'b0);
+    tile_limit = 0;
     wait_bursts(BURSTS_PER_TILE + 8, 20000);
 
     u_lite.ready_stall_percent = 100;
@@ -753,7 +794,9 @@ module kfd_tb;
     check_counters_clear();
     write_register(REG_IRQ_ENABLE, STATUS_DONE | STATUS_AXI_ERR);
     load_model(0, 1'b1);
+    tile_limit = 1;
     run_job(0, 200000);
+    tile_limit = 0;
 
     // full power-up in mid-job
     start_job(0, 1'b0);
@@ -780,6 +823,7 @@ module kfd_tb;
     check_counters_clear();
     write_register(REG_IRQ_ENABLE, STATUS_DONE | STATUS_AXI_ERR);
     load_model(0, 1'b0);
+    tile_limit = 1;
     run_job(0, 200000);
   endtask
 
@@ -795,13 +839,14 @@ module kfd_tb;
     open_case("model_load");
     write_register(REG_CTRL, CTRL_HOLD);
     wait_idle(200);
+    tile_limit = 3;
     start_job(0, 1'b1);
-    repeat (2500) @(posedge clk);
-    check(u_memory.bursts_accepted == BURSTS_PER_TILE * (job_tiles < 2 ? job_tiles : 2),
-          $sformatf("%0d bursts requested with HOLD set, expected two tiles", u_memory.bursts_accepted));
+    wait_held_fetch(5000);
     read_expect(REG_STATUS, STATUS_BUSY | STATUS_IDLE, 32'hFFFF_FFFF, OKAY);
     load_partition(0, 1'b0, 1'b0);
     load_partition(0, 1'b1, 1'b0);
+    check(u_memory.bursts_accepted == BURSTS_PER_TILE * (job_tiles < 2 ? job_tiles : 2),
+          $sformatf("%0d bursts requested with HOLD set, expected two tiles", u_memory.bursts_accepted));
 
     // a partial strobe is refused even while IDLE
     write_expect(MODEL_SCREEN_BASE + 16'(4 * CFG_STAGE_COUNT), 32'h0, 4'b0111, SLVERR);
@@ -860,6 +905,7 @@ module kfd_tb;
     $display("reloaded job: %0d tiles on model A, %0d on model B", tiles_on_a, job_tiles - tiles_on_a);
 
     // the next job runs on model B alone
+    tile_limit = 1;
     start_job(1, 1'b0);
     wait_done(200000);
     check_job(1, 1'b0);
@@ -892,6 +938,7 @@ module kfd_tb;
     u_sink.stall_percent = 1;
     u_sink.stall_max = 2500;
     stalls_running = 1'b1;
+    tile_limit = 4;
     start_job(0, 1'b0);
     wait_beats((BURSTS_PER_TILE + 4) * BURST_BEATS, 40000);
     repeat (10) lite_cycle();
@@ -969,7 +1016,7 @@ module kfd_tb;
     noc_rst_n = 1'b1;
     u_lite.read_now(REG_ID, data, response);
     check(response == OKAY && data == KFD_ID, "ID read in the first cycle after the NoC reset failed");
-    repeat (1000) @(posedge clk);
+    repeat (300) @(posedge clk);
 
     // a core reset ends the job, with nothing of the lost bursts to drain. HOLD must survive it.
     write_register(REG_CTRL, CTRL_HOLD);
@@ -985,74 +1032,235 @@ module kfd_tb;
     read_expect(REG_STATUS, 32'h0, STATUS_BUSY | STATUS_DONE, OKAY);
     check_counters_clear();
     load_model(0, 1'b1);
+    tile_limit = 1;
     run_job(0, 200000);
   endtask
 
   // reset behind closed clock gates
+  localparam int PROBE_TREE = EARLY_TREES - 1;
+  localparam int RIGHT_SCORE = 100;
+  localparam int LEFT_SCORE = 30;
+  localparam int PROBE_STAGES = 3;
+
+  function automatic logic [7:0] tile_pixel(input int x, input int y);
+    logic [DATA_BITS-1:0] word;
+    word = u_memory.image[int'(longint'(AXI_ADDR_BITS'(u_memory.base - image_base)) >>> 4) + 4 * y + x / 16];
+    return word[8 * (x % 16) +: 8];
+  endfunction
+
+  // window origins of one tile that pass the probe tree, as the dealer issues them: coarse origins, then fine
+  // origins next to a coarse hit
+  function automatic int probe_survivors(input int threshold, output bit pass [ORIGIN_MAX + 1][ORIGIN_MAX + 1]);
+    bit hit [ORIGIN_MAX + 1][ORIGIN_MAX + 1];
+    int count;
+    count = 0;
+    for (int y = 0; y <= ORIGIN_MAX; y++)
+      for (int x = 0; x <= ORIGIN_MAX; x++) begin
+        hit[y][x] = 1'b0;
+        pass[y][x] = 1'b0;
+      end
+    for (int y = 0; y <= ORIGIN_MAX; y += COARSE_STEP)
+      for (int x = 0; x <= ORIGIN_MAX; x += COARSE_STEP)
+        hit[y][x] = int'(tile_pixel(x, y)) - int'(tile_pixel(x + 1, y)) >= threshold;
+    for (int y = 0; y <= ORIGIN_MAX; y += FINE_STEP)
+      for (int x = 0; x <= ORIGIN_MAX; x += FINE_STEP) begin
+        bit issued;
+        issued = (x % COARSE_STEP == 0) && (y % COARSE_STEP == 0);
+        for (int hy = 0; hy <= ORIGIN_MAX; hy += COARSE_STEP)
+          for (int hx = 0; hx <= ORIGIN_MAX; hx += COARSE_STEP)
+            if (hit[hy][hx] && x >= hx - 2 && x <= hx + 2 && y >= hy - 2 && y <= hy + 2)
+              issued = 1'b1;
+        if (issued && int'(tile_pixel(x, y)) - int'(tile_pixel(x + 1, y)) >= threshold) begin
+          pass[y][x] = 1'b1;
+          count++;
+        end
+      end
+    return count;
+  endfunction
+
   task automatic run_gate_reset();
     logic [1:0] response;
     logic [DATA_BITS-1:0] record;
+    logic [255:0] tree;
+    logic [34:0] node;
+    logic [LEAF_BITS-1:0] leaf;
     logic [31:0] counters [4];
+    logic [15:0] addresses [$];
+    logic [31:0] values [$];
+    bit pass [ORIGIN_MAX + 1][ORIGIN_MAX + 1];
     longint deadline;
+    longint latency;
+    longint presented;
+    int threshold;
+    int survivors;
     int index;
     int mismatches;
-    int sent;
+    int refused;
+    int held;
     watchdog_cycles = 200000;
     power_up();
     open_case("gate_reset");
     load_model(0, 1'b0);
+    tile_limit = 1;
     run_job(0, 200000);
-    write_register(REG_TILE_COUNT, 32'h1);
     repeat (500) @(posedge clk);
 
     lite_cycle();
     rst_n = 1'b0;
     repeat (8) lite_cycle();
     u_memory.new_job(u_memory.base, 1);
-    u_sink.clear();
-    index = 0;
-    for (int y = 0; y <= ORIGIN_MAX; y += FINE_STEP)
-      for (int x = 0; x <= ORIGIN_MAX; x += FINE_STEP) begin
-        record = '0;
-        record[DET_LEVEL_LSB +: 4] = 4'(job_word(0, 2));
-        record[DET_COUNT_LSB +: 6] = 6'd1;
-        record[DET_X_LSB +: 8] = 8'(4 * x);
-        record[DET_Y_LSB +: 8] = 8'(4 * y);
-        u_sink.set_expected(1'b1, index, record);
-        index++;
-      end
-    job_tiles = 1;
-    job_expected = index;
     irq_quiet = 1'b1;
     job_running = 1'b1;
 
+    // the held job fetches its tile in the first cycle after release and deals nothing
     lite_cycle();
     rst_n = 1'b1;
     u_lite.write_order = 0;
-    u_lite.write_now(REG_CTRL, CTRL_START, 4'hF, response);
-    u_lite.write_order = -1;
+    u_lite.write_now(REG_CTRL, CTRL_START | CTRL_HOLD, 4'hF, response);
     check(response == OKAY, "START in the first cycle after the core reset was refused");
+    wait_bursts(BURSTS_PER_TILE, 5000);
+    deadline = cycle + 2000;
+    while (u_memory.outstanding > 0 && cycle < deadline)
+      @(posedge clk);
+    wait_idle(2000);
 
-    // START in the first cycle after release runs the tile on the cleared registers, where every window passes.
-    // The first 32 records are enough, because the whole tile takes 441 window loads of 288 cycles in kfd_refine.
-    // Every record before the tile closes comes from an eviction.
+    // A core reset that takes effect at the edge where a model write is taken must still clear that write. The
+    // write's latency is measured on the write before it, and a reset pulse shorter than a cycle then reaches its
+    // third edge exactly there.
+    write_register(REG_IRQ_ENABLE, STATUS_DONE | STATUS_AXI_ERR);
+    lite_cycle();
+    u_lite.write_now(REG_IRQ_ENABLE, STATUS_DONE | STATUS_AXI_ERR, 4'hF, response);
+    latency = u_lite.address_taken_edge - u_lite.address_presented;
+    check(latency >= 3, $sformatf("a write was taken %0d cycles after it was presented, too soon to place a reset",
+          latency));
+    lite_cycle();
+    presented = u_lite.edges;
+    fork
+      u_lite.write_now(MODEL_SCREEN_BASE + 16'(4 * CFG_SHAPE_BASE), 32'h0000_2828, 4'hF, response);
+      begin
+        while (u_lite.edges < presented + latency - 3)
+          @(negedge clk);
+        rst_n = 1'b0;
+        #(low_ns / 2.0);
+        rst_n = 1'b1;
+      end
+    join
+    u_lite.write_order = -1;
+    check(u_lite.address_taken_edge == presented + latency,
+          $sformatf("the model write was taken at edge %0d, not at edge %0d where the core reset took effect",
+                    u_lite.address_taken_edge, presented + latency));
+    $display("model write taken at the edge where the core reset took effect, response %0d", response);
+
+    // the reset ended the held job, and HOLD stays set
+    repeat (8) lite_cycle();
+    read_expect(REG_STATUS, 32'h0, STATUS_BUSY | STATUS_DONE, OKAY);
+    read_expect(REG_CTRL, CTRL_HOLD, 32'hFFFF_FFFF, OKAY);
+    wait_idle(2000);
+
+    // The screening engines get one probe tree on top of the cleared registers. Only node words 2, 3 and 7 of the
+    // tree are written, so its nodes 0, 1 and 3 to 6 come from the cleared staging register and always branch right.
+    // Node 2 compares the pixel at the window origin with the one to its right, so a window ends in leaf 7 or 5.
+    // Three stages run the same tree, and the last threshold has bit 8 set and passes leaf 7 alone.
+    threshold = -256;
+    do begin
+      threshold++;
+      survivors = probe_survivors(threshold, pass);
+    end
+    while (survivors > 48 && threshold < 255);
+    check(survivors > 16 && survivors <= 48, $sformatf("the tile gives %0d windows at threshold %0d", survivors,
+          threshold));
+    node = '0;
+    node[NODE_P0_LANDMARK_LSB +: 3] = 3'd5;
+    node[NODE_P1_LANDMARK_LSB +: 3] = 3'd5;
+    node[NODE_P1_DX_LSB +: 5] = 5'd1;
+    node[NODE_THRESHOLD_LSB +: 9] = 9'(threshold);
+    tree = '0;
+    tree[2 * NODE_BITS +: NODE_BITS] = node;
+    for (int k = 2; k <= 7; k += (k == 3) ? 4 : 1) begin
+      addresses.push_back(MODEL_SCREEN_BASE + 16'(4 * (CFG_NODE_BASE + 8 * PROBE_TREE + k)));
+      values.push_back(tree[32 * k +: 32]);
+    end
+    for (int right = 0; right < 2; right++) begin
+      leaf = '0;
+      leaf[LEAF_SCORE_LSB +: LEAF_SCORE_BITS] = LEAF_SCORE_BITS'(right ? RIGHT_SCORE : LEFT_SCORE);
+      for (int j = 0; j < LANDMARKS; j++) begin
+        leaf[LEAF_OFFSET_LSB + 10 * j +: OFFSET_BITS] = OFFSET_BITS'(right ? j + 1 : 0);
+        leaf[LEAF_OFFSET_LSB + 10 * j + 5 +: OFFSET_BITS] = OFFSET_BITS'(right ? 2 : 0);
+      end
+      for (int k = 0; k < 2; k++) begin
+        addresses.push_back(MODEL_SCREEN_BASE + 16'(4 * (CFG_LEAF_BASE + 2 * (8 * PROBE_TREE + (right ? 7 : 5)) + k)));
+        values.push_back(leaf[32 * k +: 32]);
+      end
+    end
+    for (int stage = 0; stage < PROBE_STAGES; stage++) begin
+      addresses.push_back(MODEL_SCREEN_BASE + 16'(4 * (CFG_STAGE_BASE + 4 * stage + STAGE_FIRST)));
+      values.push_back(32'(PROBE_TREE));
+      addresses.push_back(MODEL_SCREEN_BASE + 16'(4 * (CFG_STAGE_BASE + 4 * stage + STAGE_COUNT)));
+      values.push_back(32'h1);
+      addresses.push_back(MODEL_SCREEN_BASE + 16'(4 * (CFG_STAGE_BASE + 4 * stage + STAGE_THRESHOLD)));
+      values.push_back(stage == PROBE_STAGES - 1 ? 32'(PROBE_STAGES * RIGHT_SCORE) : 32'h003F_FC18);
+    end
+    addresses.push_back(MODEL_SCREEN_BASE + 16'(4 * CFG_STAGE_COUNT));
+    values.push_back(32'(PROBE_STAGES));
+    u_lite.write_stream(addresses, values, refused);
+    check(refused == 0, $sformatf("%0d of the probe model writes refused", refused));
+
+    // every passing window becomes a record of its own, since kfd_refine keeps its cleared registers
+    u_sink.clear();
+    index = 0;
+    for (int y = 0; y <= ORIGIN_MAX; y++)
+      for (int x = 0; x <= ORIGIN_MAX; x++)
+        if (pass[y][x]) begin
+          record = '0;
+          record[DET_LEVEL_LSB +: 4] = 4'(job_word(0, 2));
+          record[DET_COUNT_LSB +: 6] = 6'd1;
+          record[DET_SCORE_LSB +: SCORE_BITS] = SCORE_BITS'(PROBE_STAGES * RIGHT_SCORE);
+          record[DET_X_LSB +: 8] = 8'(4 * x);
+          record[DET_Y_LSB +: 8] = 8'(4 * y);
+          for (int j = 0; j < LANDMARKS; j++) begin
+            record[DET_LANDMARK_LSB + 12 * j +: 6] = 6'(PROBE_STAGES * (j + 1) / 2);
+            record[DET_LANDMARK_LSB + 12 * j + 6 +: 6] = 6'(PROBE_STAGES * 2 / 2);
+          end
+          u_sink.set_expected(1'b0, index, record);
+          index++;
+        end
+    job_tiles = 1;
+    job_expected = survivors;
+    read_counters(counters_before);
+    u_memory.new_job(u_memory.base, 1);
+    write_register(REG_CTRL, CTRL_START);
+
+    // det_ready is held low for a while after the first evictions, so that later ones meet a full output
     deadline = cycle + 60000;
-    while (u_sink.received_count < 32 && cycle < deadline)
+    while (u_sink.received_count < 4 && cycle < deadline)
       @(posedge clk);
     u_sink.hold_low = 1'b1;
-    repeat (20) @(posedge clk);
-    sent = u_sink.received_count;
-    check(sent >= 32, $sformatf("%0d records from the cleared registers after 60000 cycles", sent));
-    u_sink.compare_range(1'b1, 0, 0, 1'b1, 0, sent, 1'b1, mismatches);
-    u_sink.check_rules();
-    check(u_sink.evicted_count() == sent, $sformatf("%0d of %0d records evicted before the tile closed",
-          u_sink.evicted_count(), sent));
+    repeat (2500) @(posedge clk);
+    held = u_sink.received_count;
     read_counters(counters);
-    check(counters[0] == 32'h0, $sformatf("TILES_DONE %0d, expected 0", counters[0]));
-    check(counters[1] == 32'(sent), $sformatf("DETECTIONS %0d, expected %0d", counters[1], sent));
-    check(counters[2] == 32'(sent), $sformatf("EVICTIONS %0d, expected %0d", counters[2], sent));
-    check(counters[3] == 32'h0, $sformatf("MERGE_DROPS %0d, expected 0", counters[3]));
-    $display("tile on cleared registers: %0d records, all evicted, at cycle %0d", sent, cycle);
+    check(counters[1] == 32'(held), $sformatf("DETECTIONS %0d with det_ready low after %0d records", counters[1],
+          held));
+    u_sink.hold_low = 1'b0;
+    wait_done(60000);
+
+    // one tile in flight and single-window clusters, so exactly the windows beyond 16 are evicted
+    u_sink.compare(1'b0, 0, 0, 1'b1, mismatches);
+    u_sink.check_rules();
+    check(u_sink.received_count == survivors, $sformatf("%0d records, expected %0d", u_sink.received_count,
+          survivors));
+    check(u_sink.evicted_count() == survivors - 16, $sformatf("%0d of %0d records evicted, expected %0d",
+          u_sink.evicted_count(), survivors, survivors - 16));
+    read_counters(counters);
+    check(counters[0] - counters_before[0] == 32'h1, $sformatf("TILES_DONE rose by %0d, expected 1",
+          counters[0] - counters_before[0]));
+    check(counters[1] - counters_before[1] == 32'(survivors), $sformatf("DETECTIONS rose by %0d, expected %0d",
+          counters[1] - counters_before[1], survivors));
+    check(counters[2] - counters_before[2] == 32'(survivors - 16), $sformatf("EVICTIONS rose by %0d, expected %0d",
+          counters[2] - counters_before[2], survivors - 16));
+    check(counters[3] == counters_before[3], $sformatf("MERGE_DROPS rose by %0d, expected 0",
+          counters[3] - counters_before[3]));
+    $display("probe tree at threshold %0d: %0d records, %0d of them taken before det_ready was held low, at cycle %0d",
+             threshold, survivors, held, cycle);
   endtask
 
 endmodule

@@ -8,8 +8,8 @@ source $platform_dir/setRC.tcl
 if {![grt::have_routes]} {
   error "no global routes in build/$design/6_1_grt.odb"
 }
-detailed_route -output_drc build/$design/6_2_route_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $top_layer \
-  -verbose 1
+set_routing_layers -signal $min_layer-$top_layer -clock $min_clock_layer-$top_layer
+detailed_route -output_drc build/$design/6_2_route_drc.rpt -verbose 1
 
 # fill every free site, as the deck wants every row filled
 filler_placement $fill_cells
