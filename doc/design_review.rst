@@ -61,32 +61,32 @@ Each row is a case that failed on the plan, worked step by step against the requ
      - kfd_screen at 162 um tall cannot hold two stacked tile copies (168 um), and no split of a lane's five macros around one channel fits.
      - serious
      - Five macro columns, four of tile copy over leaf memory (126 um) and one of the two node memories (93.6 um). Engine about 170 x 158 um, die about 454 x 370 um.
-     - floorplan check in CI (utilization, orientation, channels) and the layout picture
+     - floorplan check in CI (utilization, orientation, channels) on kfd_screen, and on every level in runs r07_integration_round and r10_first_full_pass
    * - R11
      - A link from u_screen1 to u_refine with 70% port delays on both partitions needs 253 + 377 + 253 ps plus 30 ps uncertainty, 30 ps skew and 30 to 43 ps of clock OCV, which is 30 to 43 ps over 943 ps.
      - serious
      - Partition input and output delays of 75% of the period, which leaves the top's wire about 431 ps against about 215 ps needed
-     - flat timing over both levels in all four contexts, reported for each link
+     - flat timing over both levels in all four contexts (``scripts/flat_timing.sh``), reported for each link, in run r10_first_full_pass
    * - R12
      - With the AXI4 port registers on the balanced tree, 430 ps of insertion plus clock-to-output exceeds the 443 ps left by the 470 ps budget.
      - none
      - No change. The budgets count from the mean clock arrival at the port registers, so insertion delay does not enter them, and the port registers are balanced among themselves instead.
-     - sign-off timing of kfd_top (port budgets and port register skew)
+     - sign-off timing of kfd_top (port budgets and port register skew), in run r10_first_full_pass
    * - R13
      - The 52 reset and test pins on the west edge have only 2 um of that edge above the keep-out.
      - minor
      - Those pins on the south edge under the south-west engine
-     - floorplan check in CI (pin sides)
+     - floorplan check in CI (pin sides), and on every level in run r10_first_full_pass
    * - R14
      - kfd_refine at 95 x 215 um is at 54%, and a 95 um engine in a 96 um centre column leaves channels wider than 12 um.
      - minor
      - kfd_refine about 90 x 232 um (52.8%) and a 90 um centre column
-     - floorplan check in CI (utilization, channel widths)
+     - floorplan check in CI (utilization, channel widths), and on every level in run r10_first_full_pass
    * - R15
      - Five hold buffers on every SRAM input are 6,880 cells an engine, 31% of its estimate, and would add 160 to 200 ps at SS on the address inputs in stages 3 and 7.
      - minor
      - Two to five buffers per input, counted in the cell budget at the first placement, and 100 ps kept for them in stages 3 and 7
-     - first placement hold-buffer count per engine, with stage 3 and 7 slack
+     - hold-buffer count per engine after the clock tree, in run r09_clock_trees
    * - R16
      - Fine origins at 44k-2 lie in no tile, and a face on a tile seam gives a detection in each tile.
      - minor

@@ -58,7 +58,18 @@ At run time:
 Test
 ----
 
-Every flop except the reset synchronizers is a scan flop, in 24 chains (four for the top's own logic and four for each partition). ``test_mode`` and ``scan_en`` are both 1 in shift mode and both 0 in functional mode. In shift mode each reset pin bypasses its synchronizer and both clocks run at 100 MHz. The order of the chains on ``scan_in`` and ``scan_out`` is given in the interface document. The chain lengths will be entered here from the scan insertion run.
+Every flop except the reset synchronizers is a scan flop, in 24 chains (four for the top's own logic and four for each partition). ``test_mode`` and ``scan_en`` are both 1 in shift mode and both 0 in functional mode. In shift mode each reset pin bypasses its synchronizer and both clocks run at 100 MHz. The order of the chains on ``scan_in`` and ``scan_out`` is given in the interface document. The chains are stitched by location at placement, and each chain inverts at every flop, because the scan flop has only an inverted output.
+
+================== ================================= ========
+chains             length (flops)                    clock
+================== ================================= ========
+kfd_top 0 to 2     1,279 each                        clk
+kfd_top 3          206                               lite_clk
+kfd_screen 0 to 3  2,230, 2,231, 2,231, 2,231        clk
+kfd_refine 0 to 3  3,320, 3,320, 3,320, 3,321        clk
+================== ================================= ========
+
+The lengths are those of the placement that the hand-off views come from, and ``scripts/scan_shift.sh`` flushes a pattern through every chain of that database.
 
 
 Port budgets

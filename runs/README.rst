@@ -311,6 +311,36 @@ routing yet, so there is no DRC count.
      - 
      - 
      - r07_integration_round
+   * - n
+     - kfd_screen
+     - placed
+     - -9.2
+     - -0.08
+     - -2.4
+     - 
+     - 
+     - 17,521
+     - r08_placement_closure
+   * - n
+     - kfd_refine
+     - placed
+     - -11.1
+     - -0.02
+     - -5.8
+     - 
+     - 
+     - 16,268
+     - r08_placement_closure
+   * - n
+     - kfd_top
+     - placed
+     - -311
+     - -0.56
+     - 0.5
+     - 
+     - 
+     - 169,967
+     - r08_placement_closure
 
 Global routing of the top of round l on M2 to M7, with the platform's 0.25 layer adjustment, still had overflow after
 19 of its 50 extra iterations (25 minutes) and was stopped. The partitions of run d routed without overflow. The
@@ -335,6 +365,8 @@ Run records:
 - r03_screen_placement, r04_refine_placement, r05_top_placement: each level's worst paths and their causes.
 - r06_floorplan_check: the floorplan and scan check failing on a damaged database.
 - r07_integration_round: all levels rebuilt from a clean checkout, with the figures that the README quotes.
+- r08_placement_closure: the placed setup target met in both partitions, and the top's global-route overflow traced
+  to nets with Steiner points over u_refine.
 
 Run times of round l on 8 threads, two levels side by side: synthesis 26 to 32 s a partition and 14 s for the top,
 floorplan 17 s, power grid 68 s (most of it the grid check), placement 6 min a partition, views 14 to 18 s a corner,

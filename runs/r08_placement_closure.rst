@@ -79,10 +79,14 @@ Slow corner, ideal clocks, 5% OCV on cells and nets, 10% on the memories, after 
    * - kfd_top
      - -661.4
      - -19.9
-     - see the routing round
-     -
-     -
+     - -311.3
+     - -0.56
+     - u_job.status_idle to u_regs.model_refine (clk to lite_clk)
 
 Before ``buffer_ports`` was added, the same placements gave +0.3 ps in kfd_screen and +4.1 ps in kfd_refine; the port
-buffers cost about 10 ps on the output paths. Both partitions meet the -47 ps target with every path. The figures
-after come from commit 00725f4 with the changes of this round on top, run on the machine's build folder.
+buffers cost about 10 ps on the output paths. Both partitions meet the -47 ps target with every path. The top does
+not: five endpoints fail, the worst a STATUS bit from the job control into the lite_clk registers (-311 ps), then a
+dealer hit-map bit whose own feedback crosses the top region (-148 ps), two staging entries into the south tile link
+registers (-47 and -12 ps) and a clock gate's enable (-44 ps). The top was placed against the partitions' views from
+placement. The partition figures come from commit 137d3fd, the top's from commit 1f6ec31, both on the machine's
+build folder.

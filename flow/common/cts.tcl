@@ -122,6 +122,10 @@ if {[llength $balance_clocks] == 2} {
     if {abs($early) <= $balance_tolerance} {
       break
     }
+    if {abs($early) > $balance_limit} {
+      puts [format "clock balance: %.1f ps apart, more than delay cells at the port should make up; left as it is" $early]
+      break
+    }
     set port [expr {$early < 0 ? $first : $second}]
     set port_net [[$block findBTerm $port] getNet]
     set cell [odb::dbInst_create $block $delay_master clock_balance_$cells]
