@@ -47,15 +47,15 @@ $(BUILD)/$(1)/pdn.sum: $(BUILD)/$(1)/2_floorplan.odb FORCE
 $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/pdn.sum
 	$(TIME) $(OPENROAD) flow/$(1)/pdn.tcl > $(BUILD)/$(1)/pdn.log 2>&1
 
-$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/3_pdn.odb FORCE
-	@scripts/stamp.sh $$@ $$< $(PLACE_TCL) flow/$(1)/setup.tcl flow/$(1)/place.tcl flow/$(1)/pins.tcl \
+$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/3_pdn.odb $(3) FORCE
+	@scripts/stamp.sh $$@ $$(filter-out FORCE,$$^) $(PLACE_TCL) flow/$(1)/setup.tcl flow/$(1)/place.tcl flow/$(1)/pins.tcl \
 	  constraints/$(1).func.sdc $(BUILD)/$(1)/1_synth.v
 
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/place.sum
 	$(TIME) $(OPENROAD) flow/$(1)/place.tcl > $(BUILD)/$(1)/place.log 2>&1
 
-$(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/4_place.odb FORCE
-	@scripts/stamp.sh $$@ $$< $(CTS_TCL) flow/$(1)/setup.tcl flow/$(1)/cts.tcl constraints/$(1).func.sdc
+$(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/4_place.odb $(3) FORCE
+	@scripts/stamp.sh $$@ $$(filter-out FORCE,$$^) $(CTS_TCL) flow/$(1)/setup.tcl flow/$(1)/cts.tcl constraints/$(1).func.sdc
 
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/cts.sum
 	$(TIME) $(OPENROAD) flow/$(1)/cts.tcl > $(BUILD)/$(1)/cts.log 2>&1

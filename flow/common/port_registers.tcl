@@ -4,11 +4,21 @@
 # Those other loads have the whole period.
 set block [ord::get_db_block]
 set inset [ord::microns_to_dbu 3.0]
+
+# ports whose registers stay where placement put them
+proc port_register_excluded {bterm} {
+  foreach pattern $::port_register_exclude {
+    if {[string match $pattern [$bterm getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set die [$block getDieArea]
 set moved 0
 
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL" || [port_register_excluded $bterm]} {
     continue
   }
   set pin [lindex [$bterm getBPins] 0]
@@ -57,7 +67,8 @@ foreach bterm [$block getBTerms] {
 
 # inputs: the registers within three gates of the pin, when there are at most four of them
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" || [$bterm getSigType] ne "SIGNAL" ||
+      [port_register_excluded $bterm]} {
     continue
   }
   set pin [lindex [$bterm getBPins] 0]

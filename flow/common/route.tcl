@@ -10,15 +10,23 @@ if {![grt::have_routes]} {
 }
 set_routing_layers -signal $min_layer-$top_layer -clock $min_clock_layer-$top_layer
 detailed_route -output_drc build/$design/6_2_route_drc.rpt -verbose 1
+write_db build/$design/6_2_route.odb
 
-# fill every free site, as the deck wants every row filled
-filler_placement $fill_cells
+# Every row is filled, as the deck wants. A filler must match the threshold implant of the rows around it, so each
+# fill cell is given in all three flavours.
+set all_fill_cells {}
+foreach cell $fill_cells {
+  foreach flavour {R L SL} {
+    lappend all_fill_cells [regsub {_R$} $cell _$flavour]
+  }
+}
+filler_placement $all_fill_cells
 global_connect
 check_placement -verbose
 
 write_db build/$design/6_final.odb
 write_def build/$design/6_final.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] build/$design/6_final.v
+write_verilog -remove_cells [concat $all_fill_cells $tap_cell] build/$design/6_final.v
 
 # reports on extracted parasitics, after the database is written because extraction drops the router's patches
 define_process_corner -ext_model_index 0 X

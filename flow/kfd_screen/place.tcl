@@ -7,6 +7,7 @@ set place_density 0.60
 set scan_groups {clk {0 1 2 3}}
 set module_areas {}
 set split_around {}
+set port_register_exclude {}
 
 # the clamp that replaces the wrap in the address stage is expected as an ECO
 set eco_module kfd_probe_addr

@@ -10,10 +10,10 @@ set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_cluster_size 24
 set cts_cluster_diameter 40
 
-# lite_clk's tree is balanced against clk's at the registers
+# lite_clk's tree is balanced against clk's at the registers, which the partitions' insertion delay makes late
 set balance_clocks {clk lite_clk}
-set balance_delay_cell HB2xp67_ASAP7_75t_L
+set balance_delay_cell HB4xp67_ASAP7_75t_L
 set balance_tolerance 10.0
-set balance_limit 300.0
+set balance_limit 800.0
 
 source flow/common/cts.tcl

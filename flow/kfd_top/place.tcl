@@ -16,8 +16,9 @@ proc south_east_strip {} {
   return [list [$engine xMin] [expr {[$die yMin] + $margin}] [expr {[$die xMax] - $margin}] [expr {[$engine yMin] - $margin}]]
 }
 
-# The south engines' tile link registers stand at the corners of the top region above u_refine, so that the dealer's
-# wide beat bus stays inside the top region and only the registered link runs down the channel.
+# The south engines' tile and hit link registers stand at the corners of the top region above u_refine, so that the
+# dealer's wide beat bus and its hit maps stay inside the top region and only the registered links run down the
+# channels.
 proc link_corner {side} {
   set block [ord::get_db_block]
   set refine [[$block findInst u_refine] getBBox]
@@ -41,7 +42,13 @@ set module_areas {
   u_det_port/* south_east_strip
   {g_engine\\\[2\\\].u_tile_tx.*} south_west_link
   {g_engine\\\[3\\\].u_tile_tx.*} south_east_link
+  {g_engine\\\[2\\\].u_hit_rx.*} south_west_link
+  {g_engine\\\[3\\\].u_hit_rx.*} south_east_link
 }
+
+# The top's scan pins stand in the south-west strip, and the first and last flops of its chains belong to logic in
+# the top region, so they are not pulled to those pins.
+set port_register_exclude {scan_*}
 
 # nets from the top region to both sides of the refinement engine cross above it
 set split_around {u_refine}
