@@ -115,18 +115,18 @@ proc mean_register_arrival {clock_name} {
 
 if {[llength $balance_clocks] == 2} {
   set delay_master [[ord::get_db] findMaster $balance_delay_cell]
-  for {set cells 0} {$cells < 40} {incr cells} {
-    lassign $balance_clocks first second
-    set early [expr {[mean_register_arrival $first] - [mean_register_arrival $second]}]
-    puts [format "clock balance: %s registers %.1f ps after %s" $first $early $second]
-    if {abs($early) <= $balance_tolerance} {
-      break
-    }
-    if {abs($early) > $balance_limit} {
-      puts [format "clock balance: %.1f ps apart, more than delay cells at the port should make up; left as it is" $early]
-      break
-    }
-    set port [expr {$early < 0 ? $first : $second}]
+  lassign $balance_clocks first second
+  set early [expr {[mean_register_arrival $first] - [mean_register_arrival $second]}]
+  set port [expr {$early < 0 ? $first : $second}]
+  set gap [expr {abs($early)}]
+  puts [format "clock balance: %s registers %.1f ps after %s" $first $early $second]
+  if {$gap > $balance_limit} {
+    puts [format "clock balance: %.1f ps apart, more than delay cells at the port should make up; left as it is" $gap]
+    set gap 0
+  }
+
+  # only the early clock is delayed, and the last cell stays only if it brings the two closer
+  for {set cells 0} {$cells < 40 && $gap > $balance_tolerance} {incr cells} {
     set port_net [[$block findBTerm $port] getNet]
     set cell [odb::dbInst_create $block $delay_master clock_balance_$cells]
     set net [odb::dbNet_create $block clock_balance_net_$cells]
@@ -144,6 +144,24 @@ if {[llength $balance_clocks] == 2} {
       [expr {max([$die yMin] + $inset, min([$die yMax] - 2 * $inset, [$pin_box yMin]))}]
     $cell setPlacementStatus PLACED
     estimate_parasitics -placement
+    set early [expr {[mean_register_arrival $first] - [mean_register_arrival $second]}]
+    set remaining [expr {$port eq $first ? -$early : $early}]
+    puts [format "clock balance: %s registers %.1f ps after %s" $first $early $second]
+    if {$remaining < 0} {
+      if {-$remaining > $gap} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm getInst] ne $cell} {
+            $iterm disconnect
+            $iterm connect $port_net
+          }
+        }
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        estimate_parasitics -placement
+      }
+      break
+    }
+    set gap $remaining
   }
 }
 

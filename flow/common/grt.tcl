@@ -20,7 +20,11 @@ foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 pin_access
-global_route -congestion_report_file build/$design/6_1_congestion.rpt -congestion_iterations 50
+if {$grt_overflow_allowed} {
+  global_route -congestion_report_file build/$design/6_1_congestion.rpt -congestion_iterations 10 -allow_congestion
+} else {
+  global_route -congestion_report_file build/$design/6_1_congestion.rpt -congestion_iterations 50
+}
 
 # repair against the routed wires, then the moved cells routed again
 estimate_parasitics -global_routing

@@ -14,6 +14,6 @@ set cts_cluster_diameter 40
 set balance_clocks {clk lite_clk}
 set balance_delay_cell HB4xp67_ASAP7_75t_L
 set balance_tolerance 10.0
-set balance_limit 800.0
+set balance_limit 1200.0
 
 source flow/common/cts.tcl
