@@ -4,7 +4,7 @@ Kirkenes-FD is the face detection and landmark alignment subsystem of the camera
 
 ![kfd_top after placement](runs/kfd_top_place.png)
 
-The design is not signed off. The RTL, its testbench, the constraints and the flow through placement of all three levels are in place; clock trees, routing, GDS and the full sign-off run are the next work.
+The design is not signed off. The RTL, its testbench (100% of lines, 99.8% of branches, mutants passed at every level), the constraints and the Tcl flow from synthesis to GDS are in place for all three levels; both partitions meet the placed setup target. The clock tree, routing and sign-off results of this pass, and what is still open, are listed below.
 
 ## Targets and results
 
@@ -14,28 +14,32 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 |---|---|---|---|
 | clock | 943 ps (clk), 1,886 ps (lite_clk), 10 ns in shift | constraints at these periods, 40 ps port skew between clk and lite_clk added as uncertainty | early constraint check of every level, `.ci/run` on 2b12d00 |
 | macros | 50 | 50 (4 x 10 in kfd_screen, 8 in kfd_refine, 2 at the top) | r07_integration_round, 457faab |
-| cells | about 118,000 (22,000, 19,000, 11,000) | 188,644 at synthesis (kfd_screen 34,307 each, kfd_refine 35,871, kfd_top 15,545 of its own); the estimates are corrected, nothing padded or cut | r07_integration_round, 457faab |
+| cells | about 118,000 (22,000, 19,000, 11,000) | 188,644 at synthesis (kfd_screen 34,307 each, kfd_refine 35,871, kfd_top 15,545 of its own); 41,971 in kfd_screen after routing; the estimates are corrected, nothing padded or cut | r07_integration_round, 457faab; r10_first_full_pass, 3ab526e |
 | utilization of the partitions | 53% | 52.96% in both | r07_integration_round, 457faab |
 | outline | rectangle of about 1.2:1 | 512.4 x 406.6 um (1.26:1); kfd_screen 189.2 x 176.0 um, kfd_refine 110.1 x 280.3 um | r07_integration_round, 457faab |
 | channels between partitions | at most 12 um | 11.47 to 11.54 um | r07_integration_round, 457faab |
 | keep-out | 40 x 40 um at the south-west corner, no cells or metal | empty, power included | r07_integration_round, 457faab |
-| placed setup at SS, ideal clocks | within 47 ps of the period at placement | missed: kfd_screen -144 ps, kfd_refine -124 ps (output port registers left far from their pins), kfd_top -661 ps (core reset and record counters across the die) | r07_integration_round, 457faab |
-| setup and hold at SS and FF after the clock tree, 30 and 8 ps uncertainty, 5% OCV | no negative slack | not run yet | |
-| SLVT share | at most 32% of cells per block | 0% (RVT and LVT only) | r07_integration_round, 457faab |
-| static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | not run yet | |
-| DRC, LVS | clean | not run yet | |
-| testbench | twelve self-checking runs | all pass; 53 to 65 s of run time on a loaded machine, over the 40 s aimed at | `.ci/run` on 457faab and 2b12d00 |
-| mutants | 26 of 30 and 14 of 20 caught | passed; one control survivor (`kfd_cfg_bus` request_q stuck at 0) | `.ci/run` on 457faab and 2b12d00 |
-| tile_cycles | at most the larger of 400 and 300 per early survivor (960 for the workload case) | 872 | `.ci/run` on 457faab and 2b12d00 |
+| placed setup at SS, ideal clocks | within 47 ps of the period | met in the partitions (kfd_screen -9.2 ps, kfd_refine -11.1 ps); missed at the top (-311 ps, a STATUS bit into the lite_clk registers) | r08_placement_closure, 137d3fd and 1f6ec31 |
+| setup at SS after routing, extracted | no negative slack | kfd_screen +10.8 ps; kfd_refine and kfd_top not routed yet | r10_first_full_pass, 3ab526e |
+| hold at FF and SS | no negative slack | missed: kfd_screen -114.5 ps after routing (scan paths between lane registers, and link inputs whose hold window closes under the 5% derate on about 450 ps of clock tree) | r09_clock_trees, r10_first_full_pass |
+| clock insertion delay | partitions reached early by their own insertion delay | kfd_refine mean 401 ps at SS (placement estimate); lite_clk within 13 ps of clk at the top | r09_clock_trees, r10_first_full_pass |
+| routing | no overflow, no DRC | kfd_screen 1 router violation left; the top's global route keeps overflow over u_refine | r10_first_full_pass |
+| SLVT share | at most 32% of cells per block | 0% in synthesis and repair (RVT and LVT only) | r07_integration_round, 457faab |
+| static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | sign-off run on kfd_screen in progress | |
+| DRC, LVS | clean | sign-off run on kfd_screen in progress | |
+| testbench | twelve self-checking runs | all pass; 42 s of run time under the sign-off command, over the 40 s aimed at | signoff run s8, 1f6ec31 |
+| coverage | 90% of lines and branches | kfd_top 100% and 99.8%, kfd_screen 100% and 99.4%, kfd_refine 100% and 100% | signoff run s8, 1f6ec31 |
+| mutants | 26 of 30 and 14 of 20 caught | kfd_top 30 and 20, kfd_screen 26 and 20, kfd_refine 28 and 16 | signoff run s8, 1f6ec31 |
+| tile_cycles | at most the larger of 400 and 300 per early survivor (960 for the workload case) | 881 | signoff run s8, 1f6ec31 |
 
 ## Open work
 
-- Placed setup misses at every level. In the partitions only output-port paths fail, because the registers behind `surv_valid`, `hit_data` and `idle` are left far from their pins; at the top the core reset and the record counters cross the die in one cycle. The causes and fixes are in `runs/r07_integration_round.rst`.
-- A trial global route of the placed top still had overflow after 25 minutes and was stopped; the 11.5 um channels carry the four tile links, the four survivor links and the configuration bus (runs/README.rst, round l). The partitions routed globally without overflow (round d).
-- Clock trees, hold repair, routing, GDS, the full sign-off run, flat timing over both levels, the scan shift simulation and the four-state simulation are not done yet. No `signoff/pending` list exists yet, because no full sign-off run has been made.
-- The twelve bench runs take 53 to 65 s together on a loaded machine, over the 40 s that the sign-off command aims at, which slows its gate-level and mutant checks.
-- One control mutant survives (`kfd_cfg_bus`, `request_q` stuck at 0) and needs a better test.
-- The synthesized cell counts are 56% (kfd_screen), 89% (kfd_refine) and 41% (kfd_top) above the plan's estimates; the merge table and the survivor skid buffers hold most of kfd_refine's flops.
+- kfd_refine and the top are not routed yet in this pass, and no level has a complete sign-off run; `signoff/pending` does not exist yet for that reason. The top was placed against the partitions' views from their clock tree stage.
+- Hold: the link inputs of the partitions need 50 to 80 ps of delay at the slow corner while their setup slack is about 75 ps, so repair leaves them (r09_clock_trees). Clocking the port registers earlier than the mean is the planned fix. After routing kfd_screen also has scan paths between lane registers down to -114.5 ps.
+- The top's clock tree puts its registers about 860 ps after the clock pin, to match the partitions' insertion delay, and its global route does not converge over u_refine (r10_first_full_pass).
+- The bench takes 42 s under the sign-off command, over the 40 s aimed at. Shortening `allpass` would weaken the R2 case, so it is left.
+- Flat timing over both levels, the scan shift simulation and the target scripts have run only on placed data so far.
+- The RTL is not frozen yet.
 
 ## Running
 
