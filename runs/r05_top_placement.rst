@@ -92,7 +92,7 @@ period to the ports. The top's scan ports now take a fifth.
 
 In run d the worst path started at the dealer's inflight flag and ran through fifteen levels into the staging
 buffer's address (-160 ps), which was reported to the RTL. The result stream then missed its 360 ps output budget by
-34 ps: the placer had pulled the result port's registers up toward the refinement engine's det_ pins, 300 um from
+34 ps: the placer had pulled the result port's registers up toward the refinement engine's ``det_`` pins, 300 um from
 the stream's own pins. For run g kfd_det_port was kept as its own module in synthesis and given an inclusive region
 in the south-east strip beside the pins. The placers ignored it: 1,878 of the region's 2,032 cells stood outside,
 some as far up as the top region, and det_data still missed by 77 ps::
