@@ -116,7 +116,7 @@ registers left them 300 um from the pins::
    u_det_port/det_data[127]$_DFF_P_ -> INVx4 -> BUFx6f x2 -> BUFx16f (139 ps of wire) -> ... -> det_data[127]   -147.9
 
 For run l the flow moves every cell of kfd_det_port into the south-east strip after global placement, keeping their
-relative places, and detailed placement legalizes them there. The det_ outputs then meet with 219 ps to spare, and so
+relative places, and detailed placement legalizes them there. The ``det_`` outputs then meet with 219 ps to spare, and so
 does the link from the refinement engine. The new worst path is the core reset, which runs from its synchronizer in
 the south-west strip to every register of the result port in one cycle::
 
