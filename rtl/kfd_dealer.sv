@@ -71,6 +71,7 @@ module kfd_dealer
   logic [SLOTS-1:0]                    offer;
   logic [SLOTS-1:0]                    grant;
   logic [SLOTS-1:0]                    lane_done;
+  logic [SLOTS-1:0]                    lane_done_q;
   logic [SLOTS-1:0][1:0]               offer_kind;
   logic [SLOTS-1:0][COMMAND_BITS-1:0]  offer_command;
   logic [2:0]                          lanes_done_now;
@@ -444,10 +445,19 @@ module kfd_dealer
   // status
   assign free = (slot_free == '1) && !loading;
 
+  // The lane-done events are registered before they are counted, because the
+  // south engines' hit registers stand at the corners of the top region.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lane_done_q <= '0;
+    else
+      lane_done_q <= lane_done;
+  end
+
   always_comb begin
     lanes_done_now = '0;
     for (int s = 0; s < SLOTS; s++)
-      lanes_done_now = lanes_done_now + {2'd0, lane_done[s]};
+      lanes_done_now = lanes_done_now + {2'd0, lane_done_q[s]};
   end
 
   always_ff @(posedge clk) begin

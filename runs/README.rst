@@ -341,6 +341,16 @@ routing yet, so there is no DRC count.
      - 
      - 169,967
      - r08_placement_closure
+   * - o
+     - kfd_top
+     - placed
+     - -9.2
+     - -0.01
+     - -2.0
+     - 
+     - 
+     - 169,976
+     - r08_placement_closure
 
 Global routing of the top of round l on M2 to M7, with the platform's 0.25 layer adjustment, still had overflow after
 19 of its 50 extra iterations (25 minutes) and was stopped. The partitions of run d routed without overflow. The

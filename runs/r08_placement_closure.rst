@@ -79,14 +79,21 @@ Slow corner, ideal clocks, 5% OCV on cells and nets, 10% on the memories, after 
    * - kfd_top
      - -661.4
      - -19.9
-     - -311.3
-     - -0.56
-     - u_job.status_idle to u_regs.model_refine (clk to lite_clk)
+     - -9.2
+     - -0.01
+     - a south engine's hit register into a dealer slot's fine-row register
 
 Before ``buffer_ports`` was added, the same placements gave +0.3 ps in kfd_screen and +4.1 ps in kfd_refine; the port
-buffers cost about 10 ps on the output paths. Both partitions meet the -47 ps target with every path. The top does
-not: five endpoints fail, the worst a STATUS bit from the job control into the lite_clk registers (-311 ps), then a
-dealer hit-map bit whose own feedback crosses the top region (-148 ps), two staging entries into the south tile link
-registers (-47 and -12 ps) and a clock gate's enable (-44 ps). The top was placed against the partitions' views from
-placement. The partition figures come from commit 137d3fd, the top's from commit 1f6ec31, both on the machine's
-build folder.
+buffers cost about 10 ps on the output paths. Both partitions meet the -47 ps target with every path, and so does the top after the last two fixes below. The
+partition figures come from commit 137d3fd on the machine's build folder.
+
+The top took three more rounds. With the partitions' views from placement it missed by 311 ps: a STATUS bit from the
+job control into the lite_clk registers, and a dealer hit-map bit whose own feedback crossed the top region (-148 ps).
+The port-register step had pulled the first flop of each of the top's chains, a dealer register, to the scan pins in
+the south-west corner; scan ports are now left out of that step at the top. The south engines' hit link registers
+then joined their tile link registers at the corners of u_refine, and the top missed by 65 ps on three endpoints:
+``g_engine[2].u_hit_rx.valid`` into ``u_dealer.lanes_done``, 150 um of wire and the adder that counts the lanes done
+in one cycle. The dealer now registers each slot's lane-done event before the count, so the count, and with it
+TILES_DONE, moves one cycle later; the twelve bench runs pass unchanged and tile_cycles reads 879. The top then placed
+at -9.2 ps (two endpoints, TNS -0.013 ns, hold -2.0 ps before repair) on the partitions' views from their clock-tree
+stage, on commit ff03edd with the dealer change that the next commit lands.
