@@ -19,7 +19,7 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 | outline | rectangle of about 1.2:1 | 512.4 x 406.6 um (1.26:1); kfd_screen 189.2 x 176.0 um, kfd_refine 110.1 x 280.3 um | r07_integration_round, 457faab |
 | channels between partitions | at most 12 um | 11.47 to 11.54 um | r07_integration_round, 457faab |
 | keep-out | 40 x 40 um at the south-west corner, no cells or metal | empty, power included | r07_integration_round, 457faab |
-| placed setup at SS, ideal clocks | within 47 ps of the period | met: kfd_screen -9.2 ps, kfd_refine -11.1 ps, kfd_top -9.2 ps | r08_placement_closure, 137d3fd (partitions) and the dealer commit after ff03edd (top) |
+| placed setup at SS, ideal clocks | within 47 ps of the period | met: kfd_screen -9.2 ps, kfd_refine -11.1 ps, kfd_top -9.2 ps | r08_placement_closure, 137d3fd (partitions) and 0cd493e (top) |
 | setup at SS after routing, extracted | no negative slack | kfd_screen +10.8 ps; kfd_refine and kfd_top not routed yet | r10_first_full_pass, 3ab526e |
 | hold at FF and SS | no negative slack | missed: kfd_screen -114.5 ps after routing (scan paths between lane registers, and link inputs whose hold window closes under the 5% derate on about 450 ps of clock tree) | r09_clock_trees, r10_first_full_pass |
 | clock insertion delay | partitions reached early by their own insertion delay | kfd_refine mean 401 ps at SS (placement estimate); lite_clk within 13 ps of clk at the top | r09_clock_trees, r10_first_full_pass |
@@ -30,7 +30,7 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 | testbench | twelve self-checking runs | all pass; 42 s of run time under the sign-off command, over the 40 s aimed at | signoff run s8, 1f6ec31 |
 | coverage | 90% of lines and branches | kfd_top 100% and 99.8%, kfd_screen 100% and 99.4%, kfd_refine 100% and 100% | signoff run s8, 1f6ec31 |
 | mutants | 26 of 30 and 14 of 20 caught | kfd_top 30 and 20, kfd_screen 26 and 20, kfd_refine 28 and 16 | signoff run s8, 1f6ec31 |
-| tile_cycles | at most the larger of 400 and 300 per early survivor (960 for the workload case) | 879 (881 before the dealer registered its lane-done events) | bench run on the dealer commit after ff03edd; signoff run s8, 1f6ec31 |
+| tile_cycles | at most the larger of 400 and 300 per early survivor (960 for the workload case) | 879 (881 before the dealer registered its lane-done events) | bench run on 0cd493e; signoff run s8, 1f6ec31 |
 
 ## Open work
 
