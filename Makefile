@@ -142,12 +142,12 @@ check-floorplan-self-test: place
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
 
-# every level from a clean checkout to GDS, the installed sign-off on each, then the project's own checks;
-# it takes hours and runs outside continuous integration
+# every level from a clean checkout to GDS, the installed sign-off on each (recording its figures in
+# runs/signoff.csv), then the project's own checks; it takes hours and runs outside continuous integration
 signoff: gds
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/$$level.toml --record --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	for check in scan-sim scan-sim-self-test four-state four-state-netlist flat-timing targets targets-self-test; do \
 	  $(MAKE) $$check || status=1; \

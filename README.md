@@ -47,12 +47,11 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 |---|---|
 | `make test` | the tests that continuous integration runs (`.ci/run` calls it): model checks, document build, the four-state simulation, sign-off lock, design, bench and mutant checks, the flow of `kfd_screen` through placement, the floorplan and scan check, and the early constraint check of every level |
 | `make place`, `make cts`, `make grt`, `make route`, `make gds` | the flow of every level up to that stage, a database saved after each stage under `build/`; the top is built on the partitions' routed views |
-| `make signoff` | every level from the RTL to GDS, the sign-off command on each level, then the project's own checks (scan shift simulation, four-state simulation on RTL and netlists, flat timing, targets); it takes hours and runs outside continuous integration |
+| `make signoff` | every level from the RTL to GDS, the sign-off command on each level (recording its figures in `runs/signoff.csv`), then the project's own checks (scan shift simulation, four-state simulation on RTL and netlists, flat timing, targets); it takes hours and runs outside continuous integration |
 | `make scan-sim`, `make four-state`, `make flat-timing`, `make targets` | the project's own checks one at a time, each with a self-test where it has one |
 | `make check-floorplan` | the floorplan and scan targets held against the placed databases |
 | `make images` | a picture of each placed level |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
-| `python3 scripts/signoff_csv.py` | writes `runs/signoff.csv` from the sign-off reports of the three levels |
 
 The testbench is run by the sign-off command, as `tb/README.rst` describes.
 
