@@ -206,9 +206,9 @@ four-state-netlist: synth
 test-docs:
 	for file in doc/*.rst; do $(PYTHON) -m docutils --halt=warning $$file /dev/null || exit 1; done
 
-# the top's mutants are drawn over every module, the partitions' included
+# the top's mutants are drawn over every module, the partitions' included; coverage runs from the RTL freeze on
 test-signoff:
-	signoff run signoff/kfd_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-kfd_top -j $(SIGNOFF_JOBS)
+	signoff run signoff/kfd_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-kfd_top -j $(SIGNOFF_JOBS)
 	signoff run signoff/kfd_screen.toml --only lock,design,bench --out $(BUILD)/signoff/ci-kfd_screen -j $(SIGNOFF_JOBS)
 	signoff run signoff/kfd_refine.toml --only lock,design,bench --out $(BUILD)/signoff/ci-kfd_refine -j $(SIGNOFF_JOBS)
 

@@ -166,10 +166,17 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    set layer [[$shape getTechLayer] getName]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set tech_layer [$decoder getLayer]
+    if {$tech_layer eq "NULL"} {
+      continue
+    }
+    set layer [$tech_layer getName]
     if {[lsearch $layer_order $layer] > [lsearch $layer_order $layer_limit]} {
       fail "net [$net getName] is routed on $layer"
+      break
     }
   }
 }

@@ -520,7 +520,6 @@ module kfd_tb;
     u_memory.latency_max = 60;
     u_memory.gap_percent = 5;
     load_model(0, 1'b0);
-    tile_limit = 24;
     run_job(0, 300000);
     first = ENGINES * LANES + 2;
     last = job_tiles - 1;

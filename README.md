@@ -30,7 +30,16 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 | testbench | twelve self-checking runs | all pass; 42 s of run time under the sign-off command, over the 40 s aimed at | signoff run s8, 1f6ec31 |
 | coverage | 90% of lines and branches | kfd_top 100% and 99.8%, kfd_screen 100% and 99.4%, kfd_refine 100% and 100% | signoff run s8, 1f6ec31 |
 | mutants | 26 of 30 and 14 of 20 caught | kfd_top 30 and 20, kfd_screen 26 and 20, kfd_refine 28 and 16 | signoff run s8, 1f6ec31 |
-| tile_cycles | at most the larger of 400 and 300 per early survivor (960 for the workload case) | 879 (881 before the dealer registered its lane-done events) | bench run on 0cd493e; signoff run s8, 1f6ec31 |
+| tile_cycles | at most the larger of 400 and 300 per early survivor (960 for the workload case) | 882 over the 40 tiles of the workload case | bench run on the RTL freeze commit |
+
+## RTL freeze
+
+The RTL is frozen from the commit that adds this section on. Later RTL changes need a reason from a report, a review or a failing test, and coverage runs in continuous integration. For the locked limits:
+
+| figure | value |
+|---|---|
+| die outline | 512.406 x 406.620 um, 208,354.5 um2 (1.26:1) |
+| tile_cycles | at most the larger of 400 and 300 s core cycles per tile, s being the mean number of early survivors a tile; 960 for the 40 tiles of the workload case (s = 3.2), where the workload run measures 882 |
 
 ## Open work
 
@@ -39,7 +48,6 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 - The top's clock tree puts its registers about 860 ps after the clock pin, to match the partitions' insertion delay, and its global route does not converge over u_refine (r10_first_full_pass).
 - The bench takes 42 s under the sign-off command, over the 40 s aimed at. Shortening `allpass` would weaken the R2 case, so it is left.
 - Flat timing over both levels, the scan shift simulation and the target scripts have run only on placed data so far.
-- The RTL is not frozen yet.
 
 ## Running
 
