@@ -299,7 +299,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The next scan input or the chain's output port after a net, through any buffers that repair put on the chain:
+# The next scan input or the chain's output port after a net, through any buffers and hold cells that repair put
+# on the chain:
 # returns {flop instance} or {port bterm}, or nothing.
 proc chain_step {net port depth} {
   foreach iterm [$net getITerms] {
@@ -310,12 +311,13 @@ proc chain_step {net port depth} {
   if {$port in [$net getBTerms]} {
     return [list port $port]
   }
-  if {$depth > 8} {
+  if {$depth > 24} {
     return {}
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match {BUF*} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[$iterm isInputSignal] && ([string match {BUF*} $master] || [string match {HB*} $master])} {
       set found [chain_step [[$inst findITerm Y] getNet] $port [expr {$depth + 1}]]
       if {[llength $found]} {
         return $found
