@@ -14,19 +14,19 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 |---|---|---|---|
 | clock | 943 ps (clk), 1,886 ps (lite_clk), 10 ns in shift | constraints at these periods, 40 ps port skew between clk and lite_clk added as uncertainty | early constraint check of every level, `.ci/run` on 2b12d00 |
 | macros | 50 | 50 (4 x 10 in kfd_screen, 8 in kfd_refine, 2 at the top) | r07_integration_round, 457faab |
-| cells | about 118,000 (22,000, 19,000, 11,000) | 188,644 at synthesis (kfd_screen 34,307 each, kfd_refine 35,871, kfd_top 15,545 of its own); 41,971 in kfd_screen after routing; the estimates are corrected, nothing padded or cut | r07_integration_round, 457faab; r10_first_full_pass, 3ab526e |
+| cells | about 118,000 (22,000, 19,000, 11,000) | 188,644 at synthesis (kfd_screen 34,307 each, kfd_refine 35,871, kfd_top 15,545 of its own); after routing kfd_screen 41,971 and kfd_refine 47,994; the estimates are corrected, nothing padded or cut | r07_integration_round, 457faab; r10_first_full_pass, 3ab526e |
 | utilization of the partitions | 53% | 52.96% in both | r07_integration_round, 457faab |
 | outline | rectangle of about 1.2:1 | 512.4 x 406.6 um (1.26:1); kfd_screen 189.2 x 176.0 um, kfd_refine 110.1 x 280.3 um | r07_integration_round, 457faab |
 | channels between partitions | at most 12 um | 11.47 to 11.54 um | r07_integration_round, 457faab |
 | keep-out | 40 x 40 um at the south-west corner, no cells or metal | empty, power included | r07_integration_round, 457faab |
 | placed setup at SS, ideal clocks | within 47 ps of the period | met: kfd_screen -9.2 ps, kfd_refine -11.1 ps, kfd_top -9.2 ps | r08_placement_closure, 137d3fd (partitions) and 0cd493e (top) |
-| setup at SS after routing, extracted | no negative slack | kfd_screen +10.8 ps; kfd_refine and kfd_top not routed yet | r10_first_full_pass, 3ab526e |
-| hold at FF and SS | no negative slack | missed: kfd_screen -114.5 ps after routing (scan paths between lane registers, and link inputs whose hold window closes under the 5% derate on about 450 ps of clock tree) | r09_clock_trees, r10_first_full_pass |
+| setup at SS after routing, extracted | no negative slack | kfd_screen +10.8 ps, kfd_refine -7.5 ps (a scan input); the sign-off run of kfd_screen reads -68 ps at the hit_valid output; kfd_top not routed | r10_first_full_pass, 3ab526e; signoff run of kfd_screen, 3ab526e |
+| hold at SS, TT and FF | no negative slack | missed: kfd_screen -48 ps at every corner in its sign-off run (185 to 214 link inputs, whose hold window closes under the 5% derate on about 430 ps of clock tree); kfd_refine -47 ps after routing (the window buffer's write data) | r09_clock_trees, r10_first_full_pass, signoff/pending |
 | clock insertion delay | partitions reached early by their own insertion delay | kfd_refine mean 401 ps at SS (placement estimate); lite_clk within 13 ps of clk at the top | r09_clock_trees, r10_first_full_pass |
-| routing | no overflow, no DRC | kfd_screen 1 router violation left; the top's global route keeps overflow over u_refine | r10_first_full_pass |
+| routing | no overflow, no DRC | kfd_screen: the sign-off run finds 2 router markers and passes DRC and LVS; kfd_refine 0 router violations; the top's global route did not finish | r10_first_full_pass, signoff run of kfd_screen |
 | SLVT share | at most 32% of cells per block | 0% in synthesis and repair (RVT and LVT only) | r07_integration_round, 457faab |
-| static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | sign-off run on kfd_screen in progress | |
-| DRC, LVS | clean | sign-off run on kfd_screen in progress | |
+| static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | kfd_screen 0.94% (6.6 mV) at 85 mW | signoff run of kfd_screen, 3ab526e |
+| DRC, LVS | clean | kfd_screen passes both (no class beyond the stock block's) | signoff run of kfd_screen, 3ab526e |
 | testbench | twelve self-checking runs | all pass; 42 s of run time under the sign-off command, over the 40 s aimed at | signoff run s8, 1f6ec31 |
 | coverage | 90% of lines and branches | kfd_top 100% and 99.8%, kfd_screen 100% and 99.4%, kfd_refine 100% and 100% | signoff run s8, 1f6ec31 |
 | mutants | 26 of 30 and 14 of 20 caught | kfd_top 30 and 20, kfd_screen 26 and 20, kfd_refine 28 and 16 | signoff run s8, 1f6ec31 |
@@ -43,8 +43,8 @@ The RTL is frozen from the commit that adds this section on. Later RTL changes n
 
 ## Open work
 
-- kfd_refine and the top are not routed yet in this pass, and no level has a complete sign-off run; `signoff/pending` does not exist yet for that reason. The top was placed against the partitions' views from their clock tree stage.
-- Hold: the link inputs of the partitions need 50 to 80 ps of delay at the slow corner while their setup slack is about 75 ps, so repair leaves them (r09_clock_trees). Clocking the port registers earlier than the mean is the planned fix. After routing kfd_screen also has scan paths between lane registers down to -114.5 ps.
+- kfd_screen has a complete sign-off run (SIGNOFF FAIL, 23 checks passed; the misses stand in `signoff/pending`). kfd_refine is routed and its sign-off run was started; the top is placed with a clock tree but not routed, so its GDS and sign-off run are still open, and so is flat timing on extracted data.
+- Hold: the link inputs of the partitions need 50 to 80 ps of delay at the slow corner while their setup slack is about 75 ps, so repair leaves them (r09_clock_trees). Clocking the port registers earlier than the mean is the planned fix. 
 - The top's clock tree puts its registers about 860 ps after the clock pin, to match the partitions' insertion delay, and its global route does not converge over u_refine (r10_first_full_pass).
 - The bench takes 42 s under the sign-off command, over the 40 s aimed at. Shortening `allpass` would weaken the R2 case, so it is left.
 - Flat timing over both levels, the scan shift simulation and the target scripts have run only on placed data so far.
