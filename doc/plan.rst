@@ -244,7 +244,7 @@ kfd_screen         11,539       about 2,600  26,860       170 x 158      52.6%
 kfd_refine         8,730        about 2,300  20,880       90 x 232       52.8%
 ================== ============ ============ ============ ============== ================
 
-The cell areas are estimates from the cell counts and are replaced at the first synthesis. The macros are about four fifths of a partition's cell and macro area, so at 53% the logic fills a fifth or less of the area between the macros. The macro pin fields and their hold buffers need that room.
+The cell areas are estimates from the cell counts and are replaced at the first synthesis. The first synthesis gave 34,307 cells for kfd_screen and 35,871 for kfd_refine, and at 53% the outlines became 189.2 x 176.0 um and 110.1 x 280.3 um. The die then grows with them to 512.406 x 406.620 um (1.26:1), the outline frozen with the RTL, and every region of the table below keeps its place and scales with it. The macros are about four fifths of a partition's cell and macro area, so at 53% the logic fills a fifth or less of the area between the macros. The macro pin fields and their hold buffers need that room.
 
 kfd_screen
 ~~~~~~~~~~
