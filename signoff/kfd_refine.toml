@@ -47,3 +47,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by location after synthesis, and scan_en is low in functional mode"
+
+# The detection record's bits 126 to 124 are zero by its format, so kfd_refine ties those output pins off; the top's
+# result port takes them as zero and registers none of them.
+[[allow]]
+what = "constant_output"
+names = ["det_data[124]", "det_data[125]", "det_data[126]"]
+reason = "bits 126 to 124 of the detection record are zero by its format"
