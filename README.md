@@ -25,8 +25,8 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 | clock insertion delay | partitions reached early by their own insertion delay | kfd_refine mean 401 ps at SS (placement estimate); lite_clk within 13 ps of clk at the top | r09_clock_trees, r10_first_full_pass |
 | routing | no overflow, no DRC | kfd_screen: the sign-off run finds 2 router markers and passes DRC and LVS; kfd_refine 0 router violations; the top's global route did not finish | r10_first_full_pass, signoff run of kfd_screen |
 | SLVT share | at most 32% of cells per block | 0% in synthesis and repair (RVT and LVT only) | r07_integration_round, 457faab |
-| static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | kfd_screen 0.94% (6.6 mV) at 85 mW | signoff run of kfd_screen, 3ab526e |
-| DRC, LVS | clean | kfd_screen passes both (no class beyond the stock block's) | signoff run of kfd_screen, 3ab526e |
+| static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | kfd_screen 0.94% at 85 mW; kfd_refine within its 1.0% at 65 mW; the top not run | sign-off runs of kfd_screen and kfd_refine, 3ab526e; runs/signoff.csv |
+| DRC, LVS | clean | kfd_screen and kfd_refine pass both (no class beyond the stock block's); the top not run | sign-off runs of kfd_screen and kfd_refine, 3ab526e |
 | testbench | twelve self-checking runs | all pass; 42 s of run time under the sign-off command, over the 40 s aimed at | signoff run s8, 1f6ec31 |
 | coverage | 90% of lines and branches | kfd_top 100% and 99.8%, kfd_screen 100% and 99.4%, kfd_refine 100% and 100% | signoff run s8, 1f6ec31 |
 | mutants | 26 of 30 and 14 of 20 caught | kfd_top 30 and 20, kfd_screen 26 and 20, kfd_refine 28 and 16 | signoff run s8, 1f6ec31 |
@@ -43,7 +43,7 @@ The RTL is frozen from the commit that adds this section on. Later RTL changes n
 
 ## Open work
 
-- kfd_screen has a complete sign-off run (SIGNOFF FAIL, 23 checks passed; the misses stand in `signoff/pending`). kfd_refine is routed and its sign-off run was started; the top is placed with a clock tree but not routed, so its GDS and sign-off run are still open, and so is flat timing on extracted data.
+- kfd_screen and kfd_refine each have a complete sign-off run (SIGNOFF FAIL, 23 checks passed at each; the misses stand in `signoff/pending`, and `runs/signoff.csv` holds their recorded figures). kfd_refine's constant detection bits, which failed its structure check, are now allowed with their reason. The top is placed with a clock tree but not routed, so its GDS and sign-off run are still open, and so is flat timing on extracted data.
 - Hold: the link inputs of the partitions need 50 to 80 ps of delay at the slow corner while their setup slack is about 75 ps, so repair leaves them (r09_clock_trees). Clocking the port registers earlier than the mean is the planned fix. 
 - The top's clock tree puts its registers about 860 ps after the clock pin, to match the partitions' insertion delay, and its global route does not converge over u_refine (r10_first_full_pass).
 - The bench takes 42 s under the sign-off command, over the 40 s aimed at. Shortening `allpass` would weaken the R2 case, so it is left.
