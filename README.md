@@ -25,7 +25,7 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 | clock insertion delay | partitions reached early by their own insertion delay | kfd_refine mean 401 ps at SS (placement estimate); lite_clk within 13 ps of clk at the top | r09_clock_trees, r10_first_full_pass |
 | routing | no overflow, no DRC | kfd_screen: the sign-off run finds 2 router markers and passes DRC and LVS; kfd_refine 0 router violations; the top's global route did not finish | r10_first_full_pass, signoff run of kfd_screen |
 | SLVT share | at most 32% of cells per block | 0% in synthesis and repair (RVT and LVT only) | r07_integration_round, 457faab |
-| static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | kfd_screen 0.94% at 85 mW; kfd_refine within its 1.0% at 65 mW; the top not run | sign-off runs of kfd_screen and kfd_refine, 3ab526e; runs/signoff.csv |
+| static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | kfd_screen 0.94% at 85 mW; kfd_refine 0.89% at 65 mW; the top not run | sign-off runs of kfd_screen and kfd_refine, 3ab526e; runs/signoff.csv |
 | DRC, LVS | clean | kfd_screen and kfd_refine pass both (no class beyond the stock block's); the top not run | sign-off runs of kfd_screen and kfd_refine, 3ab526e |
 | testbench | twelve self-checking runs | all pass; 42 s of run time under the sign-off command, over the 40 s aimed at | signoff run s8, 1f6ec31 |
 | coverage | 90% of lines and branches | kfd_top 100% and 99.8%, kfd_screen 100% and 99.4%, kfd_refine 100% and 100% | signoff run s8, 1f6ec31 |
