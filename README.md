@@ -34,7 +34,7 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 
 ## RTL freeze
 
-The RTL is frozen from the commit that adds this section on. Later RTL changes need a reason from a report, a review or a failing test, and coverage runs in continuous integration. For the locked limits:
+The RTL is frozen from commit f9ccf0c on. Later RTL changes need a reason from a report, a review or a failing test, and coverage runs in continuous integration. For the locked limits:
 
 | figure | value |
 |---|---|
