@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# the outline, frozen with the RTL: 110.1 x 280.3 um at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 30843.3
