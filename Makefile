@@ -22,7 +22,7 @@ ABSTRACT_TCL := flow/common/platform.tcl flow/common/abstract.tcl
 # partition views for the top come from the routed partitions; PARTITION_STAGE=4_place starts the top early
 PARTITION_STAGE ?= 6_final
 
-.PHONY: all synth floorplan pdn place cts grt route gds abstract images ci-flow check-floorplan check-floorplan-self-test clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route gds abstract handoff images ci-flow check-floorplan check-floorplan-self-test clean FORCE
 all: place
 
 # Each stage runs again when the content of one of its inputs changes: the stage depends on a stamp of
@@ -76,7 +76,7 @@ $(BUILD)/$(1)/6_2_route.odb: $(BUILD)/$(1)/route.sum
 $(BUILD)/$(1)/finish.sum: $(BUILD)/$(1)/6_2_route.odb FORCE
 	@scripts/stamp.sh $$@ $$< $(FINISH_TCL) flow/$(1)/setup.tcl flow/$(1)/finish.tcl
 
-$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/finish.sum
+$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/finish.sum
 	$(TIME) $(OPENROAD) flow/$(1)/finish.tcl > $(BUILD)/$(1)/finish.log 2>&1
 
 $(BUILD)/$(1)/gds.sum: $(BUILD)/$(1)/6_final.odb $(4) FORCE
@@ -127,6 +127,14 @@ grt: $(foreach level,$(LEVELS),grt-$(level))
 route: $(foreach level,$(LEVELS),route-$(level))
 gds: $(foreach level,$(LEVELS),gds-$(level))
 abstract: $(foreach level,$(PARTITIONS),abstract-$(level))
+
+# hand-off views of every level, the assembled GDS and the ECO files in one folder with a manifest
+# The ECO files are not prerequisites: the script names each one that is missing and fails, where make would stop
+# at the first with no rule.
+HANDOFF_FILES := $(BUILD)/kfd_top/6_final.gds $(PARTITION_GDS) $(PARTITION_VIEWS) \
+  $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.v $(BUILD)/$(level)/6_final.spef)
+handoff: $(HANDOFF_FILES)
+	scripts/handoff.sh $(BUILD) $(BUILD)/handoff
 
 # placement pictures, offscreen
 images: place
