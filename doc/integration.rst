@@ -74,7 +74,7 @@ The port budgets count from the mean clock arrival at the block's registers, so 
      -
      - sign-off run of r11_top_route, commit 90bcf7b
 
-The top of r11_top_route was built on the partitions' views of r10_first_full_pass. With the changes of r13_top_items the top's mean register arrival came to 1,038 ps at SS at global routing, because the partitions are reached earlier. **Placeholder:** the insertion delay of each level at SS, TT and FF from the sign-off runs of the routed databases that the hand-off is built from.
+The top of r11_top_route was built on the partitions' views of r10_first_full_pass. With the changes of r13_top_items the top's mean register arrival came to 1,038 ps at SS at global routing, because the partitions are reached earlier. The insertion delay of each level at SS, TT and FF, from the sign-off runs of the routed databases that the hand-off is built from, is not measured yet.
 
 
 Resets
@@ -135,11 +135,11 @@ level       limit   static drop                                  run
 =========== ======= ============================================ =====================================================
 kfd_screen  1.0%    0.887% (VDD), 0.873% (VSS) at 84.7 mW        sign-off run of r12_port_timing, commit 5a93d73
 kfd_refine  1.0%    0.89% at 65.0 mW                             sign-off run of r10_first_full_pass, commit 3ab526e
-kfd_top     2.0%    **placeholder**                              sign-off run of the top after its power limits were
+kfd_top     2.0%    not measured yet                             sign-off run of the top after its power limits were
                                                                  corrected
 =========== ======= ============================================ =====================================================
 
-These figures are estimates. The memories' power is what their Liberty and the specification's 3 or 5 mW per macro give (210 mW for the 50 SRAMs), and the activity comes from the testbench's workload run without cell delays. **Placeholder:** the power of the whole block, from the top's sign-off run and those of the partitions.
+These figures are estimates. The memories' power is what their Liberty and the specification's 3 or 5 mW per macro give (210 mW for the 50 SRAMs), and the activity comes from the testbench's workload run without cell delays. The power of the whole block, from the top's sign-off run and those of the partitions, is not measured yet.
 
 
 Test
@@ -230,4 +230,4 @@ The ECO files are ``eco/kfd_screen_clamp.patch``, ``eco/kfd_screen_clamp.tcl`` a
 ECO
 ---
 
-After sign-off the screening engine's probe coordinates change from a wrap at the window margin to a clamp. The change is an ECO on the routed ``kfd_screen`` database, with outline, pins and macro placement unchanged, and it is timed at the top with all four placed copies. For the chip nothing changes at the boundary. The GDS, netlist, SPEF and timing views are delivered again with the ECO's patch, script and list of changed instances. **Placeholder:** the number of instances changed, from the ECO run.
+After sign-off the screening engine's probe coordinates change from a wrap at the window margin to a clamp. The change is an ECO on the routed ``kfd_screen`` database, with outline, pins and macro placement unchanged, and it is timed at the top with all four placed copies. For the chip nothing changes at the boundary. The GDS, netlist, SPEF and timing views are delivered again with the ECO's patch, script and list of changed instances. The number of instances changed comes from the ECO run, which has not been made yet.
