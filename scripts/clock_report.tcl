@@ -199,7 +199,8 @@ if {$routed} {
 }
 puts "clock-report: $level at $corner, $database, parasitics $parasitics"
 
-# a built tree has buffers below each clock port and no sink left on the port net
+# A built tree has buffers below each clock port and no sink left on the port net. The delay cells that balance
+# lite_clk against clk stand first below its port, so the walk passes through them.
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set root [[$block findBTerm $name] getNet]
@@ -222,7 +223,8 @@ foreach clock [all_clocks] {
         if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]]} {
           continue
         }
-        if {[string match {BUF*} $master] || [string match {INV*} $master] || [string match {ICG*} $master]} {
+        if {[string match {BUF*} $master] || [string match {INV*} $master] || [string match {HB*} $master] ||
+            [string match {ICG*} $master]} {
           dict set seen [$inst getName] 1
           if {![string match {ICG*} $master]} {
             incr buffers

@@ -28,47 +28,128 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
-# Each clock gate goes to the middle of its registers. Left where placement put it, a gate on the link outputs drove
-# registers that the port step had pulled along a partition edge, and clock net repair made a chain of buffers of
-# its long wire, with arrivals spread from 486 to 747 ps.
-set gates_moved 0
-foreach inst [$block getInsts] {
-  if {![string match {ICG*} [[$inst getMaster] getName]]} {
-    continue
+# Each clock gate is copied once for every group of its registers, and each copy stands in the middle of its group
+# and drives it directly, so that a gated register is one gate delay below the tree, as a free-running register is
+# one leaf buffer below it. Left as one gate for each enable, the tree builder gave every gate a subtree of its own
+# and balanced the free-running registers against the deepest of them with about 66 delay buffers at the root, for a
+# mean insertion delay of about 500 ps at SS.
+proc clock_groups {items max_count max_span} {
+  set xs [lsort -integer [lmap item $items {lindex $item 1}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 2}]]
+  set span_x [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set span_y [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $items] <= $max_count && max($span_x, $span_y) <= $max_span} {
+    return [list $items]
   }
-  set gated [[$inst findITerm GCLK] getNet]
+  set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clock_groups [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_span] \
+    [clock_groups [lrange $sorted $half end] $max_count $max_span]]
+}
+
+# the scan enable leaf net nearest to a point, which the copies' test enables join
+set scan_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match {scan_en_leaf_*} [$inst getName]]} {
+    lappend scan_leaves $inst
+  }
+}
+proc nearest_leaf_net {leaves x y} {
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [[$leaf findITerm Y] getNet]
+    }
+  }
+  return $best
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match {ICG*} [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set gate_span [ord::microns_to_dbu $gate_group_span]
+set copies 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
   if {$gated eq "NULL"} {
     continue
   }
-  set sum_x 0
-  set sum_y 0
-  set count 0
+  set items {}
   foreach iterm [$gated getITerms] {
-    if {[$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
-      lassign [[$iterm getInst] getLocation] sink_x sink_y
-      incr sum_x $sink_x
-      incr sum_y $sink_y
-      incr count
+    if {![$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend items [list $iterm $x $y]
     }
   }
-  if {$count == 0} {
+  if {[llength $items] == 0} {
     continue
   }
-  set x [expr {$sum_x / $count}]
-  set y [expr {$sum_y / $count}]
-  lassign [$inst getLocation] gate_x gate_y
-  if {abs($gate_x - $x) + abs($gate_y - $y) > [ord::microns_to_dbu 20.0]} {
-    $inst setLocation $x $y
-    incr gates_moved
+  set index 0
+  foreach group [clock_groups $items $gate_group_size $gate_span] {
+    set x [expr {round([::tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+    set y [expr {round([::tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
+    set master ""
+    foreach {count name} $gate_masters {
+      if {[llength $group] <= $count} {
+        set master [[ord::get_db] findMaster $name]
+        break
+      }
+    }
+    if {$index == 0} {
+      set copy $gate
+      $copy swapMaster $master
+    } else {
+      set copy [odb::dbInst_create $block $master "[$gate getName]_$index"]
+      foreach pin {CLK ENA} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach item $group {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $net
+      }
+      incr copies
+    }
+    set test_net [[$gate findITerm SE] getNet]
+    if {[llength $scan_leaves] > 0} {
+      set test_net [nearest_leaf_net $scan_leaves $x $y]
+    }
+    [$copy findITerm SE] disconnect
+    [$copy findITerm SE] connect $test_net
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
   }
 }
-puts "clock gates: $gates_moved moved to the middle of their registers"
+puts "clock gates: [llength $gates] gates, $copies copies added"
+
+# The enables now reach every copy, so their nets are repaired before the tree is built. Left as they were, the
+# merge table's gate enables in kfd_refine started the tree's timing repair at -597 ps.
+estimate_parasitics -placement
+repair_design {*}$repair_design_options
 detailed_placement -max_displacement {100 100}
 
-# A partition's clock pin is a sink with the insertion delay of its own tree, which its timing view gives, and the
-# tree builder reaches it earlier than the registers by that delay.
+# Only the clocks' own nets get a tree: the gates' nets are short enough to go unbuffered, and the gates are sinks
+# of the tree like the registers. A partition's clock pin is a sink with the insertion delay of its own tree, which
+# its timing view gives, and the tree builder reaches it earlier than the registers by that delay.
+set root_nets {}
+foreach clock [all_clocks] {
+  foreach port [get_name [get_property $clock sources]] {
+    lappend root_nets [[[$block findBTerm $port] getNet] getName]
+  }
+}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets \
+  -clk_nets $root_nets
 
 # the net above a clock net, through the tree's buffers only, so that a gated branch is never taken for a root one
 proc clock_root_of {net} {
@@ -247,7 +328,8 @@ if {$port_clock_offset > 0} {
 
   # Free-running leaves get a leaf buffer of their own on a higher net. Leaves behind a clock gate are moved with
   # their gate, whose own clock pin goes onto a higher net, because a gate's weak output took 18 ps more for each
-  # leaf hung on it. A gate's single pin may reach twice as far.
+  # leaf hung on it. The reach is kept short, since a tap's new wire delays the whole tap net: gates on taps up
+  # to 160 um away lost most of their advance.
   set target [expr {[mean_register_arrival clk] - $port_clock_offset}]
   set reach [ord::microns_to_dbu $port_clock_reach]
   set leaf_moves {}
@@ -298,7 +380,7 @@ if {$port_clock_offset > 0} {
     set clock_pin [$gate findITerm CLK]
     set gate_arrival [pin_arrival [get_pins [$gate getName]/CLK]]
     lassign [$gate getLocation] x y
-    set tap [clock_tap [clock_parent_of [$clock_pin getNet]] $x $y [expr {2 * $reach}] \
+    set tap [clock_tap [clock_parent_of [$clock_pin getNet]] $x $y $reach \
       [expr {$gate_arrival - ($arrival - $target)}]]
     if {[llength $tap] == 0 || [lindex $tap 1] >= $gate_arrival} {
       incr kept [dict get $gated_count $gate]
@@ -355,6 +437,33 @@ set_propagated_clock [all_clocks]
 # rebuilt its tree for the functional period.
 set_false_path -setup -from [get_ports [ports_matching {scan_en test_mode}]]
 estimate_parasitics -placement
+
+# gated against free-running registers, for the tree's record
+set arrivals {gated {} free {}}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match {ICG*} [$master getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF"} {
+    continue
+  }
+  set driver [[$clock_pin getNet] getFirstOutput]
+  set kind [expr {$driver ne "NULL" && [string match {ICG*} [[[$driver getInst] getMaster] getName]] ? "gated" : "free"}]
+  dict lappend arrivals $kind $arrival
+}
+foreach kind {gated free} {
+  set values [lsort -real [dict get $arrivals $kind]]
+  if {[llength $values] > 0} {
+    puts [format "clock arrivals: %d %s registers, mean %.1f ps, from %.1f to %.1f ps at SS" [llength $values] $kind \
+      [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values 0] [lindex $values end]]
+  }
+}
 
 
 # where the port registers stand against the mean of all registers

@@ -1,8 +1,8 @@
 # Hold repair leaves the paths from input ports to their registers (RSZ-0064), whatever their setup slack, so each
 # such register input gets delay cells here, one at a time, while its hold slack is under the margin and its setup
-# slack can pay for one more cell at SS.
+# slack can pay for one more cell at SS and for the longer wire once legalization has moved it.
 set input_hold_cell HB1xp67_ASAP7_75t_R
-set input_hold_setup_cost 35.0
+set input_hold_setup_cost 60.0
 set excluded [ports_matching {scan_en test_mode}]
 foreach clock [all_clocks] {
   lappend excluded {*}[get_name [get_property $clock sources]]

@@ -1,6 +1,7 @@
 # The scan enable reaches every flop and clock gate. The resizer strings such a net into one chain of buffers (over
-# 2 ns on kfd_screen), so it is built here as a two-level tree over bins of the placed loads: a buffer for each
-# 10 um bin of pins, and one for each 50 um bin of those buffers.
+# 2 ns on kfd_screen), so it is built here as a three-level tree over bins of the placed loads: a buffer for each
+# 10 um bin of pins, one for each 30 um bin of those, and one for each 90 um bin of the second level. With two
+# levels, a 50 um bin's buffer drove leaves spread over 60 x 70 um once placed, at 369 ps of slew.
 set block [ord::get_db_block]
 
 # Moves the loads into one new net and buffer per bin, and returns the new buffers' inputs.
@@ -46,10 +47,11 @@ foreach port [ports_matching {scan_en}] {
     }
   }
   set leaves [buffer_by_bins $loads 10.0 ${port}_leaf [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]]
-  set trunks [buffer_by_bins $leaves 50.0 ${port}_trunk [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]]
-  foreach iterm $trunks {
+  set trunks [buffer_by_bins $leaves 30.0 ${port}_trunk [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]]
+  set roots [buffer_by_bins $trunks 90.0 ${port}_root [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]]
+  foreach iterm $roots {
     $iterm connect $root
   }
-  puts "scan enable: [llength $loads] pins under [llength $leaves] leaf and [llength $trunks] trunk buffers"
+  puts "scan enable: [llength $loads] pins under [llength $leaves] leaf, [llength $trunks] trunk and [llength $roots] root buffers"
 }
 global_connect

@@ -3,12 +3,18 @@ source flow/kfd_top/setup.tcl
 source flow/common/open.tcl
 source flow/common/macros.tcl
 
-# low-threshold clock buffers and large clusters keep the insertion delay near 400 ps, where the 5% derate on the
+# low-threshold clock buffers and large clusters keep the insertion delay near 350 ps, where the 5% derate on the
 # clock paths still leaves the link ports a workable hold and setup window
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_cluster_size 24
 set cts_cluster_diameter 40
+
+# clock gates copied for groups of at most 16 registers within 20 um, each copy sized so that its clock slew at SS
+# stays near 65 ps
+set gate_group_size 16
+set gate_group_span 20.0
+set gate_masters {4 ICGx2_ASAP7_75t_L 8 ICGx3_ASAP7_75t_L 12 ICGx4_ASAP7_75t_L 16 ICGx5_ASAP7_75t_L}
 
 # lite_clk's tree is balanced against clk's at the registers, which the partitions' insertion delay makes late
 set balance_clocks {clk lite_clk}
