@@ -149,7 +149,7 @@ foreach clock [all_clocks] {
 }
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets \
-  -clk_nets $root_nets
+  -distance_between_buffers $cts_buffer_distance -clk_nets $root_nets
 
 # the net above a clock net, through the tree's buffers only, so that a gated branch is never taken for a root one
 proc clock_root_of {net} {

@@ -42,6 +42,10 @@ repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
 repair_timing -setup -repair_tns 100 -max_passes 10 {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 source flow/common/input_hold.tcl
+
+# Hold repair left the link outputs of kfd_screen 22 to 25 ps short of the setup that the repair before it had
+# reached, so setup is repaired once more, keeping every buffer that hold repair and the input step put in.
+repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal {*}$setup_repair_options
 global_route -start_incremental
 if {[llength $split_around] > 0} {
   source flow/common/split_nets.tcl

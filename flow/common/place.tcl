@@ -86,11 +86,11 @@ if {$eco_module ne ""} {
   source flow/common/spares.tcl
 }
 
-# A buffer at every switching input, beside its pin, so that the port sees one known load and the input paths can
-# take hold delay behind it. Outputs are driven by the inverter after their register's QN, which repair sizes: a
-# buffer there cost a link output about 30 ps of its setup window, more than the output registers' early clock won
-# back.
+# A buffer at every switching port, beside its pin, so that the port sees one known load and the input paths can
+# take hold delay behind it. The outputs' buffers are LVT, since each link output has only about 80 ps after its
+# register's clock-to-output for the inverter after QN, the buffer and the wire.
 buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
+buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
 if {[info procs constant_ties] ne ""} {
   constant_ties
 }

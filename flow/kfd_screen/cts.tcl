@@ -10,6 +10,10 @@ set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_cluster_size 24
 set cts_cluster_diameter 40
 
+# A buffer at least every 40 um along the tree's branches. Without one, a leaf buffer's input wire ran 90 um from its
+# parent in kfd_screen, and the registers on that leaf were clocked 114 ps after their neighbours at FF.
+set cts_buffer_distance 40
+
 # clock gates copied for groups of at most 16 registers within 20 um, each copy sized so that its clock slew at SS
 # stays near 65 ps
 set gate_group_size 16
