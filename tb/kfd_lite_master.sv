@@ -27,6 +27,9 @@ module kfd_lite_master #(
   output int          errors
 );
 
+  // high phase of clk, set by the bench with its clock
+  real clk_high_ns = 0.0;
+
   // response ready stalls
   int ready_stall_percent = 30;
   int accesses = 0;
@@ -68,12 +71,14 @@ module kfd_lite_master #(
     errors = errors + 1;
   endtask
 
-  // tasks run between edges, after the falling edge of clk that follows a rising edge of lite_clk. They drive and
+  // tasks run between edges, at the falling edge of clk that follows a rising edge of lite_clk. They drive and
   // sample there, because a task resumed at a rising edge can see or disturb values of that same edge. Every
   // output of the slave comes from a lite_clk flop, so it is settled at that point for the whole lite_clk cycle.
+  // The falling edge is reached by a delay of the high phase. Any wait on the falling edge itself gives Verilator
+  // an extra evaluation pass at every falling edge of a run, which cost about 5% of the bench's run time.
   task automatic next_cycle();
     @(posedge lite_clk);
-    @(negedge clk);
+    #(clk_high_ns);
   endtask
 
   task automatic write_now(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,

@@ -178,6 +178,7 @@ module kfd_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     high_ns = $floor(period_ns * 500.0) / 1000.0;
     low_ns = period_ns - high_ns;
+    u_lite.clk_high_ns = high_ns;
     forever begin
       #(low_ns);
       clk = 1'b1;
@@ -206,11 +207,11 @@ module kfd_tb;
     end
   end
 
-  // tasks drive and sample after the falling edge of clk that follows a rising edge of lite_clk, away from every
-  // edge.
+  // tasks drive and sample at the falling edge of clk that follows a rising edge of lite_clk, away from every
+  // rising edge. As in kfd_lite_master, the falling edge is reached by a delay rather than waited for.
   task automatic lite_cycle();
     @(posedge lite_clk);
-    @(negedge clk);
+    #(high_ns);
   endtask
 
   task automatic fail(input string message);
@@ -1040,6 +1041,7 @@ module kfd_tb;
   localparam int RIGHT_SCORE = 100;
   localparam int LEFT_SCORE = 30;
   localparam int PROBE_STAGES = 3;
+  localparam int ORIGINS = ORIGIN_MAX + 1;
 
   function automatic logic [7:0] tile_pixel(input int x, input int y);
     logic [DATA_BITS-1:0] word;
@@ -1048,32 +1050,38 @@ module kfd_tb;
   endfunction
 
   // window origins of one tile that pass the probe tree, as the dealer issues them: coarse origins, then fine
-  // origins next to a coarse hit
-  function automatic int probe_survivors(input int threshold, output bit pass [ORIGIN_MAX + 1][ORIGIN_MAX + 1]);
-    bit hit [ORIGIN_MAX + 1][ORIGIN_MAX + 1];
+  // origins next to a coarse hit. Each pass is one loop over all 1,681 origins, because Verilator unrolls loops of
+  // up to 64 steps, and nested loops of 41 made this run over half of the bench's C++ and most of its build time.
+  function automatic int probe_survivors(input int threshold, output bit pass [ORIGINS][ORIGINS]);
+    bit hit [ORIGINS][ORIGINS];
     int count;
     count = 0;
-    for (int y = 0; y <= ORIGIN_MAX; y++)
-      for (int x = 0; x <= ORIGIN_MAX; x++) begin
-        hit[y][x] = 1'b0;
-        pass[y][x] = 1'b0;
+    for (int origin = 0; origin < ORIGINS * ORIGINS; origin++) begin
+      int x;
+      int y;
+      x = origin % ORIGINS;
+      y = origin / ORIGINS;
+      pass[y][x] = 1'b0;
+      hit[y][x] = x % COARSE_STEP == 0 && y % COARSE_STEP == 0
+                  && int'(tile_pixel(x, y)) - int'(tile_pixel(x + 1, y)) >= threshold;
+    end
+    for (int origin = 0; origin < ORIGINS * ORIGINS; origin++) begin
+      int x;
+      int y;
+      bit issued;
+      x = origin % ORIGINS;
+      y = origin / ORIGINS;
+      issued = x % COARSE_STEP == 0 && y % COARSE_STEP == 0;
+      for (int hy = y - 2; hy <= y + 2; hy++)
+        for (int hx = x - 2; hx <= x + 2; hx++)
+          if (hy >= 0 && hy <= ORIGIN_MAX && hx >= 0 && hx <= ORIGIN_MAX && hit[hy][hx])
+            issued = 1'b1;
+      if (x % FINE_STEP == 0 && y % FINE_STEP == 0 && issued
+          && int'(tile_pixel(x, y)) - int'(tile_pixel(x + 1, y)) >= threshold) begin
+        pass[y][x] = 1'b1;
+        count++;
       end
-    for (int y = 0; y <= ORIGIN_MAX; y += COARSE_STEP)
-      for (int x = 0; x <= ORIGIN_MAX; x += COARSE_STEP)
-        hit[y][x] = int'(tile_pixel(x, y)) - int'(tile_pixel(x + 1, y)) >= threshold;
-    for (int y = 0; y <= ORIGIN_MAX; y += FINE_STEP)
-      for (int x = 0; x <= ORIGIN_MAX; x += FINE_STEP) begin
-        bit issued;
-        issued = (x % COARSE_STEP == 0) && (y % COARSE_STEP == 0);
-        for (int hy = 0; hy <= ORIGIN_MAX; hy += COARSE_STEP)
-          for (int hx = 0; hx <= ORIGIN_MAX; hx += COARSE_STEP)
-            if (hit[hy][hx] && x >= hx - 2 && x <= hx + 2 && y >= hy - 2 && y <= hy + 2)
-              issued = 1'b1;
-        if (issued && int'(tile_pixel(x, y)) - int'(tile_pixel(x + 1, y)) >= threshold) begin
-          pass[y][x] = 1'b1;
-          count++;
-        end
-      end
+    end
     return count;
   endfunction
 
@@ -1086,7 +1094,7 @@ module kfd_tb;
     logic [31:0] counters [4];
     logic [15:0] addresses [$];
     logic [31:0] values [$];
-    bit pass [ORIGIN_MAX + 1][ORIGIN_MAX + 1];
+    bit pass [ORIGINS][ORIGINS];
     longint deadline;
     longint latency;
     longint presented;
@@ -1137,8 +1145,10 @@ module kfd_tb;
     fork
       u_lite.write_now(MODEL_SCREEN_BASE + 16'(4 * CFG_SHAPE_BASE), 32'h0000_2828, 4'hF, response);
       begin
-        while (u_lite.edges < presented + latency - 3)
-          @(negedge clk);
+        while (u_lite.edges < presented + latency - 3) begin
+          @(posedge clk);
+          #(high_ns);
+        end
         rst_n = 1'b0;
         #(low_ns / 2.0);
         rst_n = 1'b1;
@@ -1204,25 +1214,30 @@ module kfd_tb;
     u_lite.write_stream(addresses, values, refused);
     check(refused == 0, $sformatf("%0d of the probe model writes refused", refused));
 
-    // every passing window becomes a record of its own, since kfd_refine keeps its cleared registers
+    // every passing window becomes a record of its own, since kfd_refine keeps its cleared registers. One loop
+    // over all origins, as in probe_survivors.
     u_sink.clear();
     index = 0;
-    for (int y = 0; y <= ORIGIN_MAX; y++)
-      for (int x = 0; x <= ORIGIN_MAX; x++)
-        if (pass[y][x]) begin
-          record = '0;
-          record[DET_LEVEL_LSB +: 4] = 4'(job_word(0, 2));
-          record[DET_COUNT_LSB +: 6] = 6'd1;
-          record[DET_SCORE_LSB +: SCORE_BITS] = SCORE_BITS'(PROBE_STAGES * RIGHT_SCORE);
-          record[DET_X_LSB +: 8] = 8'(4 * x);
-          record[DET_Y_LSB +: 8] = 8'(4 * y);
-          for (int j = 0; j < LANDMARKS; j++) begin
-            record[DET_LANDMARK_LSB + 12 * j +: 6] = 6'(PROBE_STAGES * (j + 1) / 2);
-            record[DET_LANDMARK_LSB + 12 * j + 6 +: 6] = 6'(PROBE_STAGES * 2 / 2);
-          end
-          u_sink.set_expected(1'b0, index, record);
-          index++;
+    for (int origin = 0; origin < ORIGINS * ORIGINS; origin++) begin
+      int x;
+      int y;
+      x = origin % ORIGINS;
+      y = origin / ORIGINS;
+      if (pass[y][x]) begin
+        record = '0;
+        record[DET_LEVEL_LSB +: 4] = 4'(job_word(0, 2));
+        record[DET_COUNT_LSB +: 6] = 6'd1;
+        record[DET_SCORE_LSB +: SCORE_BITS] = SCORE_BITS'(PROBE_STAGES * RIGHT_SCORE);
+        record[DET_X_LSB +: 8] = 8'(4 * x);
+        record[DET_Y_LSB +: 8] = 8'(4 * y);
+        for (int j = 0; j < LANDMARKS; j++) begin
+          record[DET_LANDMARK_LSB + 12 * j +: 6] = 6'(PROBE_STAGES * (j + 1) / 2);
+          record[DET_LANDMARK_LSB + 12 * j + 6 +: 6] = 6'(PROBE_STAGES * 2 / 2);
         end
+        u_sink.set_expected(1'b0, index, record);
+        index++;
+      end
+    end
     job_tiles = 1;
     job_expected = survivors;
     read_counters(counters_before);
