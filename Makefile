@@ -231,3 +231,39 @@ test-early: place-kfd_screen synth-kfd_refine synth-kfd_top
 	signoff run signoff/kfd_screen.toml --early $(BUILD)/kfd_screen/4_place.odb --out $(BUILD)/signoff/early-kfd_screen -j $(SIGNOFF_JOBS)
 	signoff run signoff/kfd_refine.toml --early $(BUILD)/kfd_refine/1_synth.v --out $(BUILD)/signoff/early-kfd_refine -j $(SIGNOFF_JOBS)
 	signoff run signoff/kfd_top.toml --early $(BUILD)/kfd_top/1_synth.v --out $(BUILD)/signoff/early-kfd_top -j $(SIGNOFF_JOBS)
+
+# clamp ECO: the frozen RTL and testbench copied to build/eco/src with the patches in eco/ applied there, and the
+# cases generated there with the clamp rule and the ECO's margin case
+ECO_SRC := $(BUILD)/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_CASES := $(ECO_SRC)/tests/cases/margins/job.hex
+WRAP_CASES := $(BUILD)/eco/wrap/margins/job.hex
+.PHONY: eco-rtl eco-cases eco-bench eco-near-miss
+
+eco-rtl:
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$$patch || exit 1; done
+
+# the margin case is written last, so its job table stands only after a complete run
+$(ECO_CASES): model/gen_cases.py model/kfd_model.py
+	rm -rf $(ECO_SRC)/tests/cases
+	mkdir -p $(ECO_SRC)/tests
+	$(PYTHON) model/gen_cases.py --screen-rule clamp --eco --out $(ECO_SRC)/tests/cases > $(BUILD)/eco/cases.log
+
+# the same cases with the frozen wrap rule, on which the frozen RTL must pass the margin case
+$(WRAP_CASES): model/gen_cases.py model/kfd_model.py
+	rm -rf $(BUILD)/eco/wrap
+	mkdir -p $(BUILD)/eco
+	$(PYTHON) model/gen_cases.py --eco --out $(BUILD)/eco/wrap > $(BUILD)/eco/wrap.log
+
+eco-cases: $(ECO_CASES)
+
+# every run of the testbench on the patched copy, through the sign-off command
+eco-bench: eco-rtl eco-cases
+	signoff run signoff/kfd_top_eco.toml --only design,bench --out $(BUILD)/signoff/eco-bench -j $(SIGNOFF_JOBS)
+
+# the margin case on the frozen RTL (fails), on the patched copy (passes) and on near misses of the clamp (each fails)
+eco-near-miss: eco-rtl eco-cases $(WRAP_CASES)
+	eco/near_miss.sh

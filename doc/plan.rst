@@ -44,9 +44,11 @@ The outcome of the third level selects one of the tree's eight leaves. A leaf ho
 Probe coordinates
 ~~~~~~~~~~~~~~~~~
 
-For each axis the probe coordinate is c = floor(landmark) + offset, which lies in -16 to 38. In the screening engine c wraps at the window margin (c + 24 below 0 and c - 24 from 24 up), as the early model is trained. The probed pixel is then the tile pixel at origin + c in each axis. In the refinement engine c is clamped to 0 to 23, because the buffered 24x24 window is all that engine holds.
+For each axis the probe coordinate is c = floor(landmark) + offset, which lies in -16 to 38. Both engines clamp c to 0 to 23, so that a probe past a window margin reads the pixel on that margin. In the screening engine the probed pixel is then the tile pixel at origin + c in each axis, and in the refinement engine it is pixel c of the buffered 24x24 window, which is all that engine holds.
 
-Both units compute c in signed arithmetic over the full -16 to 38, and the landmarks saturate at 0 and 95 quarter pixels, so that a later change from wrap to clamp needs no change outside the address stage.
+The screening engine as frozen does not clamp. It wraps c at the window margin instead (c + 24 below 0 and c - 24 from 24 up), and its routed database and the frozen RTL keep that rule. The clamp ECO in ``eco/`` brings it to the clamp (see ECO provision).
+
+Both units compute c in signed arithmetic over the full -16 to 38, and the landmarks saturate at 0 and 95 quarter pixels, so that the change from wrap to clamp needs no change outside the address stage.
 
 Stages
 ~~~~~~
@@ -111,8 +113,8 @@ cycle  stage     name      work
 ====== ========= ========= ============================================================================
 f      1         fetch     node memory read of the window's current tree word
 f+1    2         select    node of the current level and path, landmark of each probe
-f+2    3         address   landmark plus offset, wrapped into the window, plus the window origin, giving
-                           tile word and byte lane (``kfd_probe_addr``)
+f+2    3         address   landmark plus offset, clamped into the window (wrapped as frozen), plus the
+                           window origin, giving tile word and byte lane (``kfd_probe_addr``)
 f+3    4         pixel     read of both tile copies, one for each probe
 f+4    5         align     byte select of each probe
 f+5    6         compare   p0 - p1 against the threshold, giving the next node, or the leaf at level 3
@@ -386,9 +388,11 @@ Synthesis maps with RVT and LVT first and uses SLVT only where slack needs it, a
 ECO provision
 -------------
 
-The screening engine's wrap is expected to change to a clamp in ``kfd_probe_addr``, which is stage 3 of the loop. The loop allows no added stage, so the change must fit the stage as it stands. Each lane therefore keeps at least 30 ps of setup slack on stage 3 at sign-off, leaves placement room and a cluster of spare gates beside that stage, and keeps the stage in its own module so its registers and nets are easy to find. The clamp keeps the wrap's two compares on each axis and replaces its add or subtract of 24 with a select of 0 or 23, so it is no deeper.
+The screening engine's wrap changes to a clamp in ``kfd_probe_addr``, which is stage 3 of the loop. The loop allows no added stage, so the change must fit the stage as it stands. Each lane therefore keeps at least 30 ps of setup slack on stage 3 at sign-off, leaves placement room and a cluster of spare gates beside that stage, and keeps the stage in its own module so its registers and nets are easy to find. The clamp keeps the wrap's two compares on each axis and replaces its add or subtract of 24 with a select of 0 or 23, so it is no deeper. The low bound is the window origin itself and the high bound the origin plus 23.
 
-The change is made as a script on the routed kfd_screen database, with outline, pins and macro placement unchanged, and any RTL change is a patch applied to a copy. The top is then timed with the changed engine in all four placed contexts.
+The change is made as a script on the routed kfd_screen database, with outline, pins and macro placement unchanged. The frozen RTL, testbench and cases stay as they are, so that make still rebuilds the frozen database. The RTL change is ``eco/kfd_probe_addr.patch``, and the testbench change ``eco/kfd_tb.patch``. Both are applied to a copy of the sources, and the ECO's cases are generated beside that copy by the reference model with the clamp rule. The top is then timed with the changed engine in all four placed contexts.
+
+The ECO adds a margin case. Its marked windows probe past all four margins, at coordinates from -16 to 38 and exactly at -1 and 24, in the first and last trees of each of two stages, in both lanes of every engine. Each window's record differs under the wrap, under a clamp with either bound or either test one off, and under a clamp that leaves one axis wrapping.
 
 
 Verification

@@ -561,6 +561,184 @@ def stage_tiles(rng):
     return [stage_tile(rng, tile) for tile in range(STAGE_TILES)]
 
 
+# margin case of the clamp ECO
+
+MARGIN_LEVEL = 14
+MARGIN_STAGE_TREES = (8, 4)
+MARGIN_THRESHOLDS = (-4000, -7000)
+MARGIN_SHAPE = ((2, 1), (94, 95), (3, 93), (92, 2), (49, 50))
+# every stage 0 leaf moves the four corner landmarks toward the opposite corners, where they saturate
+MARGIN_PUSH = ((15, 15), (-16, -16), (15, -16), (-16, 15), (0, 0))
+MARGIN_MARK = Node(Probe(5, 11, 11), Probe(5, 12, 11), 240)
+MARGIN_NODE_THRESHOLD = 150
+BRIGHT = 230
+DARK = 20
+MARGIN_ORIGINS = (((0, 0), (28, 28)), ((40, 40), (8, 4)), ((40, 0), (4, 32)), ((0, 40), (32, 8)),
+                  ((20, 0), (16, 36)), ((0, 16), (36, 24)), ((40, 20), (12, 4)), ((24, 40), (4, 0)))
+
+# probe coordinates past the margins, in threes of x, y and both: clamped into column 0 or row 0 they read
+# BRIGHT, into column or row 23 DARK. Every -1 and 24 is there, so that a test one off shows.
+MARGIN_BRIGHT = ((-1, 5), (6, -1), (-1, -1), (-16, 9), (15, -16), (-16, 38), (-6, 17), (19, -5), (-1, 24))
+MARGIN_DARK = ((24, 4), (3, 24), (24, 24), (38, 14), (10, 38), (38, -16), (29, 19), (17, 29), (24, -1))
+
+
+def address_rule(low_test=0, high_test=24, low=0, high=23):
+    # the clamp as kfd_probe_addr builds it: a sign test, then a test of the low six bits
+    def rule(value):
+        if value < low_test:
+            return low
+        if value & 0x3F >= high_test:
+            return high
+        return value & 0x3F
+    return rule
+
+
+CLAMP = address_rule()
+NEAR_MISSES = {
+    "x_high22": (address_rule(high=22), CLAMP),
+    "y_high22": (CLAMP, address_rule(high=22)),
+    "x_high24": (address_rule(high=24), CLAMP),
+    "y_high24": (CLAMP, address_rule(high=24)),
+    "x_low1": (address_rule(low=1), CLAMP),
+    "y_low1": (CLAMP, address_rule(low=1)),
+    "x_low_test": (address_rule(low_test=-1), CLAMP),
+    "y_low_test": (CLAMP, address_rule(low_test=-1)),
+    "x_high_test": (address_rule(high_test=25), CLAMP),
+    "y_high_test": (CLAMP, address_rule(high_test=25)),
+    "x_wrap": ("wrap", "clamp"),
+    "y_wrap": ("clamp", "wrap"),
+}
+
+
+def margin_colour(target):
+    x, y = (kfd.clamp(value, 0, kfd.WINDOW_SIZE - 1) for value in target)
+    return BRIGHT if x == 0 or (y == 0 and x != kfd.WINDOW_SIZE - 1) else DARK
+
+
+def probe_to(target, landmarks, turn):
+    # any landmark from which the offset fits, taken in turn
+    fits = []
+    for index in range(kfd.LANDMARKS + 1):
+        x, y = landmarks[index] if index < kfd.LANDMARKS else (0, 0)
+        dx = target[0] - (x >> 2)
+        dy = target[1] - (y >> 2)
+        if -16 <= dx <= 15 and -16 <= dy <= 15:
+            fits.append(Probe(index, dx, dy))
+    return fits[turn % len(fits)]
+
+
+def margin_node(bright, dark, right, landmarks, turn):
+    if right:
+        return Node(probe_to(bright, landmarks, turn), probe_to(dark, landmarks, turn + 1), MARGIN_NODE_THRESHOLD)
+    return Node(probe_to(dark, landmarks, turn), probe_to(bright, landmarks, turn + 1), -MARGIN_NODE_THRESHOLD)
+
+
+def clamp_models(rng):
+    # Marked windows take a random path through every tree, and each node on it compares a probe past one
+    # margin with a probe past another, so that reading either from anywhere but its clamped pixel turns the
+    # node. Unmarked windows drop at the end of stage 0, after its eight trees.
+    trees = {}
+    leaves = {}
+    stages = []
+    targets = set()
+    landmarks = MARGIN_SHAPE
+    first = 0
+    turn = 0
+    for stage, (count, threshold) in enumerate(zip(MARGIN_STAGE_TREES, MARGIN_THRESHOLDS)):
+        for tree in range(first, first + count):
+            nodes = [None] * kfd.NODES_PER_TREE
+            node = 0
+            for level in range(3):
+                if tree == 0 and level == 0:
+                    nodes[0] = MARGIN_MARK
+                    right = True
+                else:
+                    right = rng.random() < 0.5
+                    bright = MARGIN_BRIGHT[turn % len(MARGIN_BRIGHT)]
+                    dark = MARGIN_DARK[(turn + turn // len(MARGIN_DARK)) % len(MARGIN_DARK)]
+                    nodes[node] = margin_node(bright, dark, right, landmarks, turn)
+                    targets.update((bright, dark))
+                    turn += 1
+                node = 2 * node + 1 + int(right)
+            for index in range(kfd.NODES_PER_TREE):
+                if nodes[index] is None and tree == 0:
+                    nodes[index] = ALWAYS_LEFT
+                elif nodes[index] is None:
+                    nodes[index] = margin_node(rng.choice(MARGIN_BRIGHT), rng.choice(MARGIN_DARK), rng.random() < 0.5,
+                                               landmarks, rng.randrange(8))
+            trees[tree] = tuple(nodes)
+
+            scores = rng.sample(range(-400, 401), kfd.LEAVES_PER_TREE)
+            for leaf in range(kfd.LEAVES_PER_TREE):
+                if tree == 0 and leaf < 4:
+                    entry = Leaf(UNMARKED_SCORE, ((0, 0),) * kfd.LANDMARKS)
+                elif stage == 0:
+                    entry = Leaf(scores[leaf], MARGIN_PUSH)
+                else:
+                    entry = Leaf(scores[leaf], ((0, 0),) * 4 + ((2 * leaf - 7, 7 - 2 * leaf),))
+                leaves[kfd.LEAVES_PER_TREE * tree + leaf] = entry
+        stages.append(Stage(first, count, threshold))
+        if stage == 0:
+            landmarks = tuple((kfd.clamp(x + count * dx, 0, kfd.COORD_MAX), kfd.clamp(y + count * dy, 0, kfd.COORD_MAX))
+                              for (x, y), (dx, dy) in zip(landmarks, MARGIN_PUSH))
+        first += count
+    screen = Model(trees, leaves, stages, MARGIN_SHAPE)
+    refine = Model({}, {}, [], MARGIN_SHAPE, 2, 1)
+    return screen, refine, targets
+
+
+def clamp_tile(rng, origins, targets):
+    image = np.array([[rng.randint(90, 110) for _ in range(64)] for _ in range(64)], dtype=np.uint8)
+    marks = {(MARGIN_MARK.p0.dx, MARGIN_MARK.p0.dy): 255, (MARGIN_MARK.p1.dx, MARGIN_MARK.p1.dy): 0}
+    for target in targets:
+        marks[tuple(kfd.clamp(value, 0, kfd.WINDOW_SIZE - 1) for value in target)] = margin_colour(target)
+    owner = {}
+    for x, y in origins:
+        for (dx, dy), value in marks.items():
+            key = (x + dx, y + dy)
+            if key in owner and image[key[1], key[0]] != value:
+                raise RuntimeError(f"marks of windows {owner[key]} and {(x, y)} collide")
+            owner[key] = (x, y)
+            image[key[1], key[0]] = value
+    return image
+
+
+def window_record(tile, index, level, origin, model, rule):
+    # reads outside the window wrap at the tile edge, as the 6-bit tile address does
+    x, y = origin
+    pixel = lambda column, row: int(tile[(y + row) % kfd.TILE_SIZE][(x + column) % kfd.TILE_SIZE])
+    passed, score, landmarks = kfd.run_stages(model, pixel, model.shape, 0, rule)
+    if not passed:
+        return None
+    entry = kfd.Entry(index, level, origin, 0)
+    entry.join(x, y, score, landmarks)
+    return kfd.detection_record(entry, False)
+
+
+def near_misses_show(case, job, result, rule, near_misses=NEAR_MISSES):
+    # every marked window must give its record under the rule of the run, and another under wrap or any near miss
+    for index, (tile, origins) in enumerate(zip(job.tiles(case), MARGIN_ORIGINS)):
+        for origin in origins:
+            if window_record(tile, index, job.level, origin, job.screen, rule) not in result.records:
+                return False
+            clamped = window_record(tile, index, job.level, origin, job.screen, CLAMP)
+            if clamped != window_record(tile, index, job.level, origin, job.screen, "clamp"):
+                return False
+            for other in ["wrap"] + list(near_misses.values()):
+                if window_record(tile, index, job.level, origin, job.screen, other) == clamped:
+                    return False
+    return True
+
+
+def clamp_case(rng):
+    screen, refine, targets = clamp_models(rng)
+    tiles = [clamp_tile(rng, origins, targets) for origins in MARGIN_ORIGINS]
+    checks = [(0, "survivors", tile, set(origins)) for tile, origins in enumerate(MARGIN_ORIGINS)]
+    checks += [(0, "records", tile, 2) for tile in range(len(tiles))]
+    checks += [(0, "near misses", 0)]
+    return Case("margins", tiles, [Job(screen, refine, MARGIN_LEVEL)], checks)
+
+
 # cases
 
 @dataclass
@@ -842,6 +1020,10 @@ def check_case(case, results, rule):
             passed = len(tile_records(result, tile)) == count
         elif kind == "stage tables":
             passed = check_stage_tables(case.jobs[job])
+        elif kind == "survivors":
+            passed = {(survivor.x, survivor.y) for survivor in screened.survivors} == check[3]
+        elif kind == "near misses":
+            passed = near_misses_show(case, case.jobs[job], result, rule)
         elif kind == "last survivor merges":
             last = len(screened.survivors) - 1
             passed = last >= 0 and result.late[(tile, last)][0] and bool(tile_records(result, tile))
@@ -851,9 +1033,9 @@ def check_case(case, results, rule):
 
 # output
 
-def write_hex(path, words, digits):
+def write_hex(path, words, digits, header=HEADER):
     with open(path, "w") as handle:
-        handle.write(HEADER + "\n")
+        handle.write(header + "\n")
         for word in words:
             handle.write(f"{word:0{digits}x}\n")
 
@@ -901,31 +1083,32 @@ def job_words(case, job, result, screen_writes, refine_writes):
             sum(len(tile.survivors) for tile in screened), result.late_survivors()]
 
 
-def write_case(folder, case, results):
+def write_case(folder, case, results, header=HEADER):
     folder.mkdir(parents=True, exist_ok=True)
     for stale in folder.glob("*.hex"):
         stale.unlink()
     words = []
     for tile in case.tiles:
         words.extend(kfd.tile_words(tile))
-    write_hex(folder / "tiles.hex", words, 32)
+    write_hex(folder / "tiles.hex", words, 32, header)
 
     table = [len(case.jobs)]
     for number, (job, result) in enumerate(zip(case.jobs, results)):
         screen_writes = job_writes(job, "screen")
         refine_writes = job_writes(job, "refine")
-        write_hex(folder / f"job{number}_screen.hex", screen_writes[0], 12)
-        write_hex(folder / f"job{number}_refine.hex", refine_writes[0], 12)
+        write_hex(folder / f"job{number}_screen.hex", screen_writes[0], 12, header)
+        write_hex(folder / f"job{number}_refine.hex", refine_writes[0], 12, header)
         mask = ~(1 << kfd.DET_EVICTED) if job.masked else -1
-        write_hex(folder / f"job{number}_expected.hex", [record & mask for record in result.records], 32)
+        write_hex(folder / f"job{number}_expected.hex", [record & mask for record in result.records], 32, header)
         table.extend(job_words(case, job, result, screen_writes, refine_writes))
-    write_hex(folder / "job.hex", table, 8)
+    write_hex(folder / "job.hex", table, 8, header)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=Path, default=REPOSITORY / "tests" / "cases")
     parser.add_argument("--screen-rule", choices=("wrap", "clamp"), default="wrap")
+    parser.add_argument("--eco", action="store_true", help="add the margin case of the clamp ECO")
     arguments = parser.parse_args()
 
     training = train_models(random.Random(SEED))
@@ -934,7 +1117,14 @@ def main():
         print(f"{name:8} {count:8} {early:7} {late:6}")
 
     print("case         job tiles hits  fine  early late records evicted dropped writes")
-    for case in build_cases(training):
+    cases = build_cases(training)
+    header = HEADER
+    if arguments.eco:
+        cases.append(clamp_case(random.Random(SEED + 12)))
+    if arguments.eco or arguments.screen_rule != "wrap":
+        options = f"--screen-rule {arguments.screen_rule}" + (" --eco" if arguments.eco else "")
+        header = f"// generated by model/gen_cases.py {options}, do not edit"
+    for case in cases:
         results = []
         for number, job in enumerate(case.jobs):
             result = kfd.run_job(job.tiles(case), job.level, job.screen, job.refine,
@@ -945,7 +1135,7 @@ def main():
             print(f"{case.name:12} {number:3} {words[1]:5} {words[10]:4} {words[11]:5} {words[12]:6} "
                   f"{words[13]:4} {words[7]:7} {words[8]:7} {words[9]:7} {words[3] + words[5]:6}")
         check_case(case, results, arguments.screen_rule)
-        write_case(arguments.out / case.name, case, results)
+        write_case(arguments.out / case.name, case, results, header)
     return 0
 
 

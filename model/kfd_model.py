@@ -322,8 +322,12 @@ def tile_from_words(words):
 
 # tree walk
 
+# a rule is "wrap" (kfd_screen as frozen), "clamp" (kfd_refine, and kfd_screen after the ECO), a function of
+# the coordinate, or a pair of rules for x and y
 def probe_coordinate(landmark, offset, rule):
     value = (landmark >> 2) + offset
+    if callable(rule):
+        return rule(value)
     if rule == "wrap":
         if value < 0:
             return value + WINDOW_SIZE
@@ -340,7 +344,8 @@ def probe_point(probe, landmarks, rule):
         x, y = landmarks[probe.landmark]
     else:
         x, y = 0, 0
-    return probe_coordinate(x, probe.dx, rule), probe_coordinate(y, probe.dy, rule)
+    x_rule, y_rule = rule if isinstance(rule, tuple) else (rule, rule)
+    return probe_coordinate(x, probe.dx, x_rule), probe_coordinate(y, probe.dy, y_rule)
 
 
 def node_right(node, pixel, landmarks, rule):

@@ -46,6 +46,13 @@ def test_landmark_above_four_is_origin():
     assert kfd.probe_point(Probe(6, -3, 2), landmarks, "clamp") == (0, 2)
 
 
+def test_rule_for_each_axis():
+    landmarks = ((0, 95),) * 5
+    assert kfd.probe_point(Probe(0, -1, 1), landmarks, ("wrap", "clamp")) == (23, 23)
+    assert kfd.probe_point(Probe(0, -1, 1), landmarks, ("clamp", "wrap")) == (0, 0)
+    assert kfd.probe_point(Probe(0, -1, 1), landmarks, lambda value: value) == (-1, 24)
+
+
 # nodes and leaves
 
 def test_node_encoding():
@@ -333,6 +340,25 @@ def test_margin_windows_need_both_rules():
     assert origins == [0.0]
     assert [kfd.decode_record(record)["x"] for record in margin_records("clamp", "clamp")] == [20.0]
     assert margin_records("wrap", "wrap") == []
+
+
+# margin case of the clamp ECO
+
+def test_address_rule_is_the_clamp():
+    for value in range(-16, 39):
+        assert gen_cases.CLAMP(value) == kfd.clamp(value, 0, 23)
+    assert gen_cases.address_rule(low_test=-1)(-1) == 23
+    assert gen_cases.address_rule(high_test=25)(24) == 24
+
+
+def test_margin_case_tells_the_clamp_from_near_misses():
+    case = gen_cases.clamp_case(random.Random(gen_cases.SEED + 12))
+    job = case.jobs[0]
+    for rule in ("clamp", "wrap"):
+        result = kfd.run_job(job.tiles(case), job.level, job.screen, job.refine, screen_rule=rule)
+        gen_cases.check_case(case, [result], rule)
+        assert len(result.records) == 2 * len(case.tiles)
+    assert not gen_cases.near_misses_show(case, job, result, "wrap", {"clamp": ("clamp", "clamp")})
 
 
 # stage table model

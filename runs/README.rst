@@ -404,6 +404,7 @@ Run records:
   early, the hold margin shared between a link's ends, and delay cells before input registers.
 - r13_top_items: the top's scan ports, constant outputs, link wire slew, pins clear of the grid and far clock sinks,
   judged up to global routing.
+- r14_clamp_case: the clamp ECO's RTL and margin case on the testbench, the frozen RTL and near misses of the clamp.
 
 Run times of round l on 8 threads, two levels side by side: synthesis 26 to 32 s a partition and 14 s for the top,
 floorplan 17 s, power grid 68 s (most of it the grid check), placement 6 min a partition, views 14 to 18 s a corner,

@@ -39,7 +39,7 @@ The RTL is frozen from commit f9ccf0c on. Later RTL changes need a reason from a
 | figure | value |
 |---|---|
 | die outline | 512.406 x 406.620 um, 208,354.5 um2 (1.26:1) |
-| tile_cycles | at most the larger of 400 and 300 s core cycles per tile, s being the mean number of early survivors a tile; 960 for the 40 tiles of the workload case (s = 3.2), where the workload run measures 882 |
+| tile_cycles | at most the larger of 400 and 300 s core cycles per tile, s being the mean number of early survivors a tile; 960 for the 40 tiles of the workload case (s = 3.2), where the workload run measures 882, and 848 on the RTL of the clamp ECO with its cases (s = 3.35, runs/r14_clamp_case) |
 
 ## Open work
 
@@ -63,6 +63,7 @@ The RTL is frozen from commit f9ccf0c on. Later RTL changes need a reason from a
 | `make check-floorplan` | the floorplan and scan targets held against the placed databases |
 | `make images` | a picture of each placed level |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
+| `make eco-bench`, `make eco-near-miss` | the clamp ECO's sources patched into `build/eco/src` with its cases generated there (`make eco-rtl eco-cases`), then every testbench run on them through the sign-off command, or the margin case on the frozen RTL, the patched copy and near misses of the clamp (`eco/README.rst`) |
 
 The testbench is run by the sign-off command, as `tb/README.rst` describes.
 
@@ -84,4 +85,5 @@ The project needs `signoff` (the installed sign-off command, configured in `sign
 | `scripts/` | the project's own checks (floorplan and scan, scan shift simulation, four-state simulation, flat timing, clock and SLVT targets), GDS streaming, the hand-off (port budget tables, the check of the assembled GDS, the manifest), layout pictures and the stage stamps |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `doc/` | the plan, the interface, the integration notes and the design review table |
+| `eco/` | the clamp ECO: the RTL and testbench patches, the near-miss check of its margin case, and notes |
 | `runs/` | the table of runs and a record of each run that decided something |
