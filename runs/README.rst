@@ -6,7 +6,8 @@ row compares with the one before it only where its record says so. Timing is at 
 with ideal clocks, 5% OCV on cells and nets and 10% on the memories. Hold is the worst at the fast corner, also with
 ideal clocks, before any hold repair. Overflow is from a global route of the placed database on the level's layers.
 Area is OpenROAD's design area, cells and macros, and at the top it includes the partitions. A routed row gives
-the flow's own figures on its extracted parasitics with propagated clocks, and DRC is the router's marker count.
+the flow's own figures on its extracted parasitics with propagated clocks, and DRC is the router's marker count. A
+global-route row gives the flow's figures after that stage's repair, on global-route parasitics with propagated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -371,6 +372,26 @@ the flow's own figures on its extracted parasitics with propagated clocks, and D
      - 0
      - 18,480
      - r12_port_timing
+   * - r
+     - kfd_screen
+     - routed
+     - +28.7
+     - 0
+     - -22.1
+     - 0
+     - 0
+     - 18,231
+     - r15_designed_trees
+   * - s
+     - kfd_refine
+     - global route
+     - -265.2
+     - -3.55
+     - -21.4
+     - 0
+     - 
+     - 
+     - r15_designed_trees
 
 Global routing of the top of round l on M2 to M7, with the platform's 0.25 layer adjustment, still had overflow after
 19 of its 50 extra iterations (25 minutes) and was stopped. The partitions of run d routed without overflow. The
@@ -405,6 +426,9 @@ Run records:
 - r13_top_items: the top's scan ports, constant outputs, link wire slew, pins clear of the grid and far clock sinks,
   judged up to global routing.
 - r14_clamp_case: the clamp ECO's RTL and margin case on the testbench, the frozen RTL and near misses of the clamp.
+- r15_designed_trees: the partitions' clock trees without the root delay chain (clock gates copied per register
+  group, a tree on the clock's own net only), global-route layer settings, and kfd_refine's detection pins.
+- r16_bench_time: where the bench's time goes, and the bench check built in half the time.
 
 Run times of round l on 8 threads, two levels side by side: synthesis 26 to 32 s a partition and 14 s for the top,
 floorplan 17 s, power grid 68 s (most of it the grid check), placement 6 min a partition, views 14 to 18 s a corner,

@@ -1,0 +1,187 @@
+Clock trees of the partitions
+=============================
+
+Both partitions had a mean insertion delay of about 500 ps at SS, most of it a chain of BUFx16f delay buffers at
+the root. This record follows the trees of kfd_screen and kfd_refine through the changes that removed that chain,
+with the placement of each partition unchanged within a round, at SS unless a line says FF.
+
+Where the chain came from
+-------------------------
+
+The tree builder treats clock gates as macro sinks. It builds a tree under each gate's net first, then one tree for
+the gates and one for the free-running registers (``clk_regs``), and delays the registers' tree until it matches the
+gates' subtrees. Traced on kfd_screen's tree of r12 (``scripts`` of this record's round, placement parasitics)::
+
+   free registers:  n=2232 mean=494.2 min=429.2 max=571.1
+   gated registers: n=6691 mean=498.1 min=418.4 max=544.7
+   gates: 127, clock pins at 338 to 452 ps
+   port -> delaybuf_57 ... delaybuf_65 (9 buffers, 277 ps) -> clkbuf_regs_0_clk -> 5 levels -> register at 571 ps
+
+Each gate drove a median of 22 and up to 386 registers, 24 of them spread over more than 80 um, so its subtree had
+two or three levels of its own below the gate's 30 to 40 ps.
+
+The design of the trees
+-----------------------
+
+Three trial trees of kfd_screen, from one placement, tested the cause before the flow changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - gated registers (mean, range)
+     - free registers (mean, range)
+     - buffers
+     - clock-pin slew, worst
+   * - r12 flow (one gate for each enable)
+     - 498.1, 418 to 545
+     - 494.2, 429 to 571
+     - 66 delay buffers
+     - 104 ps at TT (sign-off)
+   * - gates copied for groups of 24 within 25 um, stock tree under every gate net
+     - 397.7, 356 to 424
+     - 403.2, 337 to 468
+     - 1,611 and 89 delay buffers
+     - 46 ps at SS
+   * - the same, tree only on the clock's own net
+     - 346.2, 302 to 396
+     - 334.2, 268 to 398
+     - 255, no delay buffers
+     - 82 ps at SS (gate nets of 23 registers on ICGx4)
+   * - the same with ``-no_insertion_delay``
+     - 376.6, 266 to 463
+     - 298.2, 280 to 382
+     - 1,497
+     - 62 ps at SS
+
+The flow now builds the tree this way (``flow/common/cts.tcl``). Each clock gate is copied once for every group of at
+most 16 of its registers within 20 um, found by splitting the registers at the median of the wider axis, and each
+copy stands in the middle of its group and drives it directly. A copy's size follows its group (ICGx2 up to 4
+registers, ICGx3 up to 8, ICGx4 up to 12, ICGx5 up to 16, all LVT), so that its clock slew at SS stays near 65 ps.
+The copies' test enables join the nearest scan-enable leaf, and their enable nets are repaired before the tree is
+built. The tree builder then builds a tree only on the clock's own net, with the gates as sinks beside the
+registers, so that a gated register is one gate below a leaf as a free-running register is one leaf buffer below
+it. Memories keep their leaves of their own.
+
+Tried and left out: a root buffer beside the clock port, which was meant to take the port's 95 ps of wire off the
+kit's BUFx4; the mean rose by 11 ps, since the wire to the tree's first buffer stayed and a stage was added.
+
+Results at the clock tree stage
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - kfd_screen, r12
+     - kfd_screen, this record
+     - kfd_refine, r12
+     - kfd_refine, this record
+   * - clock gates (copies)
+     - 127
+     - 127 (587 copies)
+     - 141
+     - 141 (1,301 copies)
+   * - gated registers, mean and range
+     - 498.1, 418 to 545
+     - 348.1, 318 to 386
+     - mean of all registers 502
+     - 381.1, 346 to 414
+   * - free-running registers, mean and range
+     - 494.2, 429 to 571
+     - 333.2, 277 to 379
+     - (not split)
+     - 368.7, 342 to 405
+   * - delay buffers at the root
+     - 66
+     - 0
+     - a chain of about ten
+     - 1
+
+The enables of the merge table's gates in kfd_refine reached their copies without repair in a first run, and timing
+repair after the tree started at -597 ps and had not finished after 20 minutes; with the enable nets repaired first
+it started at -158 ps on kfd_screen and ran as before.
+
+Output registers and the port buffers
+-------------------------------------
+
+With the gates copied, a port register's group has a gate of its own, and the step of r12 moved such gates onto
+higher tree nets for an early clock. Within 40 um the taps won almost nothing, because each new load slowed the tap
+net: ``u_surv_gate.u_icg`` on ``clknet_4_10_0_clk`` saw its clock pin at 304.9 ps against an estimate that had put
+its registers 41 ps early. Single registers on new leaves came out up to 69 ps early in kfd_refine, past the 47 ps
+that the port registers may spread. The early clock is therefore off (``port_clock_offset 0``).
+
+A round without the output port buffers (commit 9f90a72) took the worst output at placement, with ideal clocks, from
+-5.5 to -0.1 ps in kfd_screen and from -21.9 to +0.9 ps in kfd_refine. Sign-off asks for a buffer at every port that
+switches, so the buffers are back (commit 0058c0a), in LVT. The output path of a link is then clock-to-output of
+SDFHx1 (101 to 118 ps at SS), the inverter after QN and the port buffer, in the 207 ps that the 75% budget and the
+30 ps uncertainty leave.
+
+After the tree, setup repair ended with every endpoint met (+0.45 ps), and the hold repair that followed left the
+survivor outputs 22 to 25 ps short: their inverters were INVx1 RVT again. A setup repair run on that database
+sized them to INVx2 LVT and met them (+2.2 ps on ``surv_data[127]``), so global routing now repairs setup once more
+after hold repair and the input delay cells, keeping every buffer that those put in.
+
+Global routing
+--------------
+
+Global routing takes 45% of M2 and 35% of M3 off their capacity in kfd_screen (0.25 before on every layer), since
+the first detailed-routing pass of r12 left 14,904 violations, most of them end-of-line keep-outs and shorts on M2
+and spacing on M3. kfd_refine's global route did not converge in 25 minutes with those settings, and with 35% and
+30% it stopped on GRT-0116 with one to three tracks of overflow at four spots on the west edge (x = 6.3 um, y = 231
+to 238 um), where the survivor links' pins on M4 and M6 enter; the tool's own line was::
+
+   [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 18%
+
+It now uses 30% on M2 and M3 and 18% on M4 to M6 (commit fb7f053), and routes without overflow.
+
+A first global route of kfd_screen (commit 9f90a72, without a buffer distance in the tree) had a hold miss of
+-30.7 ps at FF that was skew: ``readout_tail[53]`` was clocked 114 ps after its launching register, through
+``clkbuf_leaf_13_clk``, whose input wire ran 90 um from ``clkbuf_4_4_0_clk`` at (98, 123) to (32, 99) without a
+buffer. The tree builder now puts a buffer at least every 40 um along its branches (commit 0058c0a).
+
+The round of commit 0058c0a
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - kfd_screen
+     - kfd_refine
+   * - clock tree: gated, free-running registers (mean, SS)
+     - 337.8 ps (301 to 376), 341.2 ps (273 to 384)
+     - 381.9 ps (347 to 415), 371.3 ps (351 to 414)
+   * - clock tree: setup, hold after repair
+     - -29.9 ps (hit_data outputs), -24.4 ps (tile_data inputs, FF)
+     - -27.5 ps, -32.8 ps
+   * - global route: input delay cells, inputs left without setup for one
+     - 184, 160
+     - 229, 377
+   * - global route: setup, hold
+     - -43.9 ps (``written_landmarks[60]``; survivor outputs -20.3 ps), -22.4 ps (tile_data inputs)
+     - -265.2 ps (det_data outputs), -21.4 ps (survivor inputs)
+   * - detailed route
+     - 61 minutes on 8 threads (55 in routing), 11,902 violations after the first pass, then 1,431, and none at the
+       end; 21 GB
+     - see below
+   * - finish, extracted: setup, hold, design area
+     - +28.7 ps (TNS 0), -22.1 ps at the inputs of lane 1's node memory at FF, 18,231 um2
+     -
+
+kfd_screen's detailed route took 61 minutes against 143 in r12, with fewer violations after each pass (11,902 against
+14,904 after the first, 1,431 against 2,108 after the second); the machine also carried less load than in r12.
+Setup gained 72 ps between global routing and extraction.
+
+At global routing kfd_screen had 27 pins over the 320 ps slew limit, worst 498 ps at the scan-enable pins of lane 0's
+``out_data`` registers: their net (``net2808``, 21 loads over 38 x 72 um) is driven by ``wire2808``, a BUFx24 that
+design repair put in, and repair at global routing left it. The finish stage's own check reads no slew violation on
+the extracted wires; sign-off has the last word.
+
+kfd_refine's detection outputs were 265 ps short at global routing. Their pins stood on the east edge beside the node
+memory at its foot (x 75.7 to 109.0 um, y 1.1 to 47.9 um), so the port buffer (``output6682`` at (103.0, 55.9)) and
+the inverter before it (``_30418_`` at (73.4, 26.5)) stood on either side of the memory, joined by about 60 um of
+wire (146 ps at SS, 454 ps of slew). The pins now stand just above that memory, beside the 16.5 um strip that the
+narrower leaf memories leave free at the east edge (y 49.9 to 89.9 um, commit 4f61289); a trial floorplan stage on that
+placement put them at y = 75.5 to 89.9 um. That change needs kfd_refine rebuilt from its floorplan, and the
+detailed route of this round's kfd_refine was run for its run time and figures only.

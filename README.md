@@ -22,15 +22,15 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 | placed setup at SS, ideal clocks | within 47 ps of the period | kfd_screen -9.2 ps, kfd_refine -11.1 ps; kfd_top -9.2 ps in round o, and -370 ps in the rebuilt top, all on the east engines' scan inputs, which now cross above u_refine | r08_placement_closure, 137d3fd (partitions) and 0cd493e (top); r11_top_route, 300026e |
 | setup at SS after routing, extracted | no negative slack | sign-off runs: kfd_screen -27.7 ps on 25 lane endpoints and -19.8 ps on 22 survivor outputs (was -68 ps); kfd_refine -76 ps (det_data outputs), kfd_top -413 ps (the east engines' scan inputs in the functional mode); flat, all four contexts: -530 ps on those scan inputs, -36 ps inside the engines | kfd_screen: r12_port_timing, 5a93d73; kfd_refine: r10, 3ab526e; kfd_top and flat: r11_top_route, 90bcf7b |
 | hold at SS, TT and FF | no negative slack | missed: kfd_screen -30.2 ps at every corner on 156 to 168 link inputs (was -48 ps; routed before the input delay cells moved to global routing); kfd_refine -37 ps at every corner on its link inputs; kfd_top -25 ps at FF on 62 AXI4 read-data inputs; flat, all four contexts, -130 ps at FF | kfd_screen: r12_port_timing, 5a93d73; others: sign-off runs of r10 and r11, signoff/pending |
-| clock insertion delay | partitions reached early by their own insertion delay | kfd_screen mean 427 ps at SS; kfd_refine mean 401 ps at SS (placement estimate); the top's registers mean 668 ps at SS, lite_clk within 13 ps of clk, and its port registers spread 98 ps (at most 47) | r09_clock_trees, r10_first_full_pass; signoff run of kfd_top, 90bcf7b |
+| clock insertion delay | partitions reached early by their own insertion delay; aimed at 350 ps or less in a partition | clock tree stage, placement parasitics: kfd_screen gated registers mean 337.8 ps, free-running 341.2 ps at SS (was 498 and 494); kfd_refine 381.9 ps and 371.3 ps (was 502 overall); the top not rebuilt yet (668 ps mean in its first pass, lite_clk within 13 ps of clk, port registers spread 98 ps, at most 47) | r15_designed_trees, 0058c0a; top: signoff run of kfd_top, 90bcf7b |
 | routing | no overflow, no DRC | no global-route overflow at any level; router markers left: kfd_screen 0 (was 2), kfd_refine 0, kfd_top 4 (where top wires meet the east edge of the west engines) | r12_port_timing, 5a93d73; r10_first_full_pass; r11_top_route and the signoff run of kfd_top, 90bcf7b |
 | SLVT share | at most 32% of cells per block | 0% in synthesis and repair (RVT and LVT only) | r07_integration_round, 457faab |
 | static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | kfd_screen 0.887% at 84.7 mW (r12_port_timing, 5a93d73); kfd_refine 0.89% at 65 mW; the top not measured (its locked limits give a power to memories that only the partitions hold, and the check refuses them) | sign-off runs of kfd_screen and kfd_refine, 3ab526e; runs/signoff.csv |
 | DRC, LVS | clean | kfd_screen and kfd_refine pass both (no class beyond the stock block's); kfd_top: LVS passes, DRC finds 4 M6 spacing markers between result pins and the grid's pins at the east edge (in 427 of 2,132 windows) | sign-off runs of kfd_screen and kfd_refine, 3ab526e |
-| testbench | twelve self-checking runs | all pass; 42 s of run time under the sign-off command, over the 40 s aimed at | signoff run s8, 1f6ec31 |
+| testbench | twelve self-checking runs | all pass; run time summed 38.7 to 47.2 s under the sign-off command at a load of 15 to 17, over the 40 s aimed at (the bench check itself 98 to 116 s, was 187 to 195 s) | r16_bench_time, c96af83 |
 | coverage | 90% of lines and branches | kfd_top 100% and 99.8%, kfd_screen 100% and 99.4%, kfd_refine 100% and 100% | signoff run s8, 1f6ec31 |
 | mutants | 26 of 30 and 14 of 20 caught | kfd_top 30 and 20, kfd_screen 26 and 20, kfd_refine 28 and 16 | signoff run s8, 1f6ec31 |
-| tile_cycles | at most the larger of 400 and 300 per early survivor (960 for the workload case) | 882 over the 40 tiles of the workload case | bench run on the RTL freeze commit |
+| tile_cycles | at most the larger of 400 and 300 per early survivor (960 for the workload case) | 882 over the 40 tiles of the workload case; 848 on the clamp ECO's RTL with its cases | bench run on the RTL freeze commit; r14_clamp_case, e39098a |
 
 ## RTL freeze
 
