@@ -62,11 +62,17 @@ for argument in "$@"; do
     continue
   fi
 
+  # The clock tree stage sizes the clock gates, and every size behaves as the one model in sim/.
+  : > $out/gates.v
+  for gate in $(grep '^ICG' $out/masters.txt | grep -v '^ICGx1_ASAP7_75t_R$'); do
+    sed "s/ICGx1_ASAP7_75t_R/$gate/" sim/ICGx1_ASAP7_75t_R.sv >> $out/gates.v
+  done
+
   # The C++ is compiled without optimization, which halves the build, and the flush itself still takes about a second.
   if ! timeout 900 verilator --binary --timing -j 2 --timescale 1ns/1ps --top-module ${level}_scan \
       -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
       -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir $out/obj -o scan_flush \
-      tb/scan/kfd_scan_flush.sv tb/scan/${level}_scan.sv $out/netlist.v $out/cells.v $out/stubs.v sim/*.sv \
+      tb/scan/kfd_scan_flush.sv tb/scan/${level}_scan.sv $out/netlist.v $out/cells.v $out/gates.v $out/stubs.v sim/*.sv \
       > $out/build.log 2>&1; then
     grep "%Error" $out/build.log | head -10
     echo "scan-shift: $level FAIL Verilator could not build the netlist"
