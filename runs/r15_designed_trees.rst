@@ -185,3 +185,59 @@ wire (146 ps at SS, 454 ps of slew). The pins now stand just above that memory, 
 narrower leaf memories leave free at the east edge (y 49.9 to 89.9 um, commit 4f61289); a trial floorplan stage on that
 placement put them at y = 75.5 to 89.9 um. That change needs kfd_refine rebuilt from its floorplan, and the
 detailed route of this round's kfd_refine was run for its run time and figures only.
+
+kfd_screen signed off
+---------------------
+
+``signoff run signoff/kfd_screen.toml --record`` on the routed database of this round (built at commit 0058c0a, run
+on commit 4f61289, 30 minutes at ``-j 8``) said SIGNOFF FAIL with 24 checks passed. The clocks check passed in
+every item and failed only on its pending row, under which nothing failed any more (removed since). Against r12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r12 (commit 5a93d73)
+     - this record
+   * - mean clock arrival at the registers, SS / TT / FF
+     - about 437 ps at SS
+     - 280.6 / 215.6 / 182.0 ps
+   * - port registers from their mean, SS
+     - 57 ps (at most 47)
+     - 22.9 ps
+   * - clock-pin slew at TT
+     - 104 ps on 1 pin
+     - 41.6 ps worst
+   * - setup, func SS
+     - -27.7 ps on 25 lane endpoints, outputs -19.8 ps on 22
+     - -8.6 ps on 15 endpoints, outputs -17.7 ps on 37 (TNS -0.19 ns)
+   * - hold, SS / TT / FF
+     - -30.2 ps at every corner on 156 to 168 link inputs
+     - +11.7 ps / -5.1 ps on 28 / -15.6 ps on 133 (TNS -1.12 ns), link inputs
+   * - slew over 320 ps, SS
+     - 13 pins
+     - 29 pins, worst 406 ps, in lane 0's readout registers
+   * - static IR drop, VDD / VSS
+     - 0.887% / 0.873% at 84.7 mW
+     - 1.10% / 1.23% at 86.7 mW (at most 1.0%)
+   * - router markers, DRC, LVS
+     - 0, pass, pass
+     - 0, pass, pass
+
+.. image:: kfd_screen_route.png
+   :alt: kfd_screen after routing, with its ten memories and M3
+
+Equivalence, gate simulation (24 of 24), coverage, mutants and the goal on the die area passed. The scan shift
+simulation passed on this database (four chains of 2,231 flops, with the capture check) once it had a model for
+each clock-gate size that the tree stage now uses; its first run stopped on the missing ICGx3 and ICGx4 models.
+
+The worst output, ``surv_data[28]``, has 196 ps from its register's clock to the required time and takes 212 ps:
+SDFHx4 clock-to-QN of 100 ps into 8.1 fF, an INVx1 (RVT) of 42 ps, a placement buffer of 35 ps and the LVT port
+buffer of 35 ps. The worst drop lies among the tree's buffers near (124, 36) um (``clkload164``,
+``clkbuf_3_2_0_clk_regs``), where the tree now stacks branch buffers and gate copies; clock power is 6.5 mW of the
+86.7 mW. The link inputs that miss hold at FF are those whose setup could not pay for a delay cell at global
+routing (160 inputs). These are the next items, for an ECO on this database or the next round.
+
+kfd_refine of this round was stopped in its detailed route after the first pass (pin access 10 minutes, first pass
+41 minutes to 12,847 violations, on 8 threads beside other runs), since its detection pins had already moved for the
+next round; it has not been signed off again.

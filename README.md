@@ -4,7 +4,7 @@ Kirkenes-FD is the face detection and landmark alignment subsystem of the camera
 
 ![kfd_top after routing](runs/kfd_top_route.png)
 
-The design is not signed off. The RTL, its testbench (100% of lines, 99.8% of branches, mutants passed at every level), the constraints and the Tcl flow from synthesis to GDS are in place, and every level has been routed, streamed to GDS and run through the sign-off command once. The results of this first full pass, and what is still open, are listed below.
+The design is not signed off. The RTL, its testbench (100% of lines, 99.8% of branches, mutants passed at every level), the constraints and the Tcl flow from synthesis to GDS are in place, and every level has been routed, streamed to GDS and run through the sign-off command. The results, and what is still open, are listed below.
 
 ## Targets and results
 
@@ -20,13 +20,13 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 | channels between partitions | at most 12 um | 11.47 to 11.54 um | r07_integration_round, 457faab |
 | keep-out | 40 x 40 um at the south-west corner, no cells or metal | empty, power included | r07_integration_round, 457faab |
 | placed setup at SS, ideal clocks | within 47 ps of the period | kfd_screen -9.2 ps, kfd_refine -11.1 ps; kfd_top -9.2 ps in round o, and -370 ps in the rebuilt top, all on the east engines' scan inputs, which now cross above u_refine | r08_placement_closure, 137d3fd (partitions) and 0cd493e (top); r11_top_route, 300026e |
-| setup at SS after routing, extracted | no negative slack | sign-off runs: kfd_screen -27.7 ps on 25 lane endpoints and -19.8 ps on 22 survivor outputs (was -68 ps); kfd_refine -76 ps (det_data outputs), kfd_top -413 ps (the east engines' scan inputs in the functional mode); flat, all four contexts: -530 ps on those scan inputs, -36 ps inside the engines | kfd_screen: r12_port_timing, 5a93d73; kfd_refine: r10, 3ab526e; kfd_top and flat: r11_top_route, 90bcf7b |
-| hold at SS, TT and FF | no negative slack | missed: kfd_screen -30.2 ps at every corner on 156 to 168 link inputs (was -48 ps; routed before the input delay cells moved to global routing); kfd_refine -37 ps at every corner on its link inputs; kfd_top -25 ps at FF on 62 AXI4 read-data inputs; flat, all four contexts, -130 ps at FF | kfd_screen: r12_port_timing, 5a93d73; others: sign-off runs of r10 and r11, signoff/pending |
-| clock insertion delay | partitions reached early by their own insertion delay; aimed at 350 ps or less in a partition | clock tree stage, placement parasitics: kfd_screen gated registers mean 337.8 ps, free-running 341.2 ps at SS (was 498 and 494); kfd_refine 381.9 ps and 371.3 ps (was 502 overall); the top not rebuilt yet (668 ps mean in its first pass, lite_clk within 13 ps of clk, port registers spread 98 ps, at most 47) | r15_designed_trees, 0058c0a; top: signoff run of kfd_top, 90bcf7b |
-| routing | no overflow, no DRC | no global-route overflow at any level; router markers left: kfd_screen 0 (was 2), kfd_refine 0, kfd_top 4 (where top wires meet the east edge of the west engines) | r12_port_timing, 5a93d73; r10_first_full_pass; r11_top_route and the signoff run of kfd_top, 90bcf7b |
+| setup at SS after routing, extracted | no negative slack | sign-off runs: kfd_screen -8.6 ps on 15 endpoints and -17.7 ps on 37 survivor outputs (was -27.7 and -19.8); kfd_refine -76 ps (det_data outputs, pins now moved for the next round); kfd_top -413 ps (the east engines' scan inputs in the functional mode, timed no more in the flow since r13); flat, all four contexts: -530 ps on those scan inputs, -36 ps inside the engines | kfd_screen: r15_designed_trees, 0058c0a; kfd_refine: r10, 3ab526e; kfd_top and flat: r11_top_route, 90bcf7b |
+| hold at SS, TT and FF | no negative slack | missed: kfd_screen met at SS, -5.1 ps at TT on 28 and -15.6 ps at FF on 133 link inputs (was -30.2 ps at every corner); kfd_refine -37 ps at every corner on its link inputs; kfd_top -25 ps at FF on 62 AXI4 read-data inputs; flat, all four contexts, -130 ps at FF | kfd_screen: r15_designed_trees, 0058c0a; others: sign-off runs of r10 and r11, signoff/pending |
+| clock insertion delay | partitions reached early by their own insertion delay; aimed at 350 ps or less in a partition | kfd_screen mean arrival 280.6 ps at SS, 215.6 at TT, 182.0 at FF in sign-off (was about 437 at SS), port registers within 22.9 ps, clock-pin slew 41.6 ps at TT; at its tree stage gated registers 337.8 ps and free-running 341.2 ps on placement parasitics; kfd_refine at its tree stage 381.9 and 371.3 ps (was 502 overall), over the aim, since its clock pin is on the top edge of a 280 um block; the top not rebuilt yet (668 ps mean in its first pass, port registers spread 98 ps, at most 47) | r15_designed_trees, 0058c0a; top: signoff run of kfd_top, 90bcf7b |
+| routing | no overflow, no DRC | no global-route overflow at any level (kfd_refine only after its upper layers gave up less, r15); router markers left: kfd_screen 0 after 61 minutes of routing (was 143), kfd_refine 0 (r10), kfd_top 4 (where top wires meet the east edge of the west engines) | r15_designed_trees, 0058c0a; r10_first_full_pass; r11_top_route and the signoff run of kfd_top, 90bcf7b |
 | SLVT share | at most 32% of cells per block | 0% in synthesis and repair (RVT and LVT only) | r07_integration_round, 457faab |
-| static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | kfd_screen 0.887% at 84.7 mW (r12_port_timing, 5a93d73); kfd_refine 0.89% at 65 mW; the top not measured (its locked limits give a power to memories that only the partitions hold, and the check refuses them) | sign-off runs of kfd_screen and kfd_refine, 3ab526e; runs/signoff.csv |
-| DRC, LVS | clean | kfd_screen and kfd_refine pass both (no class beyond the stock block's); kfd_top: LVS passes, DRC finds 4 M6 spacing markers between result pins and the grid's pins at the east edge (in 427 of 2,132 windows) | sign-off runs of kfd_screen and kfd_refine, 3ab526e |
+| static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | kfd_screen 1.10% (VDD) and 1.23% (VSS) at 86.7 mW, over its 1.0%, among the new tree's buffers (was 0.887% at 84.7 mW); kfd_refine 0.89% at 65 mW; the top not measured since its limits were corrected | kfd_screen: r15_designed_trees, 0058c0a; kfd_refine: sign-off run of r10, 3ab526e |
+| DRC, LVS | clean | kfd_screen and kfd_refine pass both (no class beyond the stock block's); kfd_top: LVS passes, DRC finds 4 M6 spacing markers between result pins and the grid's pins at the east edge (in 427 of 2,132 windows) | kfd_screen: r15_designed_trees, 0058c0a; kfd_refine: r10, 3ab526e; kfd_top: r11, 90bcf7b |
 | testbench | twelve self-checking runs | all pass; run time summed 38.7 to 47.2 s under the sign-off command at a load of 15 to 17, over the 40 s aimed at (the bench check itself 98 to 116 s, was 187 to 195 s) | r16_bench_time, c96af83 |
 | coverage | 90% of lines and branches | kfd_top 100% and 99.8%, kfd_screen 100% and 99.4%, kfd_refine 100% and 100% | signoff run s8, 1f6ec31 |
 | mutants | 26 of 30 and 14 of 20 caught | kfd_top 30 and 20, kfd_screen 26 and 20, kfd_refine 28 and 16 | signoff run s8, 1f6ec31 |
@@ -43,13 +43,14 @@ The RTL is frozen from commit f9ccf0c on. Later RTL changes need a reason from a
 
 ## Open work
 
-- Every level has a GDS and a complete sign-off run. kfd_screen was rebuilt with the port changes below and signed off again (commit 5a93d73): SIGNOFF FAIL with 23 checks passed, the failed check being a pending row under which nothing failed any more (removed since); slack, clocks and electrical stay open. kfd_refine (SIGNOFF FAIL, 23 passed) and kfd_top (SIGNOFF FAIL, 19 passed, commit 90bcf7b) keep their first-pass runs. Every miss stands in `signoff/pending`, and `runs/signoff.csv` holds the recorded figures of all three.
-- Partition ports (runs/r12_port_timing). The flow now estimates wires before the SDC picks its mean-arrival register (the pick was 40 ps early before), clocks the registers behind link outputs about 60 ps before the mean, gives each memory a leaf of its own, moves each clock gate to the middle of its registers, shares the hold margin of a link between its two ends (20 ps each), and after detailed routing repairs on extracted wires and puts delay cells before input registers, which OpenROAD's hold repair leaves. kfd_screen, rebuilt with them, misses setup by 27.7 ps, output setup by 19.8 ps and link input hold by 30.2 ps (was 68, 68 and 48), and its port registers now spread 57 ps at SS (at most 47), so the output registers' advance must come down to about 40 ps. kfd_refine has been rebuilt only up to global routing, where the input delay cells took hold to -18.5 ps but setup fell to -170.6 ps (runs/r12_port_timing).
-- The partitions' mean insertion delay is about 500 ps at SS, most of it a chain of delay buffers with which the tree builder balances the registers against the clock gates' subtrees. Without it the mean was 412 ps in a trial tree. The top's tree reaches the partitions' pins early by that delay, which puts the top's registers about 1,040 ps after its clock pin and costs the AXI4 read-data inputs 103 ps of hold at FF (runs/r13_top_items).
-- Top (runs/r13_top_items). The scan ports' setup is no longer timed in the functional mode, backed by a capture check in the scan shift simulation; constant outputs have tie cells of their own; the partitions' pins are held to the slew limit; pins keep clear of the grid; far clock sinks get leaf buffers. Judged up to global routing on intermediate partition views (setup -47.8 ps, hold -103.5 ps, no signal slew violation); the top has not been routed or signed off with these changes.
-- The top's static IR drop is not measured: its locked limits give a power to the partitions' memories, which the check refuses at a level that does not place them.
-- The bench takes 41 to 45 s under the sign-off command, over the 40 s aimed at. Shortening `allpass` would weaken the R2 case, so it is left.
-- The target scripts (`make targets`) ran on all three routed levels of the first pass. At the top they fail the lite_clk tree check (0 buffers found) and the link-arrival target (partition and top registers up to 125 ps apart, at most 30).
+- kfd_screen was rebuilt on the designed clock tree and signed off again (runs/r15_designed_trees, database of commit 0058c0a): SIGNOFF FAIL with 24 checks passed. Clocks now pass; open are setup (-17.7 ps on 37 survivor outputs, -8.6 ps on 15 endpoints), hold at TT and FF on link inputs (-5.1 and -15.6 ps), 29 slew pins in lane 0's readout registers, and a static drop of 1.10% and 1.23% (at most 1.0%) among the tree's buffers. kfd_refine (SIGNOFF FAIL, 23 passed, r10) and kfd_top (SIGNOFF FAIL, 19 passed, r11) keep their earlier runs. Every miss stands in `signoff/pending`, and `runs/signoff.csv` holds the recorded figures.
+- Clock trees (runs/r15_designed_trees). Each clock gate is copied for groups of at most 16 registers and sized by its group, and the tree is built on the clock's own net only, with a buffer at least every 40 um, so the root delay chain is gone: the mean arrival in kfd_screen is 281 ps at SS in sign-off (was about 437). kfd_refine's tree stage reads 382 ps, over the 350 ps aimed at, because its clock pin sits on the top edge of a block 280 um tall.
+- kfd_refine must be rebuilt from its floorplan: its detection pins now stand beside the strip that the leaf memories leave free (commit 4f61289), after its outputs were 265 ps short at global routing with the pins beside the node memory. Its global route uses less of M4 to M6 than kfd_screen's (GRT-0116 otherwise); its detailed route took 41 minutes for the first pass alone.
+- Link input hold. Delay cells go before input registers at global routing only where setup can pay for one (60 ps); 160 inputs of kfd_screen could not, and they are the hold misses at TT and FF. The output registers are no longer clocked early (the taps won nothing and single registers came out 69 ps early), and outputs keep an LVT port buffer, which sign-off asks of every switching port.
+- A scripted ECO stage on the routed database (repair, incremental global and detailed routing) is being built; the router's first pass on a repaired database of kfd_screen ran over the whole block, for about as long as a full route, and was stopped to leave memory to the partitions' routes. It is needed for the last misses of each level and for the clamp ECO.
+- Top (runs/r13_top_items). The scan ports' setup is no longer timed in the functional mode, backed by a capture check in the scan shift simulation; constant outputs have tie cells of their own; the partitions' pins are held to the slew limit; pins keep clear of the grid; far clock sinks get leaf buffers. The top now uses the same tree design as the partitions, and the targets script's tree check walks through the delay cells that balance lite_clk. It has not been rebuilt on the new partitions. Its static IR drop is not measured yet; its locked limits now name only the memories it places.
+- The clamp ECO's function side is in place (runs/r14_clamp_case): the specification's probe rule, the reference model, the margin case (failing on the frozen RTL and on 12 near misses, passing on the patched RTL) and the patch in `eco/`. Its ECO stage on the routed kfd_screen, its sign-off configuration and the hand-off wait for the signed-off design.
+- The bench check builds in half the time (runs/r16_bench_time), but its runs still sum to 39 to 47 s under load, over the 40 s aimed at; what remains would need a case to check less.
 
 ## Running
 
