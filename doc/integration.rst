@@ -224,7 +224,7 @@ Rebuilding
 
 Every view is built by ``make`` from a clean checkout, with the tools listed in the README. ``make gds`` builds the partitions from the RTL to GDS, writes their abstracts and timing models, and then builds the top on those views and streams it with the partitions' layouts merged. ``make handoff`` builds whatever is missing in the same way and then gathers the views, and ``make signoff`` runs the sign-off command on every level. A build from the RTL takes hours.
 
-The ECO files are ``eco/kfd_screen_clamp.patch``, ``eco/kfd_screen_clamp.tcl`` and ``eco/kfd_screen_clamp_instances.txt`` unless ``ECO_PATCH``, ``ECO_SCRIPT`` and ``ECO_INSTANCES`` name others, on the make command line or in the environment.
+The ECO files are ``eco/kfd_probe_addr.patch`` (with the testbench's ``eco/kfd_tb.patch`` beside it), ``eco/kfd_screen_clamp.tcl`` and ``eco/kfd_screen_clamp_instances.txt`` unless ``ECO_PATCH``, ``ECO_SCRIPT`` and ``ECO_INSTANCES`` name others, on the make command line or in the environment.
 
 
 ECO

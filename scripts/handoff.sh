@@ -4,7 +4,7 @@ set -eu
 build=$1
 out=$2
 partitions="kfd_screen kfd_refine"
-eco_files="${ECO_PATCH:-eco/kfd_screen_clamp.patch} ${ECO_SCRIPT:-eco/kfd_screen_clamp.tcl} ${ECO_INSTANCES:-eco/kfd_screen_clamp_instances.txt}"
+eco_files="${ECO_PATCH:-eco/kfd_probe_addr.patch} ${ECO_SCRIPT:-eco/kfd_screen_clamp.tcl} ${ECO_INSTANCES:-eco/kfd_screen_clamp_instances.txt}"
 
 # OUT appears only once every file is in it, and until then the files gathered so far stay in OUT.partial
 staging=$out.partial
