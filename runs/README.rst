@@ -392,6 +392,16 @@ global-route row gives the flow's figures after that stage's repair, on global-r
      - 
      - 
      - r15_designed_trees
+   * - t
+     - kfd_refine
+     - global route
+     - -53.7
+     - -1.17
+     - -14.6
+     - 0
+     - 
+     - 
+     - r15_designed_trees
 
 Global routing of the top of round l on M2 to M7, with the platform's 0.25 layer adjustment, still had overflow after
 19 of its 50 extra iterations (25 minutes) and was stopped. The partitions of run d routed without overflow. The

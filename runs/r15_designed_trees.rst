@@ -241,3 +241,13 @@ routing (160 inputs). These are the next items, for an ECO on this database or t
 kfd_refine of this round was stopped in its detailed route after the first pass (pin access 10 minutes, first pass
 41 minutes to 12,847 violations, on 8 threads beside other runs), since its detection pins had already moved for the
 next round; it has not been signed off again.
+
+kfd_refine was then rebuilt from its floorplan with the detection pins moved (commit 4f61289). With ideal clocks its
+placement met setup (+0.5 ps, from -17.3 ps with the pins beside the node memory); after the tree (1,328 gate
+copies, gated registers at a mean of 371.7 ps and free-running ones at 361.0 ps) setup was -9.3 ps (``det_data[46]``)
+and hold -12.5 ps; at global routing the detection outputs no longer lead the list, but the survivor inputs do:
+setup -53.7 ps (``surv_data_q[83]``, TNS -1.17 ns) after 427 input delay cells went in, each where the setup slack
+was at least 60 ps, and hold -14.6 ps. The cells' setup check reads the timer right after each insertion, before
+the new cell has a placed wire of its own, so it is optimistic by more than the 25 ps it was raised by; the input
+step needs the wires estimated again after each cell, or the cells placed as part of the post-route ECO. This
+database was not routed.

@@ -45,7 +45,7 @@ The RTL is frozen from commit f9ccf0c on. Later RTL changes need a reason from a
 
 - kfd_screen was rebuilt on the designed clock tree and signed off again (runs/r15_designed_trees, database of commit 0058c0a): SIGNOFF FAIL with 24 checks passed. Clocks now pass; open are setup (-17.7 ps on 37 survivor outputs, -8.6 ps on 15 endpoints), hold at TT and FF on link inputs (-5.1 and -15.6 ps), 29 slew pins in lane 0's readout registers, and a static drop of 1.10% and 1.23% (at most 1.0%) among the tree's buffers. kfd_refine (SIGNOFF FAIL, 23 passed, r10) and kfd_top (SIGNOFF FAIL, 19 passed, r11) keep their earlier runs. Every miss stands in `signoff/pending`, and `runs/signoff.csv` holds the recorded figures.
 - Clock trees (runs/r15_designed_trees). Each clock gate is copied for groups of at most 16 registers and sized by its group, and the tree is built on the clock's own net only, with a buffer at least every 40 um, so the root delay chain is gone: the mean arrival in kfd_screen is 281 ps at SS in sign-off (was about 437). kfd_refine's tree stage reads 382 ps, over the 350 ps aimed at, because its clock pin sits on the top edge of a block 280 um tall.
-- kfd_refine must be rebuilt from its floorplan: its detection pins now stand beside the strip that the leaf memories leave free (commit 4f61289), after its outputs were 265 ps short at global routing with the pins beside the node memory. Its global route uses less of M4 to M6 than kfd_screen's (GRT-0116 otherwise); its detailed route took 41 minutes for the first pass alone.
+- kfd_refine was rebuilt from its floorplan up to global routing with its detection pins beside the strip that the leaf memories leave free (commit 4f61289), after its outputs were 265 ps short at global routing with the pins beside the node memory. The outputs now meet at placement, and at global routing the survivor inputs lead with -53.7 ps (427 input delay cells, whose setup check is optimistic before the new cell has a wire) and hold is -14.6 ps (runs/r15_designed_trees). Its global route uses less of M4 to M6 than kfd_screen's (GRT-0116 otherwise), and it has not been routed in this round.
 - Link input hold. Delay cells go before input registers at global routing only where setup can pay for one (60 ps); 160 inputs of kfd_screen could not, and they are the hold misses at TT and FF. The output registers are no longer clocked early (the taps won nothing and single registers came out 69 ps early), and outputs keep an LVT port buffer, which sign-off asks of every switching port.
 - A scripted ECO stage on the routed database (repair, incremental global and detailed routing) is being built; the router's first pass on a repaired database of kfd_screen ran over the whole block, for about as long as a full route, and was stopped to leave memory to the partitions' routes. It is needed for the last misses of each level and for the clamp ECO.
 - Top (runs/r13_top_items). The scan ports' setup is no longer timed in the functional mode, backed by a capture check in the scan shift simulation; constant outputs have tie cells of their own; the partitions' pins are held to the slew limit; pins keep clear of the grid; far clock sinks get leaf buffers. The top now uses the same tree design as the partitions, and the targets script's tree check walks through the delay cells that balance lite_clk. It has not been rebuilt on the new partitions. Its static IR drop is not measured yet; its locked limits now name only the memories it places.
