@@ -294,6 +294,7 @@ source flow/common/rail_ends.tcl
 set moved [clock_buffers_to_straps 0.25]
 puts "cts: [llength $moved] clock buffers moved under the straps at row ends"
 detailed_placement -max_displacement {100 100}
+hold_clock_buffers $moved
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -572,6 +573,15 @@ detailed_placement -max_displacement {100 100}
 if {[info procs far_clock_sinks] ne ""} {
   far_clock_sinks
   detailed_placement -max_displacement {100 100}
+}
+# the rule once more for the leaves and tree buffers that the port leaves and repair placed since
+set moved [clock_buffers_to_straps 0.25]
+puts "cts: [llength $moved] more clock buffers moved under the straps at row ends: $moved"
+detailed_placement -max_displacement {100 100}
+hold_clock_buffers $moved
+set far [clock_buffers_to_straps 0.25 0]
+if {[llength $far] > 0} {
+  error "cts: clock buffers still beyond the reach of their last strap after legalization: $far"
 }
 optimize_mirroring
 check_placement -verbose

@@ -28,11 +28,15 @@ read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
 report_corner_timing "eco before" ${eco_name}_before
 
-# the global route stage's repair settings, except that registers keep their masters, so no clock net changes
+# The global route stage's repair settings, stronger scan flops included. Resizing a register changes no clock net,
+# only its clock pin's load; without them kfd_screen's survivor outputs kept SDFHx1 (120 ps clock-to-QN at SS) and
+# missed setup by 15 ps after routing.
 unset_case_analysis [get_ports [ports_matching {scan_en test_mode}]]
 set_false_path -setup -from [get_ports [ports_matching {scan_en test_mode}]]
 set_dont_use [get_lib_cells [concat $dont_use_place $dont_use_slvt]]
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+unset_dont_use [get_lib_cells {*/SDFHx2_ASAP7_75t_R */SDFHx3_ASAP7_75t_R */SDFHx4_ASAP7_75t_R */SDFHx2_ASAP7_75t_L
+  */SDFHx3_ASAP7_75t_L */SDFHx4_ASAP7_75t_L}]
 
 # connections and places before the edits, fill aside
 remove_fillers
@@ -107,7 +111,7 @@ if {$eco_repair} {
   foreach inst [$block getInsts] {
     dict set cells_before_inputs [$inst getName] 1
   }
-  source flow/common/input_hold.tcl
+  source flow/common/eco_input_hold.tcl
   foreach inst [$block getInsts] {
     if {[dict exists $cells_before_inputs [$inst getName]]} {
       continue

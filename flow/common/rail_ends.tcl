@@ -2,8 +2,14 @@
 # only and along up to 4 um of M1 and M2 rail. Two BUFx16f there gave kfd_screen a static drop of 1.23%, so a clock
 # buffer that stands further than the given distance from its last strap moves under it. The tree builder's
 # buffers need not be legal yet, so a buffer counts in the row that holds its lower edge. The names of the moved
-# buffers are returned, and the caller legalizes them.
-proc clock_buffers_to_straps {reach_in_pitches} {
+# buffers are returned, and the caller legalizes them. With move 0, the buffers beyond reach, held ones included,
+# are only listed.
+#
+# Run only once, before the tree stage's repair, the rule left kfd_screen's worst drop (1.09% / 1.22%) in place:
+# that stage's last legalization pushed clkbuf_3_2_0_clk_regs 3.6 um back to the row end, and the tree builder's
+# dummy load beside it (clkload164, a BUFx16f with its output open) was never a candidate. So dummy loads count,
+# and hold_clock_buffers keeps the moved buffers where legalization put them.
+proc clock_buffers_to_straps {reach_in_pitches {move 1}} {
   set block [ord::get_db_block]
   set straps {}
   foreach net_name {VDD VSS} {
@@ -25,9 +31,13 @@ proc clock_buffers_to_straps {reach_in_pitches} {
 
   set moved {}
   foreach inst [$block getInsts] {
+    # a tree buffer, or a dummy load of the tree builder, whose output is left open
+    set input [$inst findITerm A]
     set output [$inst findITerm Y]
-    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isFixed] || $output eq "NULL"
-        || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    if {![string match BUF* [[$inst getMaster] getName]] || ($move && [$inst isFixed]) || $input eq "NULL"
+        || $output eq "NULL"
+        || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"
+        || ([$output getNet] ne "NULL" && [[$output getNet] getSigType] ne "CLOCK")} {
       continue
     }
     set box [$inst getBBox]
@@ -53,9 +63,20 @@ proc clock_buffers_to_straps {reach_in_pitches} {
     }
     set nearest [expr {$left eq "" ? $right : $left}]
     if {$nearest ne "" && abs($nearest - $center) > $reach} {
-      $inst setLocation [expr {[$box xMin] + $nearest - $center}] [$box yMin]
+      if {$move} {
+        $inst setLocation [expr {[$box xMin] + $nearest - $center}] [$box yMin]
+      }
       lappend moved [$inst getName]
     }
   }
   return $moved
+}
+
+# The moved buffers, once legal, are held (FIRM) against every later legalization, including the global route and
+# ECO stages'; the sign-off views do not depend on the placement status.
+proc hold_clock_buffers {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    [$block findInst $name] setPlacementStatus FIRM
+  }
 }
