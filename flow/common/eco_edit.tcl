@@ -103,6 +103,9 @@ if {$eco_repair} {
   # (no route segment reaches the pin), so setup is repaired by sizing and new buffers alone.
   repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10 -skip_buffer_removal -skip_pin_swap \
     {*}$setup_repair_options
+  # Stronger scan flops load the scan-enable leaves more: after the sizing, 26 SE pins of kfd_screen's survivor output
+  # registers read 367 ps of slew at sign-off (limit 320 ps), so design repair runs again after each setup repair.
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
   # Delay cells go beside the register that they serve. Left where insertion put them, legalization took them about
@@ -146,8 +149,18 @@ proc place_changed_cells {cells_before} {
 place_changed_cells $cells_before
 
 # setup once more on the legal places, keeping the hold cells
+# The input delay cells keep their masters: they were kept with 10 ps of setup, and this repair's 30 ps margin would
+# size them up and give the hold back.
 if {$eco_repair} {
+  set input_cells [get_cells -quiet eco_input_hold_*]
+  if {[llength $input_cells] > 0} {
+    set_dont_touch $input_cells
+  }
   repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10 -skip_buffer_removal {*}$setup_repair_options
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  if {[llength $input_cells] > 0} {
+    unset_dont_touch $input_cells
+  }
   place_changed_cells $cells_before
 }
 

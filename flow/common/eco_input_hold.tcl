@@ -2,8 +2,11 @@
 # where the register input has 60 ps of setup slack, since legalization later moves the cell and lengthens its wire;
 # in kfd_screen's r18 that left the 94 link inputs that missed hold at FF after routing (-11.7 ps) without a cell.
 # Here each cell goes beside its register and is kept only while the input's setup slack at SS, with the new wires
-# estimated from their places, stays above eco_input_hold_setup_margin; otherwise it is taken out again.
-set eco_input_hold_cell HB1xp67_ASAP7_75t_R
+# estimated from their places, stays above eco_input_hold_setup_margin; otherwise it is taken out again. Short
+# cells go in one at a time until hold reaches its margin, so no more setup is spent than hold needs: with HB1xp67
+# (42 ps at SS, 18 ps at FF), 149 of 193 came out again in r19, and tile_data[45] ended at 37.4 ps of setup and
+# -7.5 ps of hold after routing, room for a BUFx2 but not for it.
+set eco_input_hold_cell BUFx2_ASAP7_75t_R
 set eco_input_hold_setup_margin 10.0
 set excluded [ports_matching {scan_en test_mode}]
 foreach clock [all_clocks] {
@@ -40,20 +43,20 @@ foreach {name pin} $input_pins {
     set net_before [$iterm getNet]
     insert_buffer -load_pins $pin -buffer_cell $eco_input_hold_cell -buffer_name $cell_name \
       -net_name ${cell_name}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    set after [get_property $pin slack_max]
-    if {$after < $eco_input_hold_setup_margin} {
-      # undone by hand: remove_buffers, given one instance, removed every buffer of the block
-      set new_net [$iterm getNet]
-      set cell [[$new_net getFirstOutput] getInst]
-      $iterm disconnect
-      $iterm connect $net_before
-      odb::dbInst_destroy $cell
-      odb::dbNet_destroy $new_net
-      incr taken_out
-      incr short
-      break
+    if {[get_property $pin slack_max] >= $eco_input_hold_setup_margin} {
+      incr kept
+      continue
     }
-    incr kept
+    # undone by hand: remove_buffers, given one instance, removed every buffer of the block
+    set new_net [$iterm getNet]
+    set cell [[$new_net getFirstOutput] getInst]
+    $iterm disconnect
+    $iterm connect $net_before
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $new_net
+    incr taken_out
+    incr short
+    break
   }
 }
 puts "eco input hold: $kept delay cells kept, $taken_out taken out again for setup,\
