@@ -477,6 +477,8 @@ Run records:
   partitions' views, the static drop at row ends, and kfd_refine's route.
 - r18_rebuild: both partitions built again from the committed files, with the clock buffers at row ends moved at
   the tree stage; run times, and timing from global routing through the ECO stage.
+- r19_rail_end_hold: clock buffers held under their straps (kfd_screen's static drop 0.43%), registers sized in
+  the ECO stage, kfd_screen's sign-off, and the link inputs' hold traced to a long tree wire.
 
 Run times of round l on 8 threads, two levels side by side: synthesis 26 to 32 s a partition and 14 s for the top,
 floorplan 17 s, power grid 68 s (most of it the grid check), placement 6 min a partition, views 14 to 18 s a corner,

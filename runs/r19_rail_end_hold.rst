@@ -1,0 +1,105 @@
+Clock buffers held under their straps, registers sized in the ECO stage, link-input hold traced
+===============================================================================================
+
+The machine was new again, so both partitions were built from the committed files. Figures are the flow's own
+(setup at SS, hold at FF, read from ``build/LEVEL/*.log`` and the stage reports) unless they are called sign-off's.
+
+Changes (commit 496c916)
+------------------------
+
+- Static drop. r18 left kfd_screen at 1.09% (VDD) and 1.22% (VSS) under ``clkbuf_3_2_0_clk_regs`` and
+  ``clkload164`` at x = 124 um, where the rows end at x = 124.69 um and the last M5 strap that reaches them is at
+  x = 120.37 um. Read on the tree database: the tree-stage rule had moved ``clkbuf_3_2_0_clk_regs`` under its
+  strap, and the stage's last legalization, after hold repair, pushed it 3.6 um back to the row end; the tree
+  builder's dummy load ``clkload164`` is a BUFx16f whose output is left open, which the rule never took as a
+  candidate. Dummy loads now count, moved buffers are held FIRM against every later legalization, the rule runs
+  again before the stage's last legalization, and the stage stops if any clock buffer is still beyond a quarter
+  strap pitch of its last strap. kfd_screen: 8 buffers moved, then 15 more; kfd_refine: 12, then 121 more.
+- The ECO stage's repair may size registers up to SDFHx4, as the global route stage's may.
+- Delay cells at the link inputs in the ECO stage (``eco_input_hold.tcl``) go beside their register and stay only
+  while setup at SS keeps 10 ps (the global route stage's fixed cost of 60 ps is unchanged there).
+
+Run times (this machine, kfd_screen on 8 threads and kfd_refine on 6, side by side)
+------------------------------------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - kfd_screen
+     - kfd_refine
+   * - synthesis, placement, tree
+     - 23 s, 288 s, 127 s
+     - 25 s, 287 s, 187 s
+   * - global route
+     - 697 s
+     - 781 s
+   * - detailed route; violations after passes 0 to 4
+     - 1,550 s (26 min), 20.4 GB; 12,091, 1,498, 916, 12, 0
+     - 3,016 s (50 min), 21.9 GB; 17,355, 2,902, 2,125, 92, 6, then 0
+   * - ECO stage: extract, edit, route
+     - 26 s, 123 s, 1,120 s (0 violations left)
+     - 31 s, 209 s, see below
+
+Timing through the stages
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - kfd_screen setup / hold (ps)
+     - kfd_refine setup / hold (ps)
+   * - tree, placement estimates
+     - -16.0 / -31.0
+     - -2.4 / -11.8
+   * - global route
+     - -69.5 / -26.7
+     - -23.1 / -21.7
+   * - routed, extracted (ECO stage's start)
+     - -44.7 / -18.7
+     - -39.8 / -13.4
+   * - ECO edits, estimated
+     - +30.0 / -10.2 (TNS -301.5)
+     - +8.6 / -4.7 (TNS -7.7)
+   * - after the ECO route, extracted
+     - +6.6 / -7.5
+     - 
+
+kfd_screen's worst path at global routing (-69.5 ps, g_lane[1] ``end_landmarks[49]`` to ``written_landmarks[52]``)
+was -28.6 ps after setup repair and lost the rest in the stage's last legalization; the ECO stage repaired it. The
+ECO stage on kfd_screen added 610 cells, resized 453 and routed 2,095 nets again; 44 input delay cells were kept and
+149 taken out again for setup. On kfd_refine it added 773 cells (403 input delay cells kept, 6 taken out), resized
+388 and routed 2,110 nets again.
+
+kfd_screen sign-off (commit 496c916, recorded in ``signoff.csv``)
+-----------------------------------------------------------------
+
+``signoff run signoff/kfd_screen.toml --record``: SIGNOFF FAIL, 25 checks passed; failed: ir (only the stale pending
+row, nothing failed under it), electrical; open: slack.
+
+- IR: 0.43% (VDD, 3.02 mV) and 0.43% (VSS, 2.98 mV) at 86.7 mW, limit 1.0%; r18 read 1.09% and 1.22%.
+- Setup: met at every corner and mode; worst +6.0 ps (r18: output setup -15.3 ps on 11 survivor outputs).
+- Hold: -6.7 ps at FF in func and shift, on 45 of 19,936 endpoints, TNS -84.2 ps, all link inputs (worst
+  ``tile_data[45]`` to ``tile_data_q[45]``); r18 read -11.7 ps on 94.
+- Electrical: 26 pins over the 320 ps slew limit at SS and TT, 29 at FF, all SE pins of survivor output registers
+  (worst ``surv_data[100]``, 367 ps at SS): the stage sized those registers up after its design repair had run, and
+  the larger scan flops load the scan-enable leaves more.
+- Passed: DRC, LVS, equivalence, routing, clocks, gate simulation 24 of 24, bench, coverage, mutants, power, goals.
+- Figures: 40,182 timed endpoints, 397,217 um of wire, 6,629 um2 of cell area, 86.7 mW.
+
+The link inputs' hold
+---------------------
+
+The worst input after the ECO route, read on its extracted database (``tile_data[45]`` to ``tile_data_q[45]``):
+setup +37.4 ps at SS, hold -7.5 ps at FF. The input path holds the port buffer and one HB1xp67 (42 ps at SS, 18 ps
+at FF). The register's clock comes through ``clkbuf_3_7_0_clk_regs`` and ``clkbuf_leaf_34_clk_regs``, and the leaf
+stage (the leaf buffer with the wire into it) takes 75.1 ps at SS and 79.0 ps at FF as reported, that is about 79 ps
+and 75 ps without the derates: it does not get faster at FF, since most of it is wire. The net
+``clknet_3_7_0_clk_regs`` runs from (151, 124) um to six leaves at x = 182 to 185 um, y = 155 to 167 um, beside the
+tile link pins, with 22.5 fF and segments on M3 to M5. Registers on that net are as late as the mean at SS and
+about 35 ps later than it at FF, which is what the link inputs' hold pays. Over the whole block, by the tree
+stage's placement estimate, the 186 link input registers arrive 12.7 ps after the mean at SS and 14.2 ps after it at
+FF. A repeater for those six leaves, tried on the global route database with placement estimates, moved the
+register 8.6 ps later at SS and 0.1 ps at FF; the estimate does not show the routed wire's delay, so the tree
+stage cannot judge that repair on its own figures.
