@@ -13,18 +13,18 @@ kfd_refine,synth_cells,35863
 kfd_refine,timed_endpoints,55884
 kfd_refine,wire_length_um,514836
 kfd_screen,bench_tile_cycles,882
-kfd_screen,cell_area_um2,6629.09
+kfd_screen,cell_area_um2,6631.65
 kfd_screen,core_area_um2,32515.9
 kfd_screen,die_area_um2,33300.1
 kfd_screen,excepted_endpoints,0
 kfd_screen,exceptions,2
-kfd_screen,hold_slack_ns,-0.00671
+kfd_screen,hold_slack_ns,-0.00844
 kfd_screen,period_ns,0.943
-kfd_screen,power_mw,86.6844
-kfd_screen,setup_slack_ns,0.005967
+kfd_screen,power_mw,86.6867
+kfd_screen,setup_slack_ns,0.000727
 kfd_screen,synth_cells,34297
 kfd_screen,timed_endpoints,40182
-kfd_screen,wire_length_um,397217
+kfd_screen,wire_length_um,397496
 kfd_top,bench_tile_cycles,882
 kfd_top,cell_area_um2,3236.38
 kfd_top,core_area_um2,208355

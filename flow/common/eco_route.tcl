@@ -9,9 +9,18 @@ set started [clock seconds]
 # is destroyed too and the route runs again.
 set_routing_layers -signal $min_layer-$top_layer -clock $min_clock_layer-$top_layer
 set attempt 1
+
+# With no change from the edits, such as with the repair off, there is nothing to route.
+set changes [open $eco_name.changes.txt]
+set changed [string length [string trim [read $changes]]]
+close $changes
+if {$changed == 0} {
+  puts "eco route: no cell or net changed, nothing routed"
+  set attempt 0
+}
 # The violation report is also written every fifth pass, so that a route that stops converging can be read while
 # it runs (kfd_refine's stayed at 2,884 violations for 60 passes in r18).
-while {[catch {tee -variable route_log [list detailed_route -output_drc ${eco_name}_drc.rpt -drc_report_iter_step 5 \
+while {$changed && [catch {tee -variable route_log [list detailed_route -output_drc ${eco_name}_drc.rpt -drc_report_iter_step 5 \
                                           -verbose 1]} message]} {
   set pins [regexp -all -inline -- {Pin (\S+) does not have access point} $route_log]
   if {[string first DRT-1231 $message] < 0 || [llength $pins] == 0 || $attempt == 3} {
