@@ -103,3 +103,30 @@ stage's placement estimate, the 186 link input registers arrive 12.7 ps after th
 FF. A repeater for those six leaves, tried on the global route database with placement estimates, moved the
 register 8.6 ps later at SS and 0.1 ps at FF; the estimate does not show the routed wire's delay, so the tree
 stage cannot judge that repair on its own figures.
+
+Second ECO run on kfd_screen (commit b8051bc)
+---------------------------------------------
+
+The input cells were BUFx2, one at a time, held during the last setup repair; design repair ran again after each
+setup repair. The stage kept 74 input cells (135 taken out again), added 641 cells in all, resized 453 and routed
+2,151 nets again (0 violations left); estimate +27.1 / -6.0 ps, after the route -0.35 ps (``cfg_addr[3]``) /
+-8.7 ps in the flow. Sign-off (recorded in ``signoff.csv``): SIGNOFF OPEN, 26 checks passed, every miss
+listed in ``signoff/pending``:
+
+- IR 0.43%, setup met (+0.7 ps).
+- Hold: -8.4 ps at FF in func and shift on 55 endpoints, TNS -124.8 ps (``hit_ready`` to ``hit_ready_q``), worse
+  than the first run's -6.7 ps on 45 despite 30 more cells.
+- Electrical: 16 pins over 320 ps at SS and TT, 17 at FF, SE pins of ``hit_data`` registers (344 ps at SS). Design
+  repair after the sizing did not see them: the sized registers' nets are routed again, so the scan-enable leaves
+  were estimated from placement, under the 20% margin, and routed at more than 1.34 times that estimate.
+
+kfd_refine's ECO route
+----------------------
+
+The ECO stage on kfd_refine kept 403 input delay cells and added 316 hold buffers (773 cells in all). About 350
+of the new cells stand within 20 x 40 um at the west edge (x = 0 to 20 um, y = 210 to 250 um; 107 in the worst
+10 um square), beside the packed survivor port registers. The incremental global route reported no overflow, but
+it counts only the rerouted nets' own demand. The detailed route read 14,306, 4,116 and 18,024 violations after
+passes 0 to 2 and was stopped (r18's stayed at 2,884 for 60 passes). Until the west edge has room for the input
+cells (a placement change: padding or a lower density beside the port registers), kfd_refine's ECO stage repairs
+nothing (``eco_repair 0`` in its setup), and its sign-off database is its plain routed one.

@@ -10,7 +10,10 @@ source flow/common/macros.tcl
 set eco_start build/$design/6_2_route.odb
 set eco_name build/$design/6_3_eco
 set eco_edits {}
-# a level may turn its repair off in its setup.tcl (eco_repair 0), with the reason there
+# a level may turn its repair off in its eco.tcl (eco_repair 0), with the reason there
+if {[file exists flow/$design/eco.tcl]} {
+  source flow/$design/eco.tcl
+}
 if {![info exists eco_repair]} {
   set eco_repair 1
 }
