@@ -130,3 +130,19 @@ it counts only the rerouted nets' own demand. The detailed route read 14,306, 4,
 passes 0 to 2 and was stopped (r18's stayed at 2,884 for 60 passes). Until the west edge has room for the input
 cells (a placement change: padding or a lower density beside the port registers), kfd_refine's ECO stage repairs
 nothing (``eco_repair 0`` in its setup), and its sign-off database is its plain routed one.
+
+kfd_refine sign-off (database of commit 1430f73, its plain routed database, recorded in ``signoff.csv``)
+---------------------------------------------------------------------------------------------------------
+
+``signoff run signoff/kfd_refine.toml --record``: SIGNOFF OPEN, 25 checks passed, every miss listed in
+``signoff/pending``; the first sign-off since its first pass (r10).
+
+- Setup: -39.8 ps at SS on 72 of 29,131 endpoints (``surv3_valid`` to ``surv_valid_q[3]``, link inputs); output
+  setup -8.0 ps on 5 of 136 ``det_data`` outputs (r10: -76 ps on 106).
+- Hold: -6.6 ps at TT on 87 endpoints and -13.6 ps at FF on 119 (TNS -818 ps), survivor link inputs
+  (``surv0_data[3]`` to ``surv_data_q[3]``); r10 read -37 ps on 550 to 597.
+- Clock-pin slew at TT: 62.2 ps on 1 of 13,281 pins (r10: 106 ps on 81).
+- Electrical: 41 pins over 320 ps at SS (worst 353 ps), the SE pins of the merge clock gates.
+- IR: 0.47% (VDD) and 0.46% (VSS) at 70.9 mW (r10: 0.89% at 65 mW).
+- Passed: DRC, LVS, routing (no marker), equivalence, gate simulation 24 of 24, bench, coverage, mutants, power.
+- Figures: 58,534 timed endpoints, 499,570 um of wire, 8,375 um2 of cell area.

@@ -1,17 +1,17 @@
 name,figure,value
 kfd_refine,bench_tile_cycles,882
-kfd_refine,cell_area_um2,8858.44
+kfd_refine,cell_area_um2,8375.41
 kfd_refine,core_area_um2,30004.8
 kfd_refine,die_area_um2,30843.2
 kfd_refine,excepted_endpoints,0
 kfd_refine,exceptions,2
-kfd_refine,hold_slack_ns,-0.036838
+kfd_refine,hold_slack_ns,-0.013614
 kfd_refine,period_ns,0.943
-kfd_refine,power_mw,65.0259
-kfd_refine,setup_slack_ns,-0.076246
+kfd_refine,power_mw,70.8744
+kfd_refine,setup_slack_ns,-0.039842
 kfd_refine,synth_cells,35863
-kfd_refine,timed_endpoints,55884
-kfd_refine,wire_length_um,514836
+kfd_refine,timed_endpoints,58534
+kfd_refine,wire_length_um,499573
 kfd_screen,bench_tile_cycles,882
 kfd_screen,cell_area_um2,6631.65
 kfd_screen,core_area_um2,32515.9
