@@ -43,13 +43,12 @@ The RTL is frozen from commit f9ccf0c on. Later RTL changes need a reason from a
 
 ## Open work
 
-- Every level now goes from detailed routing through an ECO stage to finish (runs/r17_eco_stage): design, setup and hold repair on the extracted routed database, only new and resized cells legalized, and only the changed nets routed again. On kfd_screen it removed the internal setup misses and every slew violation, and the router took 41 minutes; the sign-off run of its result (database of commit 2d191c5) says SIGNOFF FAIL with 25 checks passed, and only slack stays open: -16.9 ps on 13 survivor outputs, and link input hold down to -33.6 ps at FF.
-- The flow's timing after routing and the partitions' timing views had no wire delay, since the timer never took the extraction made in the same session (r17). Both now read the SPEF back. Every earlier top run, and the flat timing of r11, were made on those views.
-- Static drop. Clock buffers at the ends of rows, where the rails stop at a memory's halo, drew their current from one strap only. Moved under their last strap, kfd_screen's drop fell from 1.10% and 1.23% to 0.45% and 0.56%, but after routing each move rerouted the clock branch above it, and a far leaf came 20 ps late. The move therefore runs at the tree stage now (commit c1c95f0), and the partitions' databases predate it.
-- Link ports. The survivor outputs take 215 ps from their registers' clock to the pin against the 206 ps that a 75% outside delay leaves, and link input hold is bounded by the same setup. The top's wire keeps about 431 ps for about 215 ps by the plan, so the split may move, once the flat timing of the routed top shows what its wires take.
-- kfd_refine was routed from its global-route database of r15 (126 minutes on 6 threads, no violation left). Its ECO stage estimated setup +25.6 ps and hold -0.5 ps, but its route, with 112 clock buffers moved and 2,525 nets to route again, was still in its first pass after 65 minutes and was stopped; its sign-off figures are still the first pass's (r10).
-- Top (runs/r13_top_items). The scan ports' setup is no longer timed in the functional mode, backed by a capture check in the scan shift simulation; constant outputs have tie cells of their own; the partitions' pins are held to the slew limit; pins keep clear of the grid; far clock sinks get leaf buffers. It has not been rebuilt on the new partitions and views, and its static IR drop is not measured yet.
-- The clamp ECO (eco/README.rst) has its function side (runs/r14_clamp_case) and its layout scripts: the patched address stage mapped on its own, each of the four copies' old logic (56 cells) replaced by 78 gates, 32 of them on spares, and 66 delay cells for hold, proven equal to the patched RTL before routing on the database of commit 0058c0a, and with stage 3 estimated at +73.6 ps (lane 0) and +228.8 ps (lane 1) at SS on the database of 2d191c5, with `signoff/kfd_screen_eco.toml` and its [frozen] table. It waits for the signed-off kfd_screen.
+- Every level goes from detailed routing through an ECO stage to finish (runs/r17_eco_stage): design, setup and hold repair on the extracted routed database, only new and resized cells legalized, only the changed nets routed again, and delay cells beside link input registers kept only while setup keeps 10 ps (runs/r19_rail_end_hold).
+- kfd_screen (r19): setup is met and the static drop is 0.43%, since clock buffers and the tree builder's dummy loads are held under their last strap. Hold still misses at 45 to 55 link inputs by 7 to 8 ps at FF: those registers hang on leaves behind a long tree wire (clknet_3_7_0_clk_regs, 22.5 fF) whose delay is mostly wire, so they are as late as the mean at SS and about 35 ps later at FF, and their setup at SS leaves no room for a delay cell. The next change is in the tree, not in the ECO stage: the tree stage's placement estimate does not show that wire's delay. Scan-enable pins of registers that the ECO stage sizes up read up to 367 ps of slew after their nets are routed again.
+- kfd_refine (r19): its ECO stage is off (flow/kfd_refine/eco.tcl), because its edits put about 350 cells beside the packed survivor port registers at the west edge and its route diverged there. That edge needs room for input delay cells before the stage can run; until then its setup (-39.8 ps at link inputs) and hold (-13.6 ps at FF) misses stay.
+- Link ports. The link inputs' setup and hold windows are both nearly used at the same inputs, in both partitions. The 75/25 split of the link budgets and the 20 ps hold margin shared between a link's ends live in the partition constraints and may move once flat timing of the routed top shows what its wires take.
+- Top (runs/r13_top_items). The scan ports' setup is no longer timed in the functional mode, backed by a capture check in the scan shift simulation; constant outputs have tie cells of their own; the partitions' pins are held to the slew limit; pins keep clear of the grid; far clock sinks get leaf buffers. It has not been rebuilt on the SPEF-backed partition views, its static IR drop is not measured yet, and flat timing (r11) predates those views.
+- The clamp ECO (eco/README.rst) has its function side (runs/r14_clamp_case) and its layout scripts, with `signoff/kfd_screen_eco.toml` and its [frozen] table. It waits for the signed-off kfd_screen.
 - The bench check builds in half the time (runs/r16_bench_time), but its runs still sum to 39 to 47 s under load, over the 40 s aimed at; what remains would need a case to check less.
 
 ## Running
