@@ -17,7 +17,7 @@ CTS_TCL := $(PLATFORM_TCL) flow/common/macros.tcl flow/common/cts.tcl flow/commo
 GRT_TCL := $(PLATFORM_TCL) flow/common/macros.tcl flow/common/grt.tcl flow/common/input_hold.tcl
 ROUTE_TCL := $(PLATFORM_TCL) flow/common/macros.tcl flow/common/route.tcl
 ECO_TCL := $(PLATFORM_TCL) flow/common/macros.tcl flow/common/eco_setup.tcl flow/common/eco_extract.tcl \
-  flow/common/eco_edit.tcl flow/common/eco_route.tcl flow/common/eco_input_hold.tcl
+  flow/common/eco_edit.tcl flow/common/eco_route.tcl flow/common/eco_input_hold.tcl flow/common/route_check.tcl
 FINISH_TCL := $(PLATFORM_TCL) flow/common/macros.tcl flow/common/finish.tcl
 ABSTRACT_TCL := flow/common/platform.tcl flow/common/abstract.tcl
 

@@ -96,10 +96,10 @@ foreach script $eco_edits {
 
 if {$eco_repair} {
   # A changed net is estimated from its placement, which read the slew of a 20-load scan-enable net in kfd_screen
-  # (87 um tall) under the limit that its route then broke by 30 ps, so design repair keeps a wider margin here. At
-  # 20%, the scan-enable leaves of registers that the repair sized up still read 344 to 367 ps at sign-off (r19),
-  # more than 1.34 times their estimate, so the margin is 35%.
-  set eco_slew_margin 35
+  # (87 um tall) under the limit that its route then broke by 30 ps, so design repair keeps twice the margin here.
+  # At 20%, the scan-enable leaves of registers that the repair sized up still read 344 to 367 ps at sign-off (r19);
+  # at 35% design repair added 192 buffers, and with them the route kept 225 violations beside the tile link pins.
+  set eco_slew_margin [expr {2 * $routed_slew_margin}]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   # Removing buffers or swapping pins inside the incremental global route stopped kfd_refine's repair with GRT-0703
   # (no route segment reaches the pin), so setup is repaired by sizing and new buffers alone.

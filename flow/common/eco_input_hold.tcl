@@ -2,12 +2,11 @@
 # where the register input has 60 ps of setup slack, since legalization later moves the cell and lengthens its wire;
 # in kfd_screen's r18 that left the 94 link inputs that missed hold at FF after routing (-11.7 ps) without a cell.
 # Here each cell goes beside its register and is kept only while the input's setup slack at SS, with the new wires
-# estimated from their places, stays above eco_input_hold_setup_margin; otherwise it is taken out again. Cells go
-# in one at a time until hold reaches its margin, each the longest of eco_input_hold_cells that keeps the setup
-# margin. In r19, HB1xp67 alone (42 ps at SS, 18 ps at FF) came out again at 149 of 193 inputs, and tile_data[45]
-# ended at 37.4 ps of setup and -7.5 ps of hold, room for a BUFx2 but not for it; BUFx2 alone kept 74 cells but
-# left hold at sign-off worse (-8.4 ps on 55 inputs against -6.7 ps on 45).
-set eco_input_hold_cells {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+# estimated from their places, stays above eco_input_hold_setup_margin; otherwise it is taken out again. Short
+# cells go in one at a time until hold reaches its margin, so no more setup is spent than hold needs: with HB1xp67
+# (42 ps at SS, 18 ps at FF), 149 of 193 came out again in r19, and tile_data[45] ended at 37.4 ps of setup and
+# -7.5 ps of hold after routing, room for a BUFx2 but not for it.
+set eco_input_hold_cell BUFx2_ASAP7_75t_R
 set eco_input_hold_setup_margin 10.0
 set excluded [ports_matching {scan_en test_mode}]
 foreach clock [all_clocks] {
@@ -39,31 +38,25 @@ foreach {name pin} $input_pins {
       incr short
       break
     }
-    set placed 0
-    foreach master $eco_input_hold_cells {
-      set cell_name eco_input_hold_[expr {$kept + $taken_out}]
-      set iterm [sta::sta_to_db_pin $pin]
-      set net_before [$iterm getNet]
-      insert_buffer -load_pins $pin -buffer_cell $master -buffer_name $cell_name \
-        -net_name ${cell_name}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-      if {[get_property $pin slack_max] >= $eco_input_hold_setup_margin} {
-        incr kept
-        set placed 1
-        break
-      }
-      # undone by hand: remove_buffers, given one instance, removed every buffer of the block
-      set new_net [$iterm getNet]
-      set cell [[$new_net getFirstOutput] getInst]
-      $iterm disconnect
-      $iterm connect $net_before
-      odb::dbInst_destroy $cell
-      odb::dbNet_destroy $new_net
-      incr taken_out
+    set cell_name eco_input_hold_[expr {$kept + $taken_out}]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net_before [$iterm getNet]
+    insert_buffer -load_pins $pin -buffer_cell $eco_input_hold_cell -buffer_name $cell_name \
+      -net_name ${cell_name}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    if {[get_property $pin slack_max] >= $eco_input_hold_setup_margin} {
+      incr kept
+      continue
     }
-    if {!$placed} {
-      incr short
-      break
-    }
+    # undone by hand: remove_buffers, given one instance, removed every buffer of the block
+    set new_net [$iterm getNet]
+    set cell [[$new_net getFirstOutput] getInst]
+    $iterm disconnect
+    $iterm connect $net_before
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $new_net
+    incr taken_out
+    incr short
+    break
   }
 }
 puts "eco input hold: $kept delay cells kept, $taken_out taken out again for setup,\

@@ -37,6 +37,17 @@ while {$changed && [catch {tee -variable route_log [list detailed_route -output_
 }
 global_connect
 check_placement -verbose
+
+# A route that leaves violations stops the stage, with its database kept aside for reading; in r19 kfd_screen's
+# third ECO run kept 225 and went on to finish.
+source flow/common/route_check.tcl
+if {$changed} {
+  set violations [route_violations ${eco_name}_drc.rpt]
+  if {$violations > 0} {
+    write_db ${eco_name}_failed.odb
+    error "eco route: $violations violations left, see ${eco_name}_drc.rpt and ${eco_name}_failed.odb"
+  }
+}
 write_db $eco_name.odb
 puts "eco route: [expr {[clock seconds] - $started}] s in $attempt attempts"
 
