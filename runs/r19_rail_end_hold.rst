@@ -146,3 +146,16 @@ kfd_refine sign-off (database of commit 1430f73, its plain routed database, reco
 - IR: 0.47% (VDD) and 0.46% (VSS) at 70.9 mW (r10: 0.89% at 65 mW).
 - Passed: DRC, LVS, routing (no marker), equivalence, gate simulation 24 of 24, bench, coverage, mutants, power.
 - Figures: 58,534 timed endpoints, 499,570 um of wire, 8,375 um2 of cell area.
+
+Third ECO run on kfd_screen (commit d6bb494), and the ECO route's check
+-----------------------------------------------------------------------
+
+Design repair at a 35% slew margin (for the scan-enable leaves above) added 192 buffers; the input cells tried
+HB1xp67 first and then BUFx2 (76 kept). The stage added 778 cells, resized 559 and routed 2,650 nets again; its
+estimate read +19.6 / -7.3 ps. Its route read 5,779, 377, 6,018, 605, 446, 234 and then 225 violations for the
+remaining passes (shorts, cut spacing, metal spacing and end-of-line keep-outs; the worst cluster at x = 180 to
+185 um, beside the tile link pins, where the input cells and the new buffers stand), and the stage went on to
+finish with them, since nothing read the router's report. It now stops instead, with the database written aside
+(``route_check.tcl``: on that run's report it counts 225 violations and stops the stage; an empty report gives 0;
+a missing report or an unknown line stops it). The third run was not signed off; the repair settings went back to
+those of b8051bc (commit 265063f).
