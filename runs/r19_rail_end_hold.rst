@@ -159,3 +159,11 @@ finish with them, since nothing read the router's report. It now stops instead, 
 (``route_check.tcl``: on that run's report it counts 225 violations and stops the stage; an empty report gives 0;
 a missing report or an unknown line stops it). The third run was not signed off; the repair settings went back to
 those of b8051bc (commit 265063f).
+
+kfd_screen at the end of the round
+----------------------------------
+
+kfd_screen's ECO stage ran again at commit 265063f with the settings of b8051bc and reproduced that run's database:
+the same estimate (+27.1 / -6.0 ps), the same route (3,740, 223, 118, 3, 1, 1, 0 violations) and, in a sign-off run
+recorded in ``signoff.csv``, the same verdict and figures (SIGNOFF OPEN, 26 passed; setup +0.7 ps, hold -8.4 ps,
+16 to 17 scan-enable slew misses, IR 0.43%).
