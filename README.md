@@ -22,7 +22,7 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 | placed setup at SS, ideal clocks | within 47 ps of the period | kfd_screen -9.2 ps, kfd_refine -11.1 ps; kfd_top -9.2 ps in round o, and -370 ps in the rebuilt top, all on the east engines' scan inputs, which now cross above u_refine | r08_placement_closure, 137d3fd (partitions) and 0cd493e (top); r11_top_route, 300026e |
 | setup at SS after routing, extracted | no negative slack | sign-off runs: kfd_screen met at every corner, +0.7 ps, after the ECO stage may size registers (r19; -15.3 ps on 11 survivor outputs in r18); kfd_refine -39.8 ps on 72 link inputs and -8.0 ps on 5 det_data outputs on its routed database without ECO repair (r19, d6bb494 to 1430f73; -76 ps in its first sign-off); kfd_top -413 ps (the east engines' scan inputs in the functional mode, timed no more in the flow since r13); flat, all four contexts: -530 ps on those scan inputs, -36 ps inside the engines. The top and flat figures rest on partition views that held no wire delay (r17) | kfd_screen: r19_rail_end_hold, b8051bc; kfd_refine: r19_rail_end_hold, 1430f73; kfd_top and flat: r11_top_route, 90bcf7b |
 | hold at SS, TT and FF | no negative slack | missed: kfd_screen -8.4 ps at FF on 55 link inputs (r19, b8051bc; -6.7 ps on 45 at 496c916, -11.7 ps on 94 in r18), whose registers hang on leaves behind a long tree wire that is as late as the mean at SS and about 35 ps later at FF; kfd_refine -13.6 ps at FF on 119 and -6.6 ps at TT on 87 survivor link inputs (r19, 1430f73; -37 ps in its first sign-off); kfd_top -25 ps at FF on 62 AXI4 read-data inputs; flat, all four contexts, -130 ps at FF | kfd_screen: r19_rail_end_hold, b8051bc and 496c916; kfd_refine: r19_rail_end_hold, 1430f73; others: the sign-off run of r11, signoff/pending |
-| clock insertion delay | partitions reached early by their own insertion delay; aimed at 350 ps or less in a partition | kfd_screen mean arrival 281.5 ps at SS, 216.8 at TT, 183.3 at FF in sign-off after the ECO stage (about 437 at SS before the designed tree), port registers within 36.4 / 39.1 / 41.8 ps at SS / TT / FF (22.9 ps before the ECO stage moved clock buffers), clock-pin slew 41.6 ps at TT; kfd_refine at its tree stage 381.9 and 371.3 ps (gated and free), over the aim, since its clock pin is on the top edge of a 280 um block; the top not rebuilt yet (668 ps mean in its first pass, port registers spread 98 ps, at most 47) | kfd_screen: r17_eco_stage, 2d191c5; kfd_refine: r15_designed_trees; top: signoff run of kfd_top, 90bcf7b |
+| clock insertion delay | partitions reached early by their own insertion delay; aimed at 350 ps or less in a partition | sign-off mean arrival: kfd_screen 284.8 ps at SS, 219.4 at TT, 185.6 at FF, port registers within 36.0 / 35.0 / 35.1 ps (limit 47), clock-pin slew 43.6 ps at TT; kfd_refine 308.2 / 236.8 / 199.4 ps, port registers within 25.5 / 22.7 / 22.8 ps, clock-pin slew 62.2 ps at TT on 1 pin (limit 60); the top not signed off on these views yet (668 ps mean in its first pass, port registers spread 98 ps) | kfd_screen: r19_rail_end_hold, b8051bc; kfd_refine: r19_rail_end_hold, 1430f73; top: signoff run of kfd_top, 90bcf7b |
 | routing | no overflow, no DRC | no global-route overflow at any level; router markers left: kfd_screen 0 after the ECO stage's route; detailed route took 26 minutes for kfd_screen on 8 threads and 50 for kfd_refine on 6, both clean (r19; 24 and 47 in r18); kfd_refine's ECO route diverged (14,306, 4,116, 18,024 violations after passes 0 to 2) where its edits put about 350 cells beside the packed survivor port registers, so its ECO stage repairs nothing for now; kfd_top 4 (where top wires meet the east edge of the west engines) | r19_rail_end_hold, 496c916; r17_eco_stage, 2d191c5; r11_top_route and the signoff run of kfd_top, 90bcf7b |
 | SLVT share | at most 32% of cells per block | 0% in synthesis and repair (RVT and LVT only) | r07_integration_round, 457faab |
 | static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | kfd_screen 0.43% on each rail at 86.7 mW, with clock buffers and the tree builder's dummy loads held under their last strap (r19; 1.09% and 1.22% in r18); kfd_refine 0.47% (VDD) and 0.46% (VSS) at 70.9 mW (r19, 1430f73; 0.89% at 65 mW in its first pass); the top not measured since its limits were corrected | kfd_screen: r19_rail_end_hold, 496c916 and b8051bc; kfd_refine: r19_rail_end_hold, 1430f73 |
