@@ -167,3 +167,40 @@ kfd_screen's ECO stage ran again at commit 265063f with the settings of b8051bc 
 the same estimate (+27.1 / -6.0 ps), the same route (3,740, 223, 118, 3, 1, 1, 0 violations) and, in a sign-off run
 recorded in ``signoff.csv``, the same verdict and figures (SIGNOFF OPEN, 26 passed; setup +0.7 ps, hold -8.4 ps,
 16 to 17 scan-enable slew misses, IR 0.43%).
+
+The top on the SPEF-backed partition views (commit 269b838)
+-----------------------------------------------------------
+
+``make gds-kfd_top`` on the partitions' ``6_final`` views of this round (kfd_screen of b8051bc's settings,
+kfd_refine's plain routed database), 8 threads: placement 452 s (setup +5.0 ps with placement estimates), tree
+128 s (-132.1 / -52.6 ps), global route 350 s (-25.9 / -10.5 ps, no overflow), detailed route 1,984 s (33 min,
+17.1 GB; 7,546, 1,204, 1,014, 84, 13 violations after passes 0 to 4, 3 left), ECO stage off for this round
+(``flow/kfd_top/eco.tcl``), finish -12.7 / -13.2 ps. Picture: ``kfd_top_route.png``.
+
+Sign-off (``signoff run signoff/kfd_top.toml --record``, recorded in ``signoff.csv``):
+
+- Setup: -12.0 ps at SS on 9 of 9,944 endpoints, AXI4 read-data inputs (``m_axi_rdata[99]``); r11 read -413 ps on
+  the east engines' scan inputs, which the functional mode no longer times.
+- Hold: -13.2 ps at SS on 10 (``u_job`` scan inputs), -11.3 ps at TT on 9, -12.9 ps at FF on 29 (tile link outputs
+  to ``u_screen0``).
+- Clocks: port registers spread 91.4 / 72.3 / 60.9 ps at SS / TT / FF (limit 47); clock-pin slew passes.
+- Electrical: 34 pins over 320 ps at SS (worst ``u_refine/surv3_data[86]``, 375 ps; r11: 180 pins, 497 ps).
+- Routing: 3 markers at u_screen2's east edge (r11: 4).
+- IR, first figure: 8.86% (VDD) and 7.59% (VSS) against 2.0%, worst over u_screen0 and u_screen1, with each
+  partition copy at its own run's power (86.7 and 70.9 mW). The top's grid was planned before the partitions'
+  current was known; this is now the largest open item at the top.
+- Crossings: the scan inputs now have no input delay in the functional mode and read as asynchronous inputs; they
+  are listed in ``signoff/kfd_top.toml`` as static in that mode, with the scan shift simulation's capture check as
+  the reason. That entry was added after this run.
+- Power passed, so its pending row is removed. Passed besides: lock, size, structure, design, placement, equivalence,
+  parasitics, corners, grid, constrained, exceptions, sdc, bench, rtl, gate simulation, coverage, macros, LVS,
+  mutants.
+
+Flat timing (``scripts/flat_timing.sh`` on the three ``6_final`` databases with their SPEF; summary in
+``r19_flat_timing.txt``): setup at SS in the functional mode -270.3 ps at the top (145 endpoints; the det link
+-100.2 ps), -33.0 ps in u_refine (65), -3.7 ps in u_screen2 (2), met in u_screen0, u_screen1 and u_screen3; the link
+columns show 43 to 477 ps of setup slack on the tile, hit, survivor and configuration links, that is, the top's
+wires take much less than the quarter of the period that the partitions leave them. Hold at FF -110.2 ps at the top
+(det link), -25.8 ps in u_screen0 (tile link), -13.6 ps in u_screen1, -3.9, -0.5 and -3.7 ps in u_screen2,
+u_screen3 and u_refine. Shift mode: setup met, hold as in the functional mode. Stage 3's slack per lane was not
+reported by this run.
