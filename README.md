@@ -20,12 +20,12 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 | channels between partitions | at most 12 um | 11.47 to 11.54 um | r07_integration_round, 457faab |
 | keep-out | 40 x 40 um at the south-west corner, no cells or metal | empty, power included | r07_integration_round, 457faab |
 | placed setup at SS, ideal clocks | within 47 ps of the period | kfd_screen -9.2 ps, kfd_refine -11.1 ps; kfd_top -9.2 ps in round o, and -370 ps in the rebuilt top, all on the east engines' scan inputs, which now cross above u_refine | r08_placement_closure, 137d3fd (partitions) and 0cd493e (top); r11_top_route, 300026e |
-| setup at SS after routing, extracted | no negative slack | sign-off runs: kfd_screen met at every corner, +0.7 ps, after the ECO stage may size registers (r19; -15.3 ps on 11 survivor outputs in r18); kfd_refine -39.8 ps on 72 link inputs and -8.0 ps on 5 det_data outputs on its routed database without ECO repair (r19, d6bb494 to 1430f73; -76 ps in its first sign-off); kfd_top -413 ps (the east engines' scan inputs in the functional mode, timed no more in the flow since r13); flat, all four contexts: -530 ps on those scan inputs, -36 ps inside the engines. The top and flat figures rest on partition views that held no wire delay (r17) | kfd_screen: r19_rail_end_hold, b8051bc; kfd_refine: r19_rail_end_hold, 1430f73; kfd_top and flat: r11_top_route, 90bcf7b |
-| hold at SS, TT and FF | no negative slack | missed: kfd_screen -8.4 ps at FF on 55 link inputs (r19, b8051bc; -6.7 ps on 45 at 496c916, -11.7 ps on 94 in r18), whose registers hang on leaves behind a long tree wire that is as late as the mean at SS and about 35 ps later at FF; kfd_refine -13.6 ps at FF on 119 and -6.6 ps at TT on 87 survivor link inputs (r19, 1430f73; -37 ps in its first sign-off); kfd_top -25 ps at FF on 62 AXI4 read-data inputs; flat, all four contexts, -130 ps at FF | kfd_screen: r19_rail_end_hold, b8051bc and 496c916; kfd_refine: r19_rail_end_hold, 1430f73; others: the sign-off run of r11, signoff/pending |
+| setup at SS after routing, extracted | no negative slack | sign-off runs: kfd_screen met at every corner, +0.7 ps, after the ECO stage may size registers (r19; -15.3 ps on 11 survivor outputs in r18); kfd_refine -39.8 ps on 72 link inputs and -8.0 ps on 5 det_data outputs on its routed database without ECO repair (r19, d6bb494 to 1430f73; -76 ps in its first sign-off); kfd_top -12.0 ps on 9 AXI4 read-data inputs, on the SPEF-backed views and without its ECO stage (r19; -413 ps on scan inputs in r11); flat, all four contexts: -270.3 ps at the top's own paths (det link -100.2 ps), -33.0 ps in u_refine, -3.7 ps in u_screen2, the other engines met, and 43 to 477 ps of slack on the tile, hit, survivor and configuration links | kfd_screen: r19_rail_end_hold, b8051bc; kfd_refine: r19_rail_end_hold, 1430f73; kfd_top and flat: r19_rail_end_hold, 269b838 |
+| hold at SS, TT and FF | no negative slack | missed: kfd_screen -8.4 ps at FF on 55 link inputs (r19, b8051bc; -6.7 ps on 45 at 496c916, -11.7 ps on 94 in r18), whose registers hang on leaves behind a long tree wire that is as late as the mean at SS and about 35 ps later at FF; kfd_refine -13.6 ps at FF on 119 and -6.6 ps at TT on 87 survivor link inputs (r19, 1430f73; -37 ps in its first sign-off); kfd_top -13.2 ps at SS, -11.3 at TT, -12.9 at FF on 10, 9 and 29 endpoints (r19; -25 ps on 62 in r11); flat, all four contexts, -110.2 ps at FF at the top's det link, -25.8 ps at u_screen0's tile link | kfd_screen: r19_rail_end_hold, b8051bc and 496c916; kfd_refine and kfd_top: r19_rail_end_hold, 1430f73 and 269b838 |
 | clock insertion delay | partitions reached early by their own insertion delay; aimed at 350 ps or less in a partition | sign-off mean arrival: kfd_screen 284.8 ps at SS, 219.4 at TT, 185.6 at FF, port registers within 36.0 / 35.0 / 35.1 ps (limit 47), clock-pin slew 43.6 ps at TT; kfd_refine 308.2 / 236.8 / 199.4 ps, port registers within 25.5 / 22.7 / 22.8 ps, clock-pin slew 62.2 ps at TT on 1 pin (limit 60); the top not signed off on these views yet (668 ps mean in its first pass, port registers spread 98 ps) | kfd_screen: r19_rail_end_hold, b8051bc; kfd_refine: r19_rail_end_hold, 1430f73; top: signoff run of kfd_top, 90bcf7b |
-| routing | no overflow, no DRC | no global-route overflow at any level; router markers left: kfd_screen 0 after the ECO stage's route; detailed route took 26 minutes for kfd_screen on 8 threads and 50 for kfd_refine on 6, both clean (r19; 24 and 47 in r18); kfd_refine's ECO route diverged (14,306, 4,116, 18,024 violations after passes 0 to 2) where its edits put about 350 cells beside the packed survivor port registers, so its ECO stage repairs nothing for now; kfd_top 4 (where top wires meet the east edge of the west engines) | r19_rail_end_hold, 496c916; r17_eco_stage, 2d191c5; r11_top_route and the signoff run of kfd_top, 90bcf7b |
+| routing | no overflow, no DRC | no global-route overflow at any level; router markers left: kfd_screen 0 after the ECO stage's route; detailed route took 26 minutes for kfd_screen on 8 threads and 50 for kfd_refine on 6, both clean (r19; 24 and 47 in r18); kfd_refine's ECO route diverged (14,306, 4,116, 18,024 violations after passes 0 to 2) where its edits put about 350 cells beside the packed survivor port registers, so its ECO stage repairs nothing for now; kfd_top 3, at u_screen2's east edge, after a 33-minute detailed route on 8 threads (r19; 4 in r11) | r19_rail_end_hold, 496c916 and 269b838; r17_eco_stage, 2d191c5 |
 | SLVT share | at most 32% of cells per block | 0% in synthesis and repair (RVT and LVT only) | r07_integration_round, 457faab |
-| static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | kfd_screen 0.43% on each rail at 86.7 mW, with clock buffers and the tree builder's dummy loads held under their last strap (r19; 1.09% and 1.22% in r18); kfd_refine 0.47% (VDD) and 0.46% (VSS) at 70.9 mW (r19, 1430f73; 0.89% at 65 mW in its first pass); the top not measured since its limits were corrected | kfd_screen: r19_rail_end_hold, 496c916 and b8051bc; kfd_refine: r19_rail_end_hold, 1430f73 |
+| static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | kfd_screen 0.43% on each rail at 86.7 mW, with clock buffers and the tree builder's dummy loads held under their last strap (r19; 1.09% and 1.22% in r18); kfd_refine 0.47% (VDD) and 0.46% (VSS) at 70.9 mW (r19, 1430f73; 0.89% at 65 mW in its first pass); kfd_top 8.86% (VDD) and 7.59% (VSS), over its 2.0%, with each partition copy at its own run's power: the first figure since its limits were corrected | r19_rail_end_hold: kfd_screen 496c916 and b8051bc, kfd_refine 1430f73, kfd_top 269b838 |
 | DRC, LVS | clean | kfd_screen and kfd_refine pass both (no class beyond the stock block's); kfd_top: LVS passes, DRC finds 4 M6 spacing markers between result pins and the grid's pins at the east edge (in 427 of 2,132 windows) | kfd_screen: r17_eco_stage, 2d191c5; kfd_refine: r10, 3ab526e; kfd_top: r11, 90bcf7b |
 | testbench | twelve self-checking runs | all pass; run time summed 38.7 to 47.2 s under the sign-off command at a load of 15 to 17, over the 40 s aimed at (the bench check itself 98 to 116 s, was 187 to 195 s) | r16_bench_time, c96af83 |
 | coverage | 90% of lines and branches | kfd_top 100% and 99.8%, kfd_screen 100% and 99.4%, kfd_refine 100% and 100% | signoff run s8, 1f6ec31 |
@@ -47,7 +47,7 @@ The RTL is frozen from commit f9ccf0c on. Later RTL changes need a reason from a
 - kfd_screen (r19): setup is met and the static drop is 0.43%, since clock buffers and the tree builder's dummy loads are held under their last strap. Hold still misses at 45 to 55 link inputs by 7 to 8 ps at FF: those registers hang on leaves behind a long tree wire (clknet_3_7_0_clk_regs, 22.5 fF) whose delay is mostly wire, so they are as late as the mean at SS and about 35 ps later at FF, and their setup at SS leaves no room for a delay cell. The next change is in the tree, not in the ECO stage: the tree stage's placement estimate does not show that wire's delay. Scan-enable pins of registers that the ECO stage sizes up read up to 367 ps of slew after their nets are routed again.
 - kfd_refine (r19): its ECO stage is off (flow/kfd_refine/eco.tcl), because its edits put about 350 cells beside the packed survivor port registers at the west edge and its route diverged there. That edge needs room for input delay cells before the stage can run; until then its setup (-39.8 ps at link inputs) and hold (-13.6 ps at FF) misses stay.
 - Link ports. The link inputs' setup and hold windows are both nearly used at the same inputs, in both partitions. The 75/25 split of the link budgets and the 20 ps hold margin shared between a link's ends live in the partition constraints and may move once flat timing of the routed top shows what its wires take.
-- Top (runs/r13_top_items). The scan ports' setup is no longer timed in the functional mode, backed by a capture check in the scan shift simulation; constant outputs have tie cells of their own; the partitions' pins are held to the slew limit; pins keep clear of the grid; far clock sinks get leaf buffers. It has not been rebuilt on the SPEF-backed partition views, its static IR drop is not measured yet, and flat timing (r11) predates those views.
+- Top (runs/r19_rail_end_hold). Rebuilt and signed off on the SPEF-backed partition views, its ECO stage off for this round: setup -12.0 ps and hold -13.2 ps at the top's own ports and links, port registers spread 91 ps at SS, and a static drop of 8.86% / 7.59% against 2.0%, now its largest open item. Flat timing shows the links' setup has 43 to 477 ps to spare, the evidence that the link budget split may move, while hold at the det link (-110 ps) and at u_screen0's tile link (-26 ps) misses.
 - The clamp ECO (eco/README.rst) has its function side (runs/r14_clamp_case) and its layout scripts, with `signoff/kfd_screen_eco.toml` and its [frozen] table. It waits for the signed-off kfd_screen.
 - The bench check builds in half the time (runs/r16_bench_time), but its runs still sum to 39 to 47 s under load, over the 40 s aimed at; what remains would need a case to check less.
 
