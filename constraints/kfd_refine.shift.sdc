@@ -1,9 +1,17 @@
 set period 10000
 set link_delay [expr {0.75 * $period}]
+
+# Inputs keep 30% of the period inside the block and outputs 25%. Flat timing over both levels left setup to
+# spare on every link, and the input registers need the difference for their hold delay cells.
+set link_input_delay [expr {0.70 * $period}]
 set scan_delay [expr {0.5 * $period}]
 
 # each end of a link keeps half of its hold margin, as in the functional mode
 set link_hold 20
+
+# The survivor link's outputs hold their data longer and its inputs count on that, since the outputs had hold to
+# spare at the fast corner and the inputs, at the far side of kfd_refine's port registers, had none.
+set surv_hold 40
 
 # clk
 create_clock -name clk -period $period [get_ports clk]
@@ -38,8 +46,8 @@ set outside [at_mean_arrival clk]
 
 # survivor links from the four screening engines
 set surv_inputs [get_ports {surv*_valid surv*_data* surv*_kind*}]
-set_input_delay {*}$outside -max $link_delay $surv_inputs
-set_input_delay {*}$outside -min $link_hold $surv_inputs
+set_input_delay {*}$outside -max $link_input_delay $surv_inputs
+set_input_delay {*}$outside -min $surv_hold $surv_inputs
 set_output_delay {*}$outside -max $link_delay [get_ports surv*_ready]
 set_output_delay {*}$outside -min [expr {-$link_hold}] [get_ports surv*_ready]
 
@@ -47,16 +55,16 @@ set_output_delay {*}$outside -min [expr {-$link_hold}] [get_ports surv*_ready]
 set det_outputs [get_ports {det_valid det_data*}]
 set_output_delay {*}$outside -max $link_delay $det_outputs
 set_output_delay {*}$outside -min [expr {-$link_hold}] $det_outputs
-set_input_delay {*}$outside -max $link_delay [get_ports det_ready]
+set_input_delay {*}$outside -max $link_input_delay [get_ports det_ready]
 set_input_delay {*}$outside -min $link_hold [get_ports det_ready]
 
 # configuration bus
 set cfg_inputs [get_ports {cfg_valid cfg_addr* cfg_data*}]
-set_input_delay {*}$outside -max $link_delay $cfg_inputs
+set_input_delay {*}$outside -max $link_input_delay $cfg_inputs
 set_input_delay {*}$outside -min $link_hold $cfg_inputs
 
 # reset and status
-set_input_delay {*}$outside -max $link_delay [get_ports rst_n]
+set_input_delay {*}$outside -max $link_input_delay [get_ports rst_n]
 set_input_delay {*}$outside -min $link_hold [get_ports rst_n]
 set_output_delay {*}$outside -max $link_delay [get_ports {idle merge_drop}]
 set_output_delay {*}$outside -min [expr {-$link_hold}] [get_ports {idle merge_drop}]

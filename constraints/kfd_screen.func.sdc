@@ -1,10 +1,18 @@
 set period 943
 set link_delay [expr {0.75 * $period}]
+
+# Inputs keep 30% of the period inside the block and outputs 25%. Flat timing over both levels left setup to
+# spare on every link, and the input registers need the difference for their hold delay cells.
+set link_input_delay [expr {0.70 * $period}]
 set scan_delay [expr {0.5 * $period}]
 
 # The hold margin of a link is shared between its ends: an output holds its data for at least link_hold after the
 # mean clock arrival, and an input counts on that. With zero at both ends, each end took the other's derate too.
 set link_hold 20
+
+# The survivor link's outputs hold their data longer and its inputs count on that, since the outputs had hold to
+# spare at the fast corner and the inputs, at the far side of kfd_refine's port registers, had none.
+set surv_hold 40
 
 # clk
 create_clock -name clk -period $period [get_ports clk]
@@ -39,7 +47,7 @@ set outside [at_mean_arrival clk]
 
 # tile link
 set tile_inputs [get_ports {tile_valid tile_data* tile_kind* tile_lane*}]
-set_input_delay {*}$outside -max $link_delay $tile_inputs
+set_input_delay {*}$outside -max $link_input_delay $tile_inputs
 set_input_delay {*}$outside -min $link_hold $tile_inputs
 set_output_delay {*}$outside -max $link_delay [get_ports tile_ready*]
 set_output_delay {*}$outside -min [expr {-$link_hold}] [get_ports tile_ready*]
@@ -48,23 +56,23 @@ set_output_delay {*}$outside -min [expr {-$link_hold}] [get_ports tile_ready*]
 set hit_outputs [get_ports {hit_valid hit_data*}]
 set_output_delay {*}$outside -max $link_delay $hit_outputs
 set_output_delay {*}$outside -min [expr {-$link_hold}] $hit_outputs
-set_input_delay {*}$outside -max $link_delay [get_ports hit_ready]
+set_input_delay {*}$outside -max $link_input_delay [get_ports hit_ready]
 set_input_delay {*}$outside -min $link_hold [get_ports hit_ready]
 
 # survivor link
 set surv_outputs [get_ports {surv_valid surv_data* surv_kind*}]
 set_output_delay {*}$outside -max $link_delay $surv_outputs
-set_output_delay {*}$outside -min [expr {-$link_hold}] $surv_outputs
-set_input_delay {*}$outside -max $link_delay [get_ports surv_ready]
+set_output_delay {*}$outside -min [expr {-$surv_hold}] $surv_outputs
+set_input_delay {*}$outside -max $link_input_delay [get_ports surv_ready]
 set_input_delay {*}$outside -min $link_hold [get_ports surv_ready]
 
 # configuration bus
 set cfg_inputs [get_ports {cfg_valid cfg_addr* cfg_data*}]
-set_input_delay {*}$outside -max $link_delay $cfg_inputs
+set_input_delay {*}$outside -max $link_input_delay $cfg_inputs
 set_input_delay {*}$outside -min $link_hold $cfg_inputs
 
 # reset and idle
-set_input_delay {*}$outside -max $link_delay [get_ports rst_n]
+set_input_delay {*}$outside -max $link_input_delay [get_ports rst_n]
 set_input_delay {*}$outside -min $link_hold [get_ports rst_n]
 set_output_delay {*}$outside -max $link_delay [get_ports idle]
 set_output_delay {*}$outside -min [expr {-$link_hold}] [get_ports idle]

@@ -65,7 +65,7 @@ Each row is a case that failed on the plan, worked step by step against the requ
    * - R11
      - A link from u_screen1 to u_refine with 70% port delays on both partitions needs 253 + 377 + 253 ps plus 30 ps uncertainty, 30 ps skew and 30 to 43 ps of clock OCV, which is 30 to 43 ps over 943 ps.
      - serious
-     - Partition input and output delays of 75% of the period, which leaves the top's wire about 431 ps against about 215 ps needed
+     - Partition output delays of 75% of the period and input delays of 70% (75% until flat timing in run r19 showed the links' wires with setup to spare), which leaves the top's wire about 384 ps against about 215 ps needed
      - flat timing over both levels in all four contexts (``scripts/flat_timing.sh``), reported for each link, in run r10_first_full_pass
    * - R12
      - With the AXI4 port registers on the balanced tree, 430 ps of insertion plus clock-to-output exceeds the 443 ps left by the 470 ps budget.

@@ -120,7 +120,7 @@ scan_en, test_mode       clk                  0                  static in each 
 
 The shift mode keeps the functional budgets of the AXI4, AXI4-Lite and result ports as absolute delays. The scan ports take a fifth of the clk period outside, including chain 3 on lite_clk, because the partitions' own scan ports take half of theirs. Their setup is not timed in functional mode, since no flop takes its scan input while ``scan_en`` is low, and their hold is timed in both modes. The time left inside the block for each port is derived in the plan (section Timing).
 
-Each partition's link ports take 75% of the period outside (707.25 ps) against the partition's own mean register arrival, with a hold share of 20 ps at each end of a link. An output holds its data at least 20 ps after the mean clock arrival (a minimum output delay of -20 ps) and an input counts on that (a minimum input delay of 20 ps). The partitions' scan ports take half the period outside with a minimum of zero.
+Each partition's link outputs take 75% of the period outside (707.25 ps) and its link inputs 70% (660.1 ps), against the partition's own mean register arrival, with a hold share of 20 ps at each end of a link. An output holds its data at least 20 ps after the mean clock arrival (a minimum output delay of -20 ps) and an input counts on that (a minimum input delay of 20 ps). On the survivor link the share is 40 ps. The partitions' scan ports take half the period outside with a minimum of zero.
 
 
 Power grid

@@ -334,17 +334,19 @@ Links between partitions
 
 The top's clock root sits in the centre column between the top region and u_refine. Its tree reaches each partition's clock pin early by that partition's own insertion delay, so the registers at both ends of a link see the same arrival within 30 ps.
 
-Each partition's constraints set input and output delays of 75% of the period on its link ports against the mean clock arrival. That leaves each side 943 x 0.25 - 30 = 206 ps for its port-to-register path. A link from one partition to another then has
+Each partition's constraints set output delays of 75% of the period and input delays of 70% on its link ports against the mean clock arrival. That leaves an output 943 x 0.25 - 30 = 206 ps for its register-to-port path and an input 943 x 0.30 - 30 = 253 ps for its port-to-register path, the extra 47 ps being room for the input's hold delay cells. A link from one partition to another then has
 
-    943 - 2 x 206 - 30 (uncertainty) - 30 (skew) - 40 (clock OCV) = 431 ps
+    943 - 206 - 253 - 30 (uncertainty) - 30 (skew) - 40 (clock OCV) = 384 ps
 
-for the top's wire, where the clock OCV is 5% on each end of about 400 ps of clock path that the ends do not share. The longest link, from u_screen1 to u_refine, is about 250 um and needs about 215 ps when buffered, so it keeps about 216 ps.
+for the top's wire, where the clock OCV is 5% on each end of about 400 ps of clock path that the ends do not share. The longest link, from u_screen1 to u_refine, is about 250 um and needs about 215 ps when buffered, so it keeps about 169 ps. The inputs' share was 25% until flat timing of the routed levels (run r19) showed every link with setup to spare, the least 42.8 ps, while the link inputs of both partitions missed hold with no setup left for a delay cell.
 
 Hold is shared the same way. With a minimum delay of zero outside at both ends, each end had to cover the derate of
 the whole link, about 0.1 x 480 ps at SS, and a link input needed 50 to 80 ps of delay at SS that its setup could not
 give. Each end therefore keeps 20 ps of the link's hold margin: a link output holds its data at least 20 ps after the
 mean clock arrival (a minimum output delay of -20 ps), and a link input counts on that (a minimum input delay of
-20 ps). The scan ports keep zero, since their chains join the top's at pins of their own.
+20 ps). The survivor link splits its margin 40 ps to the output end, because kfd_screen's survivor outputs had 39 ps
+of hold to spare at FF in run r19 while kfd_refine's survivor inputs, behind its packed port registers, missed by
+13.6 ps. The scan ports keep zero, since their chains join the top's at pins of their own.
 
 Clock trees
 ~~~~~~~~~~~
