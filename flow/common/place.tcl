@@ -50,10 +50,12 @@ foreach inst [$block getInsts] {
 }
 
 # The chains are stitched before the port registers move, so that the first and last flop of each chain go to
-# their scan pins too.
+# their scan pins too. The scan enable tree is built again after the move, or the moved registers keep leaves up to
+# 80 um away.
 source flow/common/module_areas.tcl
 source flow/common/scan_stitch.tcl
 source flow/common/port_registers.tcl
+source flow/common/scan_enable.tcl
 
 # Logic fed by the cells that moved into their areas stayed where the first placement had put it, at the top as
 # far off as the south strips. The moved cells are legalized and held while the rest is placed again around them.

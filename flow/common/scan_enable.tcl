@@ -40,6 +40,37 @@ proc buffer_by_bins {iterms size prefix master} {
 
 foreach port [ports_matching {scan_en}] {
   set root [[$block findBTerm $port] getNet]
+
+  # A tree from an earlier placement is taken down first, with every buffer below it, since the port registers have
+  # moved since then and placement's repair has buffered some of its nets.
+  set old_tree {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match {BUF*} [[$inst getMaster] getName]]} {
+        lappend old_tree $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  foreach inst $old_tree {
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst && [lsearch -exact $old_tree [$iterm getInst]] < 0} {
+        $iterm disconnect
+        $iterm connect $root
+      }
+    }
+  }
+  foreach inst $old_tree {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+
   set loads {}
   foreach iterm [$root getITerms] {
     if {[$iterm isInputSignal]} {
