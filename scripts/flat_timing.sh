@@ -22,7 +22,7 @@ while [ $# -gt 0 ]; do
   shift
 done
 mkdir -p $out
-rm -f $out/summary.txt $out/*.rows
+rm -f $out/summary.txt $out/*.rows $out/*.stage3
 
 # The placed levels give netlists and placement estimates for a trial run. They have no clock tree, so their clocks
 # stay ideal.
@@ -127,6 +127,15 @@ done
     done
   } | column -t -s $'\t'
   echo
+  echo "Loop stage 3 (kfd_probe_addr) of each lane: worst path through its logic, against 30 ps of setup slack at SS."
+  echo
+  {
+    printf 'context\tlane\tmode\tcorner\tcheck\tslack\tfloor\tresult\n'
+    for session in $sessions; do
+      cat $out/$session.stage3 2>/dev/null
+    done
+  } | column -t -s $'\t'
+  echo
   for session in $sessions; do
     echo "$session: $(tail -n 1 $out/$session.time)"
     if [ -f $out/$session.rows ]; then
@@ -135,15 +144,17 @@ done
       grep -m 1 '^Error' $out/$session.log | sed 's/^/  /'
     fi
   done
-  missed=$(cat $out/*.rows 2>/dev/null | grep -c MISSED)
-  if [ "$missed" -gt 0 ]; then
-    echo "timing MISSED in $missed rows"
-  fi
+  missed=$(cat $out/*.rows $out/*.stage3 2>/dev/null | grep -c MISSED)
   if [ $status = 1 ]; then
     echo "flat_timing: FAIL in$failed_sessions (see $out/SESSION.log)"
+  elif [ "$missed" -gt 0 ]; then
+    echo "flat_timing: FAIL, timing MISSED in $missed rows"
   else
-    echo "flat_timing: every session read its inputs cleanly"
+    echo "flat_timing: PASS, every session read its inputs cleanly and no row missed"
   fi
 } > $out/summary.txt
+if [ "$missed" -gt 0 ]; then
+  status=1
+fi
 cat $out/summary.txt
 exit $status

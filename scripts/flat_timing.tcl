@@ -168,11 +168,63 @@ if {[llength $problems]} {
   error "flat timing of $mode at $corner not run: [join $problems {; }]"
 }
 
+# The top's port budgets count from the mean clock arrival at its own registers, as in its sign-off, where each
+# partition is a timing model. Flat, the partitions' registers would pull that mean about 300 ps later, so the SDC is
+# read with its reference found among the top's registers alone.
+proc top_mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $pins]} {
+    return [list -clock $name]
+  }
+  set own {}
+  set times {}
+  dict for {pin corners} $pins {
+    if {[regexp {^(u_screen[0-3]|u_refine)/} [get_full_name $pin]]} {
+      continue
+    }
+    dict set own $pin $corners
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  set mean [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set best ""
+  set best_off 1e9
+  dict for {pin corners} $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} {
+      continue
+    }
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $mean $corner]))}]
+    }
+    if {$off < $best_off} {
+      set best_off $off
+      set best $pin
+    }
+  }
+  if {$best eq ""} {
+    error "top_mean_arrival: no register of the top takes $name on a rising edge"
+  }
+  puts "port budgets of $name from [get_full_name $best], nearest the mean of [dict size $own] of the top's registers\
+    ([join [lmap {corner time} $mean {format {%s %.1f ps} $corner [expr {$time * 1e12}]}] {, }])"
+  return [list -clock $name -reference_pin $best]
+}
+
 # the top's constraints, on the built tree when there is one
 if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
 }
-read_sdc constraints/kfd_top.$mode.sdc
+set sdc_text [read [set channel [open constraints/kfd_top.$mode.sdc]]]
+close $channel
+if {[regsub -all {\mat_mean_arrival\M} $sdc_text top_mean_arrival sdc_text] == 0} {
+  error "constraints/kfd_top.$mode.sdc calls no at_mean_arrival"
+}
+set channel [open $tag.kfd_top.sdc w]
+puts -nonewline $channel $sdc_text
+close $channel
+read_sdc $tag.kfd_top.sdc
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
@@ -190,6 +242,11 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
   set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
   set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+
+  # The clock gates' SE pins then become endpoints of the scan enable, which the shift mode holds at 1 (the top's
+  # sign-off sets it by case analysis, and the scan shift simulation never changes it while shifting). Its paths
+  # are left untimed here as there.
+  set_false_path -from [get_ports scan_en]
 }
 
 # worst paths of every group
@@ -270,6 +327,28 @@ foreach context $contexts {
   lappend row [expr {$missed ? "MISSED" : "met"}]
   puts $rows [join $row \t]
 }
+# Loop stage 3 of each lane (the probe address logic, kfd_probe_addr) keeps 30 ps of setup slack at the slow corner
+# in every context, so that the clamp ECO fits there.
+set stage3 [open $tag.stage3 w]
+foreach context [lsearch -all -inline $contexts u_screen*] {
+  foreach lane {0 1} {
+    set nets [get_nets -quiet "$context/g_lane\\\[$lane\\\].u_lane/u_probe*_addr/*"]
+    if {![llength $nets]} {
+      error "no net of $context lane $lane's probe address logic found"
+    }
+    sta::redirect_string_begin
+    report_checks -path_delay $delay -through $nets -format full_clock_expanded -fields {slew cap input_pin} -digits 1
+    set text [sta::redirect_string_end]
+    puts $paths "$context lane $lane stage 3\n$text"
+    if {![regexp -line {^\s*(-?[0-9.]+)\s+slack} $text -> slack]} {
+      error "no path through $context lane $lane's probe address logic"
+    }
+    set floor [expr {$check eq "setup" ? 30.0 : 0.0}]
+    puts $stage3 [join [list $context $lane $mode $corner $check $slack $floor [expr {$slack < $floor ? "MISSED" : "met"}]] \t]
+  }
+}
+close $stage3
+
 puts $rows [join [list all $mode $corner $check [format %.1f $total_wns] [format %.1f $total_tns] $total_violations \
   - - - - - - - [expr {$total_wns < 0 ? "MISSED" : "met"}]] \t]
 puts $rows "# $timed of $endpoints endpoints timed"
