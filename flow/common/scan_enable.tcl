@@ -4,8 +4,20 @@
 # levels, a 50 um bin's buffer drove leaves spread over 60 x 70 um once placed, at 369 ps of slew.
 set block [ord::get_db_block]
 
-# Moves the loads into one new net and buffer per bin, and returns the new buffers' inputs.
-proc buffer_by_bins {iterms size prefix master} {
+# orders pins by row, then along it
+proc compare_by_row {first second} {
+  lassign [[$first getInst] getLocation] first_x first_y
+  lassign [[$second getInst] getLocation] second_x second_y
+  if {$first_y != $second_y} {
+    return [expr {$first_y < $second_y ? -1 : 1}]
+  }
+  return [expr {$first_x < $second_x ? -1 : ($first_x > $second_x ? 1 : 0)}]
+}
+
+# Moves the loads into one new net and buffer per bin, and returns the new buffers' inputs. A bin with more than
+# max_count loads is cut into rows of at most that many, since a BUFx6f leaf over the 78 flops of a 10 um bin in
+# kfd_refine's merge table read 323 ps of slew at placement.
+proc buffer_by_bins {iterms size max_count prefix master} {
   set block [ord::get_db_block]
   set bin [ord::microns_to_dbu $size]
   set bins {}
@@ -13,9 +25,19 @@ proc buffer_by_bins {iterms size prefix master} {
     lassign [[$iterm getInst] getLocation] x y
     dict lappend bins "[expr {$x / $bin}] [expr {$y / $bin}]" $iterm
   }
+  set groups {}
+  dict for {key members} $bins {
+    set sorted [lsort -command compare_by_row $members]
+    set count [expr {([llength $sorted] + $max_count - 1) / $max_count}]
+    for {set part 0} {$part < $count} {incr part} {
+      set low [expr {$part * [llength $sorted] / $count}]
+      set high [expr {($part + 1) * [llength $sorted] / $count - 1}]
+      lappend groups [lrange $sorted $low $high]
+    }
+  }
   set inputs {}
   set index 0
-  dict for {key members} $bins {
+  foreach members $groups {
     set sum_x 0
     set sum_y 0
     foreach iterm $members {
@@ -77,9 +99,9 @@ foreach port [ports_matching {scan_en}] {
       lappend loads $iterm
     }
   }
-  set leaves [buffer_by_bins $loads 10.0 ${port}_leaf [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]]
-  set trunks [buffer_by_bins $leaves 30.0 ${port}_trunk [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]]
-  set roots [buffer_by_bins $trunks 90.0 ${port}_root [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]]
+  set leaves [buffer_by_bins $loads 10.0 32 ${port}_leaf [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]]
+  set trunks [buffer_by_bins $leaves 30.0 16 ${port}_trunk [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]]
+  set roots [buffer_by_bins $trunks 90.0 16 ${port}_root [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]]
   foreach iterm $roots {
     $iterm connect $root
   }
