@@ -160,6 +160,9 @@ if {$eco_repair} {
   }
   repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10 -skip_buffer_removal {*}$setup_repair_options
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  # This setup repair sizes registers and swaps thresholds on paths that hold repair had already closed: in
+  # kfd_screen (r20) it left out_data[29] to surv_data[29] 3.9 ps short of hold at FF after the route.
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
   if {[llength $input_cells] > 0} {
     unset_dont_touch $input_cells
   }
