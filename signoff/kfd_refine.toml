@@ -22,12 +22,13 @@ output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# link ports: three quarters of the period outside, against the mean clock arrival, and 20 ps of the link's hold
-# margin at each end (an output holds its data that long after the mean, and an input counts on it)
+# link ports against the mean clock arrival: 70% of the period outside the inputs and 75% outside the outputs, and
+# 20 ps of the link's hold margin at each end (an output holds its data that long after the mean, and an input
+# counts on it); the survivor inputs count on 40 ps, and the other inputs are held to 20 ps below
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_pct = [2.2, 75.0]
+input_pct = [4.3, 70.0]
 output_pct = [0.0, 75.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
@@ -35,7 +36,55 @@ load_ff = 4.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_pct = [0.21, 75.0]
+input_pct = [0.41, 70.0]
+output_pct = [0.0, 75.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_pct = [2.2, 70.0]
+output_pct = [0.0, 75.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_pct = [0.21, 70.0]
+output_pct = [0.0, 75.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "det_ready"
+modes = ["func"]
+input_pct = [2.2, 70.0]
+output_pct = [0.0, 75.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "det_ready"
+modes = ["shift"]
+input_pct = [0.21, 70.0]
+output_pct = [0.0, 75.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_pct = [2.2, 70.0]
+output_pct = [0.0, 75.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_pct = [0.21, 70.0]
 output_pct = [0.0, 75.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
