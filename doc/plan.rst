@@ -298,7 +298,9 @@ Power
 
 The partitions use M1 and M2 rails and M5 and M6 straps, with their supply pins on M6 and signals up to M6. The top adds rails and straps in its own regions and an M8 and M9 mesh over the whole die except the keep-out, joined to the partitions' M6 pins through M7. Top signals route up to M7.
 
-The static IR drop limit of 3% per rail is split between the levels, because their drops add. Each partition is held to 1.0% and the top to 2.0%. The top feeds each rail at points on its M9 straps at a 50 um pitch, which stand for the chip's bump grid.
+The static IR drop limit of 3% per rail is split between the levels, because their drops add. Each partition is held to 1.0% and the top to 2.0%. The top's M8 and M9 carry only the supplies, in straps of 2.0 um (the layers' widest) every 12.5 um for each rail, with the rails interleaved 6.25 um apart. Each rail is fed by bumps on a 50 um grid, the VSS bumps half a pitch off the VDD bumps in both directions, so that each bump's 16 um pad lands over one M9 strap of its own rail and feeds it along 16 um. With 1.6 um straps every 25 um and one point for each bump, the top read 8.86% (run r19).
+
+A partition's abstract gives each of its M6 supply straps as abutting pieces of 10.8 to 21.6 um, one to two of the top's M7 pitches. The drop analysis joins a block's supply pin at the centre of each of its rectangles, so with one rectangle a strap it drew a whole partition's current (124 mA for kfd_screen) out of the top's grid through the few M7 straps over the middle of the partition. A trial analysis of the top's grid with the partitions' and memories' power alone read 43 mV at u_screen0 that way and 8.6 mV with the pieces.
 
 =================== ======== ========= ===========
 macro               power    instances total

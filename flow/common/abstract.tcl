@@ -35,6 +35,42 @@ if {$stage ne "4_place"} {
 }
 
 write_timing_model -library_name ${design}_$corner -cell_name $design build/$design/$design.$corner.lib
+
+# The abstract gives each supply strap as abutting pieces of one to two top M7 pitches (10.8 um). The static drop
+# analysis joins a block's supply pin at the centre of each of its rectangles, so with one rectangle a strap the
+# whole block's current left the top's grid at the middle of the block. The metal is the same.
 if {$corner eq "ss"} {
+  set piece [ord::microns_to_dbu 10.8]
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      set boxes {}
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      foreach box $boxes {
+        lassign $box layer x0 y0 x1 y1
+        set along [expr {$x1 - $x0 >= $y1 - $y0}]
+        set length [expr {$along ? $x1 - $x0 : $y1 - $y0}]
+        set count [expr {max(1, $length / $piece)}]
+        for {set index 0} {$index < $count} {incr index} {
+          set low [expr {$index * $length / $count}]
+          set high [expr {($index + 1) * $length / $count}]
+          if {$along} {
+            odb::dbBox_create $bpin $layer [expr {$x0 + $low}] $y0 [expr {$x0 + $high}] $y1
+          } else {
+            odb::dbBox_create $bpin $layer $x0 [expr {$y0 + $low}] $x1 [expr {$y0 + $high}]
+          }
+        }
+      }
+      $bpin setPlacementStatus $status
+    }
+  }
   write_abstract_lef -bloat_occupied_layers build/$design/$design.lef
 }
