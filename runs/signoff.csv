@@ -1,30 +1,30 @@
 name,figure,value
 kfd_refine,bench_tile_cycles,882
-kfd_refine,cell_area_um2,8375.41
+kfd_refine,cell_area_um2,8539.62
 kfd_refine,core_area_um2,30004.8
 kfd_refine,die_area_um2,30843.2
 kfd_refine,excepted_endpoints,0
 kfd_refine,exceptions,2
-kfd_refine,hold_slack_ns,-0.013614
+kfd_refine,hold_slack_ns,-0.005778
 kfd_refine,period_ns,0.943
-kfd_refine,power_mw,70.8744
-kfd_refine,setup_slack_ns,-0.039842
+kfd_refine,power_mw,71.8521
+kfd_refine,setup_slack_ns,-0.036928
 kfd_refine,synth_cells,35863
-kfd_refine,timed_endpoints,58534
-kfd_refine,wire_length_um,499573
+kfd_refine,timed_endpoints,58892
+kfd_refine,wire_length_um,527073
 kfd_screen,bench_tile_cycles,882
-kfd_screen,cell_area_um2,6631.65
+kfd_screen,cell_area_um2,6620.88
 kfd_screen,core_area_um2,32515.9
 kfd_screen,die_area_um2,33300.1
 kfd_screen,excepted_endpoints,0
 kfd_screen,exceptions,2
-kfd_screen,hold_slack_ns,-0.00844
+kfd_screen,hold_slack_ns,-0.003859
 kfd_screen,period_ns,0.943
-kfd_screen,power_mw,86.6867
-kfd_screen,setup_slack_ns,0.000727
+kfd_screen,power_mw,86.9199
+kfd_screen,setup_slack_ns,0.009235
 kfd_screen,synth_cells,34297
-kfd_screen,timed_endpoints,40182
-kfd_screen,wire_length_um,397496
+kfd_screen,timed_endpoints,40252
+kfd_screen,wire_length_um,390684
 kfd_top,bench_tile_cycles,882
 kfd_top,cell_area_um2,3445.47
 kfd_top,core_area_um2,208355

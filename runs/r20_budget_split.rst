@@ -1,0 +1,102 @@
+Link budget split, scan enable tree after the port registers, top grid and feed points
+========================================================================================
+
+Both partitions were built again from placement, and the top from its floorplan, on the committed files. Figures
+are the flow's own (setup at SS, hold at FF, from ``build/LEVEL/*.log`` and the stage reports) unless they are
+called sign-off's.
+
+Changes
+-------
+
+- Link budgets (06497e5). Flat timing of r19 left every link with setup to spare, the least 42.8 ps (u_screen3's
+  hit link), while the link inputs of both partitions missed hold with no setup left for a delay cell. The
+  partitions' link inputs now keep 30% of the period (input delay 70%), the outputs 25% as before. kfd_screen's
+  survivor outputs had 39 ps of hold to spare at FF and kfd_refine's survivor inputs missed by 13.6 ps, so the
+  survivor link's hold share moves to its output end: 40 ps, where the other links keep 20 ps. The sign-off port
+  budgets follow (5bec7b1); the first kfd_refine sign-off on the new constraints failed ``sdc`` against the old
+  75% budget before that.
+- Scan enable tree (59cfeb4, fbbb9ed). The tree was built from the first placement, before the port registers
+  move to their pins, so the moved registers kept leaves up to 80 um away and placement's repair strung buffered
+  nets to them: kfd_screen's hit_data and surv_data registers read 344 ps of SE slew behind a BUFx24 70 um off. The
+  tree is now taken down, with every buffer below the port, and built again after the move. A leaf takes at most 32
+  loads and a trunk 16 leaves, since a BUFx6f over the 78 flops of one 10 um bin of kfd_refine's merge table read
+  323 ps at placement.
+- ECO stage (0fe0fdc). Hold is repaired again after the last setup repair.
+- Flat timing (27e1f41). The top's port budgets now count from the mean of the top's own registers, as in its
+  sign-off; flat, the partitions' registers had pulled the mean about 300 ps later, and the top's AXI4 and result
+  inputs read -270 and -100 ps where sign-off read -12 ps. Loop stage 3 is reported per lane and context, and a
+  missed row fails the script.
+- Top power (cfbee9f). See the static drop below.
+
+kfd_screen
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - setup / hold (ps)
+   * - placement, tree
+     - 293 s, 123 s
+     - -28.9 / -17.8 after the tree
+   * - global route
+     - 497 s
+     - -51.0 / +3.4
+   * - detailed route (8 threads), 12,847, 1,425, 970, 24, 0 violations
+     - 1,370 s (DRT 20.5 min), 20.3 GB
+     - -15.8 / -2.9 extracted
+   * - ECO stage (226 cells added, 502 resized; route to 0 violations)
+     - about 18 min (02:24 to 02:42 by the files' times)
+     - +7.6 / -3.9 extracted
+
+Sign-off (commit 596ee69, database of the ECO stage at 10 ps of hold margin): SIGNOFF FAIL, 26 passed, failed only
+on its stale pending row for electrical (removed after the run), open: slack.
+
+::
+
+    slack hold/func/FF fail -0.003859 ns (at least 0), g_lane[1].u_lane/out_data[29]$_DFFE_PP_/QN to
+      surv_data[29]$_DFF_P_/D; 1 of 19971 endpoints miss, by 0.003859 ns in all
+    slack output_setup/func/SS pass 0.009235 ns (at least 0), surv_data[112]$_DFF_P_/QN to surv_data[112]
+    clocks port_skew/func/SS/clk pass 0.026983 ns (at most 0.04715), surv_data[91]$_DFF_P_/CLK at 0.3119, mean 0.2849
+    clocks slew/func/TT pass 51.541 ps (at most 60)
+    ir drop/VDD pass 0.567 % (at most 1), 3.97 mV at clkbuf_leaf_178_clk (74.412, 25.11)
+    ir drop/VSS pass 0.44471 % (at most 1), 3.11 mV at clkbuf_3_0_0_clk_regs (94.662, 22.68)
+
+The 55 link-input hold misses of r19 are gone, and with them the need for input delay cells (the ECO stage kept
+none). The SE slew misses are gone. What is left is one internal path into a survivor output register, whose
+capture clock arrives 73 ps after the launch at FF; the ECO stage's estimate read +10.0 ps there. An ECO stage with
+a 20 ps hold margin (flow/kfd_screen/eco.tcl, reverted in 596ee69) touched 7,299 nets, and its route stopped at 283
+violations after 6,313, 413, 6,598 and 2,089, so the stage stopped as it should. The first result stands; a hold
+repair on the extracted routed database, with only that path's cells changed, is the next step.
+
+kfd_refine
+----------
+
+Placement 273 s, tree 210 s (-22.5 / -4.0), global route 825 s (-26.4 / -2.5), detailed route 2,902 s (DRT 44 min
+on 6 threads, 22.3 GB; 19,964, 3,242, 2,810, 150, 10, 9, 9, 1, 1, 15, 0 violations), extracted -36.9 / -5.8. The
+link inputs no longer miss: setup's worst is cfg_data_q[14] to a node memory's write data, hold's an internal merge
+table path.
+
+Its ECO stage ran with repair on: no input delay cell was needed, but 338 hold buffers for merge-table paths within
+10 ps of the margin and 59 other cells went into the central channel (x = 40 to 80 um), and the route diverged
+(8,795, 1,191, 9,985 violations after passes 0 to 2, 7,645 at 40% of pass 3) and was stopped. The repair is off
+again (7d311e3), and the routed database goes to finish as it is.
+
+Sign-off (commit 7d311e3 with the budgets of 5bec7b1): SIGNOFF OPEN, 26 passed; open: slack and electrical.
+
+::
+
+    slack setup/func/SS fail -0.036928 ns, cfg_data_q[14]$_DFF_P_/QN to u_late_lane/g_nodes[1].u_nodes.u_macro/wd_in[238];
+      26 of 29310 endpoints miss
+    slack output_setup/func/SS fail -0.013202 ns, det_data[42]$_DFF_P_/QN to det_data[42]; 17 of 136 endpoints miss
+    slack hold/func/FF fail -0.005778 ns, u_merge.held_entry[26]$_DFF_P_/QN to u_merge.g_entry[12].value[89]$_DFF_P_/SI;
+      15 of 29310 endpoints miss
+    electrical slew/func/SS fail 57 pins over; worst u_surv_rx.g_link[1].u_buffer.g_entry[3].value[46]$_DFF_P_/SI 0.3866 ns
+    clocks port_skew/func/SS/clk pass 0.039624 ns (at most 0.04715), mean 0.3174; slew/func/TT pass 45.633 ps
+    ir drop/VDD pass 0.41257 %, drop/VSS pass 0.40214 % (at 71.85 mW)
+
+Against r19: the 72 link-input setup misses (-39.8 ps) and the 119 survivor-input hold misses at FF (-13.6 ps) are
+gone, the clock-pin slew miss is gone, and the 41 scan-enable slew misses of the merge clock gates are gone; the
+misses left are inside the block and at the det_data outputs, which the ECO stage would repair if its route
+converged.
