@@ -432,6 +432,36 @@ global-route row gives the flow's figures after that stage's repair, on global-r
      - 0
      - 18,280
      - r17_eco_stage
+   * - x
+     - kfd_screen
+     - ECO stage, routed
+     - +7.6
+     - 0
+     - -3.9
+     - 0
+     - 0
+     - 18,293
+     - r20_budget_split
+   * - y
+     - kfd_refine
+     - routed (ECO repair off)
+     - -36.9
+     - -0.42
+     - -5.8
+     - 0
+     - 0
+     - 17,427
+     - r20_budget_split
+   * - z
+     - kfd_top
+     - routed (ECO repair off)
+     - -235.1
+     - -9.38
+     - -13.0
+     - 0
+     - 2
+     - 170,478
+     - r20_budget_split
 
 The routed rows before u were timed on an extraction that the timer never took (r17_eco_stage), so their WNS and
 hold carry no wire delay; sign-off's figures for those databases are in their records. Rows u to w read the SPEF
@@ -479,6 +509,9 @@ Run records:
   the tree stage; run times, and timing from global routing through the ECO stage.
 - r19_rail_end_hold: clock buffers held under their straps (kfd_screen's static drop 0.43%), registers sized in
   the ECO stage, kfd_screen's sign-off, and the link inputs' hold traced to a long tree wire.
+- r20_budget_split: the link inputs' share of the period and the survivor link's hold share moved on flat timing's
+  evidence, the scan enable tree built after the port registers move, the top's grid and feed points, and the flat
+  timing reference of the top's ports.
 
 Run times of round l on 8 threads, two levels side by side: synthesis 26 to 32 s a partition and 14 s for the top,
 floorplan 17 s, power grid 68 s (most of it the grid check), placement 6 min a partition, views 14 to 18 s a corner,

@@ -100,3 +100,75 @@ Against r19: the 72 link-input setup misses (-39.8 ps) and the 119 survivor-inpu
 gone, the clock-pin slew miss is gone, and the 41 scan-enable slew misses of the merge clock gates are gone; the
 misses left are inside the block and at the det_data outputs, which the ECO stage would repair if its route
 converged.
+
+kfd_top
+-------
+
+Built on the new partition views with its ECO stage's repair off (as in r19), so that its sign-off came within the
+round: floorplan 11 s, power grid 86 s, placement 563 s, tree 111 s, global route 446 s, detailed route 2,225 s
+(DRT 35.5 min on 8 threads, 16.5 GB), 2 router markers left, both where top wires meet a partition's east edge::
+
+    violation type: Short, srcs: inst:u_screen2 net:net5732, (189.1090, 63.4880) - (189.1620, 63.5200) on M6
+    violation type: Metal Spacing, srcs: net:surv_valid\[0\] inst:u_screen0, (189.1620, 242.4510) - (189.1750, 242.4690) on M2
+
+The flow's routed figures: setup -235.1 ps, hold -13.0 ps. The worst setup path runs from
+``u_core_reset.reset_copy[14]`` (clocked at 460 ps through a far-sink leaf) through a chain of split and repair
+buffers about 400 um long to ``u_det_port/taken_evicted`` in the south-east strip; r19's placement did not have it.
+Not traced further.
+
+Static drop
+~~~~~~~~~~~
+
+r19 read 8.86% (VDD) and 7.59% (VSS) against the top's 2.0%. The drop analysis joins an instance's supply pin at
+one node and ties it to the centre of each of the pin's rectangles. A partition's M6 straps span the block, so its
+whole current (124 mA for kfd_screen) left the top's grid at the middle of each strap: in r19's current report the
+V6 vias into u_screen0 carried most of its current within x = 80 to 120 um. Trial analyses of the top's grid at the
+power stage, with only the partitions' (86.7 and 70.9 mW) and the staging memories' power and sign-off's layer
+resistances, read at u_screen0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid and feed
+     - drop at u_screen0
+   * - r19 grid, one point a bump (sign-off read 62 mV there)
+     - 65.5 mV
+   * - r19 grid, bumps on 16 um pads
+     - 43 mV
+   * - r19 grid, pads, supply pins in pieces of 10.8 um
+     - 8.6 mV
+   * - M8/M9 2.0 um every 12.5 um a rail, checkerboard bumps on pads, pins in pieces
+     - 5.5 mV
+
+The trial read drops of 60 to 185 mV at the staging memories in every variant, where sign-off had read 16.5 mV on r19's
+database, so its memory figures are not taken as evidence. Changes (cfbee9f): the abstracts give each supply strap
+as abutting pieces of one to two M7 pitches; M8 and M9 straps of 2.0 um (the layers' widest) every 12.5 um a rail,
+interleaved 6.25 um apart; bumps on a 50 um grid for each rail, VSS half a pitch off VDD, each fed along 16 um of
+one M9 strap (632 and 560 points).
+
+Flat timing
+-----------
+
+On the r19 databases with the top's new reference (27e1f41): the top's own setup -11.9 ps (sign-off -12.0), the
+det link +148.5 ps; loop stage 3 from 39.9 to 69.9 ps. On this round's databases (runs/r20_flat_timing.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top
+     - u_screen0 to 3
+     - u_refine
+   * - func setup at SS
+     - -235.1 (63 endpoints)
+     - +20.0, +16.2, +16.2, +20.0
+     - -36.3 (19)
+   * - func hold at FF
+     - -7.8 (4)
+     - -14.1, -8.8, -8.7, -4.9
+     - -5.8 (29)
+
+Hold at FF was -110.2 ps at the top and -25.8 ps at u_screen0 in r19 (then read with the old reference). The
+worst engine hold is u_screen0's tile link (-14.1 ps), then u_screen1's configuration bus (-6.7 ps). Every link
+keeps at least 68.3 ps of setup. Loop stage 3 keeps 56.8 to 61.8 ps in lane 1 and 24.4 ps in lane 0 in all four
+contexts (``address_y[7]`` to ``g_tile[1].u_tile.u_macro``), under the 30 ps that the clamp ECO's provision asks.

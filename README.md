@@ -20,9 +20,9 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 | channels between partitions | at most 12 um | 11.47 to 11.54 um | r07_integration_round, 457faab |
 | keep-out | 40 x 40 um at the south-west corner, no cells or metal | empty, power included | r07_integration_round, 457faab |
 | placed setup at SS, ideal clocks | within 47 ps of the period | kfd_screen -9.2 ps, kfd_refine -11.1 ps; kfd_top -9.2 ps in round o, and -370 ps in the rebuilt top, all on the east engines' scan inputs, which now cross above u_refine | r08_placement_closure, 137d3fd (partitions) and 0cd493e (top); r11_top_route, 300026e |
-| setup at SS after routing, extracted | no negative slack | sign-off runs: kfd_screen met at every corner, +0.7 ps, after the ECO stage may size registers (r19; -15.3 ps on 11 survivor outputs in r18); kfd_refine -39.8 ps on 72 link inputs and -8.0 ps on 5 det_data outputs on its routed database without ECO repair (r19, d6bb494 to 1430f73; -76 ps in its first sign-off); kfd_top -12.0 ps on 9 AXI4 read-data inputs, on the SPEF-backed views and without its ECO stage (r19; -413 ps on scan inputs in r11); flat, all four contexts: -270.3 ps at the top's own paths (det link -100.2 ps), -33.0 ps in u_refine, -3.7 ps in u_screen2, the other engines met, and 43 to 477 ps of slack on the tile, hit, survivor and configuration links | kfd_screen: r19_rail_end_hold, b8051bc; kfd_refine: r19_rail_end_hold, 1430f73; kfd_top and flat: r19_rail_end_hold, 269b838 |
-| hold at SS, TT and FF | no negative slack | missed: kfd_screen -8.4 ps at FF on 55 link inputs (r19, b8051bc; -6.7 ps on 45 at 496c916, -11.7 ps on 94 in r18), whose registers hang on leaves behind a long tree wire that is as late as the mean at SS and about 35 ps later at FF; kfd_refine -13.6 ps at FF on 119 and -6.6 ps at TT on 87 survivor link inputs (r19, 1430f73; -37 ps in its first sign-off); kfd_top -13.2 ps at SS, -11.3 at TT, -12.9 at FF on 10, 9 and 29 endpoints (r19; -25 ps on 62 in r11); flat, all four contexts, -110.2 ps at FF at the top's det link, -25.8 ps at u_screen0's tile link | kfd_screen: r19_rail_end_hold, b8051bc and 496c916; kfd_refine and kfd_top: r19_rail_end_hold, 1430f73 and 269b838 |
-| clock insertion delay | partitions reached early by their own insertion delay; aimed at 350 ps or less in a partition | sign-off mean arrival: kfd_screen 284.8 ps at SS, 219.4 at TT, 185.6 at FF, port registers within 36.0 / 35.0 / 35.1 ps (limit 47), clock-pin slew 43.6 ps at TT; kfd_refine 308.2 / 236.8 / 199.4 ps, port registers within 25.5 / 22.7 / 22.8 ps, clock-pin slew 62.2 ps at TT on 1 pin (limit 60); the top not signed off on these views yet (668 ps mean in its first pass, port registers spread 98 ps) | kfd_screen: r19_rail_end_hold, b8051bc; kfd_refine: r19_rail_end_hold, 1430f73; top: signoff run of kfd_top, 90bcf7b |
+| setup at SS after routing, extracted | no negative slack | sign-off runs: kfd_screen met at every corner, +9.2 ps (r20); kfd_refine -36.9 ps on 26 internal endpoints and -13.2 ps on 17 det_data outputs, its ECO stage off (r20; the link inputs' -39.8 ps of r19 is gone with their 30% share of the period); kfd_top -12.0 ps on 9 AXI4 read-data inputs (r19); flat, r19's databases with the top's budgets from its own registers: the top's own paths -11.9 ps, u_refine -33.0 ps, u_screen2 -3.7 ps, loop stage 3 at least 39.9 ps in every lane and context | kfd_screen: r20_budget_split, 596ee69; kfd_refine: r20_budget_split, 7d311e3; kfd_top: r19_rail_end_hold, 269b838; flat: r20_budget_split, 27e1f41 on r19's databases |
+| hold at SS, TT and FF | no negative slack | missed: kfd_screen -3.9 ps at FF on 1 internal endpoint into a survivor output register (r20; -8.4 ps on 55 link inputs in r19); kfd_refine -5.8 ps at FF on 15 merge-table endpoints (r20; -13.6 ps on 119 survivor inputs in r19); kfd_top -13.2 ps at SS, -12.9 at FF (r19); flat on r19's databases, -25.8 ps at FF at u_screen0's tile link | kfd_screen: r20_budget_split, 596ee69; kfd_refine: r20_budget_split, 7d311e3; kfd_top and flat: r19_rail_end_hold, 269b838, and r20_budget_split, 27e1f41 |
+| clock insertion delay | partitions reached early by their own insertion delay; aimed at 350 ps or less in a partition | sign-off mean arrival: kfd_screen 284.9 ps at SS, 219.2 at TT, 185.2 at FF, port registers within 27.0 / 24.9 / 24.9 ps (limit 47), clock-pin slew 51.5 ps at TT; kfd_refine 317.4 / 244.1 / 205.5 ps, port registers within 39.6 / 32.5 / 28.2 ps, clock-pin slew 45.6 ps (limit 60); the top's port registers spread 91.4 / 72.3 / 60.9 ps (r19) | kfd_screen: r20_budget_split, 596ee69; kfd_refine: r20_budget_split, 7d311e3; top: r19_rail_end_hold, 269b838 |
 | routing | no overflow, no DRC | no global-route overflow at any level; router markers left: kfd_screen 0 after the ECO stage's route; detailed route took 26 minutes for kfd_screen on 8 threads and 50 for kfd_refine on 6, both clean (r19; 24 and 47 in r18); kfd_refine's ECO route diverged (14,306, 4,116, 18,024 violations after passes 0 to 2) where its edits put about 350 cells beside the packed survivor port registers, so its ECO stage repairs nothing for now; kfd_top 3, at u_screen2's east edge, after a 33-minute detailed route on 8 threads (r19; 4 in r11) | r19_rail_end_hold, 496c916 and 269b838; r17_eco_stage, 2d191c5 |
 | SLVT share | at most 32% of cells per block | 0% in synthesis and repair (RVT and LVT only) | r07_integration_round, 457faab |
 | static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | kfd_screen 0.43% on each rail at 86.7 mW, with clock buffers and the tree builder's dummy loads held under their last strap (r19; 1.09% and 1.22% in r18); kfd_refine 0.47% (VDD) and 0.46% (VSS) at 70.9 mW (r19, 1430f73; 0.89% at 65 mW in its first pass); kfd_top 8.86% (VDD) and 7.59% (VSS), over its 2.0%, with each partition copy at its own run's power: the first figure since its limits were corrected | r19_rail_end_hold: kfd_screen 496c916 and b8051bc, kfd_refine 1430f73, kfd_top 269b838 |
@@ -44,10 +44,11 @@ The RTL is frozen from commit f9ccf0c on. Later RTL changes need a reason from a
 ## Open work
 
 - Every level goes from detailed routing through an ECO stage to finish (runs/r17_eco_stage): design, setup and hold repair on the extracted routed database, only new and resized cells legalized, only the changed nets routed again, and delay cells beside link input registers kept only while setup keeps 10 ps (runs/r19_rail_end_hold).
-- kfd_screen (r19): setup is met and the static drop is 0.43%, since clock buffers and the tree builder's dummy loads are held under their last strap. Hold still misses at 45 to 55 link inputs by 7 to 8 ps at FF: those registers hang on leaves behind a long tree wire (clknet_3_7_0_clk_regs, 22.5 fF) whose delay is mostly wire, so they are as late as the mean at SS and about 35 ps later at FF, and their setup at SS leaves no room for a delay cell. The next change is in the tree, not in the ECO stage: the tree stage's placement estimate does not show that wire's delay. Scan-enable pins of registers that the ECO stage sizes up read up to 367 ps of slew after their nets are routed again.
-- kfd_refine (r19): its ECO stage is off (flow/kfd_refine/eco.tcl), because its edits put about 350 cells beside the packed survivor port registers at the west edge and its route diverged there. That edge needs room for input delay cells before the stage can run; until then its setup (-39.8 ps at link inputs) and hold (-13.6 ps at FF) misses stay.
-- Link ports. The link inputs' setup and hold windows are both nearly used at the same inputs, in both partitions. The 75/25 split of the link budgets and the 20 ps hold margin shared between a link's ends live in the partition constraints and may move once flat timing of the routed top shows what its wires take.
-- Top (runs/r19_rail_end_hold). Rebuilt and signed off on the SPEF-backed partition views, its ECO stage off for this round: setup -12.0 ps and hold -13.2 ps at the top's own ports and links, port registers spread 91 ps at SS, and a static drop of 8.86% / 7.59% against 2.0%, now its largest open item. Flat timing shows the links' setup has 43 to 477 ps to spare, the evidence that the link budget split may move, while hold at the det link (-110 ps) and at u_screen0's tile link (-26 ps) misses.
+- kfd_screen (runs/r20_budget_split): one hold miss of 3.9 ps at FF is left, on an internal path into a survivor output register (out_data[29] to surv_data[29]) whose capture clock arrives 73 ps after its launch; the ECO stage's placement estimate read +10.0 ps there. Everything else passes: setup +9.2 ps, no slew miss since the scan enable tree is built after the port registers move, port registers within 27 ps, static drop 0.57%. The next step is a hold repair on the extracted routed database that changes only that path; a 20 ps margin for the whole ECO stage touched 7,299 nets and its route stopped at 283 violations.
+- kfd_refine (r20): its link inputs now pass, with 30% of the period and the survivor link's hold share at its output end. Its ECO stage is still off: with repair on, 338 hold buffers went into the central channel and the route diverged again. Until that stage runs, setup (-36.9 ps inside, -13.2 ps at det_data outputs), hold (-5.8 ps on 15 merge-table endpoints) and 57 slew misses at SS stay.
+- Link ports. The partitions' link inputs keep 30% of the period and the outputs 25% (70% and 75% outside); the survivor link's hold share is 40 ps at its output end, the other links' 20 ps at each end (doc/plan.rst, Links between partitions). Flat timing of r20 shows every link with at least 68 ps of setup, and hold at FF missing at u_screen0's tile link (-14.1 ps) and at a few configuration and tile inputs by up to 8.8 ps.
+- Top (r20): built on the new views with its ECO stage off; the static drop is now computed on the rebuilt grid (see the targets table). Its routed setup misses by 235 ps on a core reset path from u_core_reset to the result port strip, hold by 13 ps, two router markers remain at partition east edges, and its port registers spread past 47 ps (r19). Its own clock tree, which reaches its free-running registers from 105 to 606 ps, is the main open item after the static drop.
+- Loop stage 3 keeps 24.4 ps in lane 0 of every context (address_y[7] to a tile copy's address), under the 30 ps the clamp ECO's provision asks; lane 1 keeps 57 to 62 ps.
 - The clamp ECO (eco/README.rst) has its function side (runs/r14_clamp_case) and its layout scripts, with `signoff/kfd_screen_eco.toml` and its [frozen] table. It waits for the signed-off kfd_screen.
 - The bench check builds in half the time (runs/r16_bench_time), but its runs still sum to 39 to 47 s under load, over the 40 s aimed at; what remains would need a case to check less.
 
