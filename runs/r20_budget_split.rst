@@ -146,6 +146,16 @@ as abutting pieces of one to two M7 pitches; M8 and M9 straps of 2.0 um (the lay
 interleaved 6.25 um apart; bumps on a 50 um grid for each rail, VSS half a pitch off VDD, each fed along 16 um of
 one M9 strap (632 and 560 points).
 
+Sign-off of the top's drop (commit 1146f37, its feed points generated from this round's grid)::
+
+    FAIL  ir           2 of 3 items passed, 760 s
+            fail pending/*: nothing fails under the pending row kfd_top:ir: remove the row
+            note: static, with ideal supplies: VDD at the 632 points of power.sources; VSS at the 560 points of power.sources
+
+Read from its ``ir/NET.voltage.csv``: VDD 6.18 mV (0.883%) at ``clkbuf_leaf_8_clk_regs`` (240.84, 403.11) um, VSS
+8.27 mV (1.181%) at the same buffer, against 2.0%, with each partition copy at its own run's power; the partition
+copies' pins read 3.7 to 4.6 mV (VDD) and the staging memories 5.1 to 6.1 mV. The row is removed.
+
 Flat timing
 -----------
 

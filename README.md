@@ -25,7 +25,7 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 | clock insertion delay | partitions reached early by their own insertion delay; aimed at 350 ps or less in a partition | sign-off mean arrival: kfd_screen 284.9 ps at SS, 219.2 at TT, 185.2 at FF, port registers within 27.0 / 24.9 / 24.9 ps (limit 47), clock-pin slew 51.5 ps at TT; kfd_refine 317.4 / 244.1 / 205.5 ps, port registers within 39.6 / 32.5 / 28.2 ps, clock-pin slew 45.6 ps (limit 60); the top's port registers spread 91.4 / 72.3 / 60.9 ps (r19) | kfd_screen: r20_budget_split, 596ee69; kfd_refine: r20_budget_split, 7d311e3; top: r19_rail_end_hold, 269b838 |
 | routing | no overflow, no DRC | no global-route overflow at any level; router markers left: kfd_screen 0 after the ECO stage's route; detailed route took 26 minutes for kfd_screen on 8 threads and 50 for kfd_refine on 6, both clean (r19; 24 and 47 in r18); kfd_refine's ECO route diverged (14,306, 4,116, 18,024 violations after passes 0 to 2) where its edits put about 350 cells beside the packed survivor port registers, so its ECO stage repairs nothing for now; kfd_top 3, at u_screen2's east edge, after a 33-minute detailed route on 8 threads (r19; 4 in r11) | r19_rail_end_hold, 496c916 and 269b838; r17_eco_stage, 2d191c5 |
 | SLVT share | at most 32% of cells per block | 0% in synthesis and repair (RVT and LVT only) | r07_integration_round, 457faab |
-| static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | kfd_screen 0.43% on each rail at 86.7 mW, with clock buffers and the tree builder's dummy loads held under their last strap (r19; 1.09% and 1.22% in r18); kfd_refine 0.47% (VDD) and 0.46% (VSS) at 70.9 mW (r19, 1430f73; 0.89% at 65 mW in its first pass); kfd_top 8.86% (VDD) and 7.59% (VSS), over its 2.0%, with each partition copy at its own run's power: the first figure since its limits were corrected | r19_rail_end_hold: kfd_screen 496c916 and b8051bc, kfd_refine 1430f73, kfd_top 269b838 |
+| static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | kfd_screen 0.57% (VDD) and 0.44% (VSS) at 86.9 mW; kfd_refine 0.41% and 0.40% at 71.9 mW; kfd_top 0.88% (VDD) and 1.18% (VSS) with each partition copy at its own run's power, fed by bumps on 16 um pads over its M9 straps (8.86% / 7.59% in r19, before the M8/M9 straps were widened and the partitions' supply pins given in pieces) | r20_budget_split: kfd_screen 596ee69, kfd_refine 7d311e3, kfd_top 1146f37 |
 | DRC, LVS | clean | kfd_screen and kfd_refine pass both (no class beyond the stock block's); kfd_top passes both on its r19 database (DRC in 427 of 2,132 windows; the 4 M6 markers at the east edge of r11 are gone) | kfd_screen: r19_rail_end_hold, b8051bc; kfd_refine: r19_rail_end_hold, 1430f73; kfd_top: r19_rail_end_hold, 269b838 |
 | testbench | twelve self-checking runs | all pass; run time summed 38.7 to 47.2 s under the sign-off command at a load of 15 to 17, over the 40 s aimed at (the bench check itself 98 to 116 s, was 187 to 195 s) | r16_bench_time, c96af83 |
 | coverage | 90% of lines and branches | kfd_top 100% and 99.8%, kfd_screen 100% and 99.4%, kfd_refine 100% and 100% | signoff run s8, 1f6ec31 |
