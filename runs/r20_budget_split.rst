@@ -182,3 +182,31 @@ Hold at FF was -110.2 ps at the top and -25.8 ps at u_screen0 in r19 (then read 
 worst engine hold is u_screen0's tile link (-14.1 ps), then u_screen1's configuration bus (-6.7 ps). Every link
 keeps at least 68.3 ps of setup. Loop stage 3 keeps 56.8 to 61.8 ps in lane 1 and 24.4 ps in lane 0 in all four
 contexts (``address_y[7]`` to ``g_tile[1].u_tile.u_macro``), under the 30 ps that the clamp ECO's provision asks.
+
+Sign-off verdicts
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, commit
+     - verdict
+     - open or failed
+   * - kfd_screen, 596ee69
+     - SIGNOFF FAIL, 26 passed
+     - failed: electrical, only on its stale pending row (removed; a re-run of electrical and slack alone then left
+       slack open only); open: slack (hold -3.9 ps at FF on 1 endpoint)
+   * - kfd_refine, 7d311e3
+     - SIGNOFF OPEN, 26 passed
+     - slack (setup -36.9 ps, output setup -13.2 ps, hold -5.8 ps), electrical (57 pins at SS)
+   * - kfd_top, 1146f37
+     - SIGNOFF FAIL, 23 passed
+     - failed: ir, only on its stale pending row (removed); open: slack (setup -235.1 ps, hold -13.0 ps), clocks
+       (port registers 135.1 / 119.7 / 110.0 ps), electrical (7 / 5 / 10 pins), routing (2 markers), levels
+
+The top's DRC passed in 427 of 2,132 windows (2,421 s), and its LVS, equivalence, gate simulation, bench,
+coverage and mutants passed. No level says SIGNOFF PASS.
+
+Not done in this round: the top's ECO stage (off, so that sign-off came within the round), the top's clock tree
+and port registers, a hold repair on kfd_screen's extracted routed database, kfd_refine's ECO route, and
+``make signoff`` from a clean checkout.

@@ -26,16 +26,16 @@ kfd_screen,synth_cells,34297
 kfd_screen,timed_endpoints,40252
 kfd_screen,wire_length_um,390684
 kfd_top,bench_tile_cycles,882
-kfd_top,cell_area_um2,3445.47
+kfd_top,cell_area_um2,3384.27
 kfd_top,core_area_um2,208355
 kfd_top,die_area_um2,208355
-kfd_top,excepted_endpoints,2542
+kfd_top,excepted_endpoints,2544
 kfd_top,exceptions,10
-kfd_top,hold_slack_ns,-0.013244
+kfd_top,hold_slack_ns,-0.013029
 kfd_top,max_delays_ns,10.943
 kfd_top,period_ns,0.943
-kfd_top,power_mw,440.248
-kfd_top,setup_slack_ns,-0.011988
+kfd_top,power_mw,441.99
+kfd_top,setup_slack_ns,-0.23505
 kfd_top,synth_cells,14887
-kfd_top,timed_endpoints,20343
-kfd_top,wire_length_um,366809
+kfd_top,timed_endpoints,20345
+kfd_top,wire_length_um,370195

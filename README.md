@@ -20,13 +20,13 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 | channels between partitions | at most 12 um | 11.47 to 11.54 um | r07_integration_round, 457faab |
 | keep-out | 40 x 40 um at the south-west corner, no cells or metal | empty, power included | r07_integration_round, 457faab |
 | placed setup at SS, ideal clocks | within 47 ps of the period | kfd_screen -9.2 ps, kfd_refine -11.1 ps; kfd_top -9.2 ps in round o, and -370 ps in the rebuilt top, all on the east engines' scan inputs, which now cross above u_refine | r08_placement_closure, 137d3fd (partitions) and 0cd493e (top); r11_top_route, 300026e |
-| setup at SS after routing, extracted | no negative slack | sign-off runs: kfd_screen met at every corner, +9.2 ps (r20); kfd_refine -36.9 ps on 26 internal endpoints and -13.2 ps on 17 det_data outputs, its ECO stage off (r20; the link inputs' -39.8 ps of r19 is gone with their 30% share of the period); kfd_top -12.0 ps on 9 AXI4 read-data inputs (r19); flat, r19's databases with the top's budgets from its own registers: the top's own paths -11.9 ps, u_refine -33.0 ps, u_screen2 -3.7 ps, loop stage 3 at least 39.9 ps in every lane and context | kfd_screen: r20_budget_split, 596ee69; kfd_refine: r20_budget_split, 7d311e3; kfd_top: r19_rail_end_hold, 269b838; flat: r20_budget_split, 27e1f41 on r19's databases |
-| hold at SS, TT and FF | no negative slack | missed: kfd_screen -3.9 ps at FF on 1 internal endpoint into a survivor output register (r20; -8.4 ps on 55 link inputs in r19); kfd_refine -5.8 ps at FF on 15 merge-table endpoints (r20; -13.6 ps on 119 survivor inputs in r19); kfd_top -13.2 ps at SS, -12.9 at FF (r19); flat on r19's databases, -25.8 ps at FF at u_screen0's tile link | kfd_screen: r20_budget_split, 596ee69; kfd_refine: r20_budget_split, 7d311e3; kfd_top and flat: r19_rail_end_hold, 269b838, and r20_budget_split, 27e1f41 |
-| clock insertion delay | partitions reached early by their own insertion delay; aimed at 350 ps or less in a partition | sign-off mean arrival: kfd_screen 284.9 ps at SS, 219.2 at TT, 185.2 at FF, port registers within 27.0 / 24.9 / 24.9 ps (limit 47), clock-pin slew 51.5 ps at TT; kfd_refine 317.4 / 244.1 / 205.5 ps, port registers within 39.6 / 32.5 / 28.2 ps, clock-pin slew 45.6 ps (limit 60); the top's port registers spread 91.4 / 72.3 / 60.9 ps (r19) | kfd_screen: r20_budget_split, 596ee69; kfd_refine: r20_budget_split, 7d311e3; top: r19_rail_end_hold, 269b838 |
-| routing | no overflow, no DRC | no global-route overflow at any level; router markers left: kfd_screen 0 after the ECO stage's route; detailed route took 26 minutes for kfd_screen on 8 threads and 50 for kfd_refine on 6, both clean (r19; 24 and 47 in r18); kfd_refine's ECO route diverged (14,306, 4,116, 18,024 violations after passes 0 to 2) where its edits put about 350 cells beside the packed survivor port registers, so its ECO stage repairs nothing for now; kfd_top 3, at u_screen2's east edge, after a 33-minute detailed route on 8 threads (r19; 4 in r11) | r19_rail_end_hold, 496c916 and 269b838; r17_eco_stage, 2d191c5 |
+| setup at SS after routing, extracted | no negative slack | sign-off runs: kfd_screen met at every corner, +9.2 ps (r20); kfd_refine -36.9 ps on 26 internal endpoints and -13.2 ps on 17 det_data outputs, its ECO stage off (r20; the link inputs' -39.8 ps of r19 is gone with their 30% share of the period); kfd_top -235.1 ps on 63 endpoints of a core reset path to the result port strip, its ECO stage off (r20; -12.0 ps in r19); flat, all four contexts (r20): the four engines met (+16.2 to +20.0 ps), u_refine -36.3 ps, the top's own paths -235.1 ps, every link at least 68.3 ps | r20_budget_split: kfd_screen 596ee69, kfd_refine 7d311e3, kfd_top and flat 1146f37 |
+| hold at SS, TT and FF | no negative slack | missed: kfd_screen -3.9 ps at FF on 1 internal endpoint into a survivor output register (r20; -8.4 ps on 55 link inputs in r19); kfd_refine -5.8 ps at FF on 15 merge-table endpoints (r20; -13.6 ps on 119 survivor inputs in r19); kfd_top -13.0 ps at SS on 2 and -7.8 ps at FF on 5 (r20; -13.2 ps in r19); flat at FF (r20): -14.1 ps at u_screen0's tile link, -7.8 ps at the top, -5.8 ps in u_refine (-110.2 and -25.8 ps in r19) | r20_budget_split: kfd_screen 596ee69, kfd_refine 7d311e3, kfd_top and flat 1146f37 |
+| clock insertion delay | partitions reached early by their own insertion delay; aimed at 350 ps or less in a partition | sign-off mean arrival: kfd_screen 284.9 ps at SS, 219.2 at TT, 185.2 at FF, port registers within 27.0 / 24.9 / 24.9 ps (limit 47), clock-pin slew 51.5 ps at TT; kfd_refine 317.4 / 244.1 / 205.5 ps, port registers within 39.6 / 32.5 / 28.2 ps, clock-pin slew 45.6 ps (limit 60); kfd_top's port registers spread 135.1 / 119.7 / 110.0 ps around a mean of 397.5 ps at SS, the result port's registers late (r20; 91.4 ps in r19) | r20_budget_split: kfd_screen 596ee69, kfd_refine 7d311e3, kfd_top 1146f37 |
+| routing | no overflow, no DRC | no global-route overflow at any level; router markers left: kfd_screen 0 after its ECO route, kfd_refine 0, kfd_top 2 where top wires meet a partition's east edge (r20; 3 in r19); detailed route took 20.5 minutes for kfd_screen on 8 threads, 44 for kfd_refine on 6 and 35.5 for the top on 8; kfd_refine's ECO route diverged again (8,795, 1,191, 9,985 violations after passes 0 to 2), so its ECO stage repairs nothing | r20_budget_split, 596ee69, 7d311e3 and 1146f37 |
 | SLVT share | at most 32% of cells per block | 0% in synthesis and repair (RVT and LVT only) | r07_integration_round, 457faab |
 | static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | kfd_screen 0.57% (VDD) and 0.44% (VSS) at 86.9 mW; kfd_refine 0.41% and 0.40% at 71.9 mW; kfd_top 0.88% (VDD) and 1.18% (VSS) with each partition copy at its own run's power, fed by bumps on 16 um pads over its M9 straps (8.86% / 7.59% in r19, before the M8/M9 straps were widened and the partitions' supply pins given in pieces) | r20_budget_split: kfd_screen 596ee69, kfd_refine 7d311e3, kfd_top 1146f37 |
-| DRC, LVS | clean | kfd_screen and kfd_refine pass both (no class beyond the stock block's); kfd_top passes both on its r19 database (DRC in 427 of 2,132 windows; the 4 M6 markers at the east edge of r11 are gone) | kfd_screen: r19_rail_end_hold, b8051bc; kfd_refine: r19_rail_end_hold, 1430f73; kfd_top: r19_rail_end_hold, 269b838 |
+| DRC, LVS | clean | kfd_screen and kfd_refine pass both (no class beyond the stock block's); kfd_top passes both (DRC in 427 of 2,132 windows) | r20_budget_split: kfd_screen 596ee69, kfd_refine 7d311e3, kfd_top 1146f37 |
 | testbench | twelve self-checking runs | all pass; run time summed 38.7 to 47.2 s under the sign-off command at a load of 15 to 17, over the 40 s aimed at (the bench check itself 98 to 116 s, was 187 to 195 s) | r16_bench_time, c96af83 |
 | coverage | 90% of lines and branches | kfd_top 100% and 99.8%, kfd_screen 100% and 99.4%, kfd_refine 100% and 100% | signoff run s8, 1f6ec31 |
 | mutants | 26 of 30 and 14 of 20 caught | kfd_top 30 and 20, kfd_screen 26 and 20, kfd_refine 28 and 16 | signoff run s8, 1f6ec31 |
@@ -47,7 +47,7 @@ The RTL is frozen from commit f9ccf0c on. Later RTL changes need a reason from a
 - kfd_screen (runs/r20_budget_split): one hold miss of 3.9 ps at FF is left, on an internal path into a survivor output register (out_data[29] to surv_data[29]) whose capture clock arrives 73 ps after its launch; the ECO stage's placement estimate read +10.0 ps there. Everything else passes: setup +9.2 ps, no slew miss since the scan enable tree is built after the port registers move, port registers within 27 ps, static drop 0.57%. The next step is a hold repair on the extracted routed database that changes only that path; a 20 ps margin for the whole ECO stage touched 7,299 nets and its route stopped at 283 violations.
 - kfd_refine (r20): its link inputs now pass, with 30% of the period and the survivor link's hold share at its output end. Its ECO stage is still off: with repair on, 338 hold buffers went into the central channel and the route diverged again. Until that stage runs, setup (-36.9 ps inside, -13.2 ps at det_data outputs), hold (-5.8 ps on 15 merge-table endpoints) and 57 slew misses at SS stay.
 - Link ports. The partitions' link inputs keep 30% of the period and the outputs 25% (70% and 75% outside); the survivor link's hold share is 40 ps at its output end, the other links' 20 ps at each end (doc/plan.rst, Links between partitions). Flat timing of r20 shows every link with at least 68 ps of setup, and hold at FF missing at u_screen0's tile link (-14.1 ps) and at a few configuration and tile inputs by up to 8.8 ps.
-- Top (r20): built on the new views with its ECO stage off; the static drop is now computed on the rebuilt grid (see the targets table). Its routed setup misses by 235 ps on a core reset path from u_core_reset to the result port strip, hold by 13 ps, two router markers remain at partition east edges, and its port registers spread past 47 ps (r19). Its own clock tree, which reaches its free-running registers from 105 to 606 ps, is the main open item after the static drop.
+- Top (r20): built on the new views with its ECO stage off; its static drop now passes (0.88% / 1.18% against 2.0%). Its setup misses by 235 ps on a core reset path from u_core_reset to the result port strip, hold by 13 ps, two router markers remain at partition east edges, and its port registers spread 135 ps at SS. Its own clock tree, which reaches its free-running registers from 105 to 606 ps, is the main open item after the static drop.
 - Loop stage 3 keeps 24.4 ps in lane 0 of every context (address_y[7] to a tile copy's address), under the 30 ps the clamp ECO's provision asks; lane 1 keeps 57 to 62 ps.
 - The clamp ECO (eco/README.rst) has its function side (runs/r14_clamp_case) and its layout scripts, with `signoff/kfd_screen_eco.toml` and its [frozen] table. It waits for the signed-off kfd_screen.
 - The bench check builds in half the time (runs/r16_bench_time), but its runs still sum to 39 to 47 s under load, over the 40 s aimed at; what remains would need a case to check less.
