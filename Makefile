@@ -20,6 +20,8 @@ ECO_TCL := $(PLATFORM_TCL) flow/common/macros.tcl flow/common/eco_setup.tcl flow
   flow/common/eco_edit.tcl flow/common/eco_route.tcl flow/common/eco_input_hold.tcl flow/common/route_check.tcl
 FINISH_TCL := $(PLATFORM_TCL) flow/common/macros.tcl flow/common/finish.tcl
 ABSTRACT_TCL := flow/common/platform.tcl flow/common/abstract.tcl
+HOLD_ROUND = LEVEL=$(1) ECO_START=$(BUILD)/$(1)/6_3_eco.odb ECO_NAME=$(BUILD)/$(1)/6_4_hold \
+  ECO_EDITS=flow/common/eco_hold_endpoints.tcl ECO_REPAIR=0
 
 # partition views for the top come from the routed partitions; PARTITION_STAGE=4_place starts the top early
 PARTITION_STAGE ?= 6_final
@@ -84,7 +86,18 @@ $(BUILD)/$(1)/6_3_eco.odb: $(BUILD)/$(1)/eco.sum
 	LEVEL=$(1) $(TIME) $(OPENROAD) flow/common/eco_edit.tcl > $(BUILD)/$(1)/eco_edit.log 2>&1
 	LEVEL=$(1) $(TIME) $(OPENROAD) flow/common/eco_route.tcl > $(BUILD)/$(1)/eco_route.log 2>&1
 
-$(BUILD)/$(1)/finish.sum: $(BUILD)/$(1)/6_3_eco.odb FORCE
+# The hold round: the ECO stage once more on its own routed database, with that route's extraction, for the hold
+# misses that its route left (flow/common/eco_hold_endpoints.tcl). With none, it routes nothing.
+$(BUILD)/$(1)/hold.sum: $(BUILD)/$(1)/6_3_eco.odb FORCE
+	@scripts/stamp.sh $$@ $$< $(ECO_TCL) flow/common/eco_hold_endpoints.tcl flow/$(1)/setup.tcl \
+	  $(wildcard flow/$(1)/eco.tcl) constraints/$(1).func.sdc
+
+$(BUILD)/$(1)/6_4_hold.odb: $(BUILD)/$(1)/hold.sum
+	$(call HOLD_ROUND,$(1)) $(TIME) $(OPENROAD) flow/common/eco_extract.tcl > $(BUILD)/$(1)/hold_extract.log 2>&1
+	$(call HOLD_ROUND,$(1)) $(TIME) $(OPENROAD) flow/common/eco_edit.tcl > $(BUILD)/$(1)/hold_edit.log 2>&1
+	$(call HOLD_ROUND,$(1)) $(TIME) $(OPENROAD) flow/common/eco_route.tcl > $(BUILD)/$(1)/hold_route.log 2>&1
+
+$(BUILD)/$(1)/finish.sum: $(BUILD)/$(1)/6_4_hold.odb FORCE
 	@scripts/stamp.sh $$@ $$< $(FINISH_TCL) flow/$(1)/setup.tcl flow/$(1)/finish.tcl
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/finish.sum
@@ -103,7 +116,7 @@ place-$(1): $(BUILD)/$(1)/4_place.odb
 cts-$(1): $(BUILD)/$(1)/5_cts.odb
 grt-$(1): $(BUILD)/$(1)/6_1_grt.odb
 route-$(1): $(BUILD)/$(1)/6_final.odb
-eco-$(1): $(BUILD)/$(1)/6_3_eco.odb
+eco-$(1): $(BUILD)/$(1)/6_4_hold.odb
 gds-$(1): $(BUILD)/$(1)/6_final.gds
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) gds-$(1)
 endef
@@ -312,7 +325,7 @@ $(ECO_LEVEL)/finish.sum: $(ECO_LEVEL)/6_3_eco.odb FORCE
 	@scripts/stamp.sh $@ $< $(FINISH_TCL) flow/kfd_screen/setup.tcl flow/kfd_screen/finish.tcl
 
 $(ECO_LEVEL)/6_final.odb $(ECO_LEVEL)/6_final.def $(ECO_LEVEL)/6_final.v $(ECO_LEVEL)/6_final.spef &: $(ECO_LEVEL)/finish.sum
-	LEVEL_DIR=$(ECO_LEVEL) $(TIME) $(OPENROAD) flow/kfd_screen/finish.tcl > $(ECO_LEVEL)/finish.log 2>&1
+	LEVEL_DIR=$(ECO_LEVEL) FINISH_START=$(ECO_LEVEL)/6_3_eco.odb $(TIME) $(OPENROAD) flow/kfd_screen/finish.tcl > $(ECO_LEVEL)/finish.log 2>&1
 
 $(ECO_LEVEL)/gds.sum: $(ECO_LEVEL)/6_final.odb FORCE
 	@scripts/stamp.sh $@ $< scripts/stream_gds.sh

@@ -30,12 +30,13 @@ output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# link ports: three quarters of the period outside, against the mean clock arrival, and 20 ps of the link's hold
-# margin at each end (an output holds its data that long after the mean, and an input counts on it)
+# link ports against the mean clock arrival: 70% of the period outside the inputs and 75% outside the outputs, and
+# 20 ps of the link's hold margin at each end (an output holds its data that long after the mean, and an input
+# counts on it); the survivor link's outputs hold theirs 40 ps
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_pct = [2.2, 75.0]
+input_pct = [2.2, 70.0]
 output_pct = [0.0, 75.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
@@ -43,8 +44,16 @@ load_ff = 4.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_pct = [0.21, 75.0]
+input_pct = [0.21, 70.0]
 output_pct = [0.0, 75.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "surv_*"
+modes = ["func"]
+input_pct = [2.2, 70.0]
+output_pct = [-4.2, 75.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

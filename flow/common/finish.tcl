@@ -3,7 +3,12 @@ set level_dir build/$design
 if {[info exists ::env(LEVEL_DIR)]} {
   set level_dir $::env(LEVEL_DIR)
 }
-read_db $level_dir/6_3_eco.odb
+# the hold round's database, or the one that FINISH_START names (the clamp ECO's, whose edits alone may change it)
+set finish_start $level_dir/6_4_hold.odb
+if {[info exists ::env(FINISH_START)]} {
+  set finish_start $::env(FINISH_START)
+}
+read_db $finish_start
 source $platform_dir/setRC.tcl
 
 # Every row is filled, as the deck wants. A filler must match the threshold implant of the rows around it, so each
