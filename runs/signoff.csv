@@ -13,18 +13,18 @@ kfd_refine,synth_cells,35863
 kfd_refine,timed_endpoints,58892
 kfd_refine,wire_length_um,527073
 kfd_screen,bench_tile_cycles,882
-kfd_screen,cell_area_um2,6620.88
+kfd_screen,cell_area_um2,6620.95
 kfd_screen,core_area_um2,32515.9
 kfd_screen,die_area_um2,33300.1
 kfd_screen,excepted_endpoints,0
 kfd_screen,exceptions,2
-kfd_screen,hold_slack_ns,-0.003859
+kfd_screen,hold_slack_ns,0.005968
 kfd_screen,period_ns,0.943
-kfd_screen,power_mw,86.9199
-kfd_screen,setup_slack_ns,0.009235
+kfd_screen,power_mw,86.9201
+kfd_screen,setup_slack_ns,0.009261
 kfd_screen,synth_cells,34297
 kfd_screen,timed_endpoints,40252
-kfd_screen,wire_length_um,390684
+kfd_screen,wire_length_um,390686
 kfd_top,bench_tile_cycles,882
 kfd_top,cell_area_um2,3384.27
 kfd_top,core_area_um2,208355
