@@ -21,7 +21,7 @@ ECO_TCL := $(PLATFORM_TCL) flow/common/macros.tcl flow/common/eco_setup.tcl flow
 FINISH_TCL := $(PLATFORM_TCL) flow/common/macros.tcl flow/common/finish.tcl
 ABSTRACT_TCL := flow/common/platform.tcl flow/common/abstract.tcl
 HOLD_ROUND = LEVEL=$(1) ECO_START=$(BUILD)/$(1)/6_3_eco.odb ECO_NAME=$(BUILD)/$(1)/6_4_hold \
-  ECO_EDITS=flow/common/eco_hold_endpoints.tcl ECO_REPAIR=0
+  ECO_EDITS="$(wildcard flow/$(1)/hold_round.tcl) flow/common/eco_hold_endpoints.tcl" ECO_REPAIR=0
 
 # partition views for the top come from the routed partitions; PARTITION_STAGE=4_place starts the top early
 PARTITION_STAGE ?= 6_final
@@ -87,10 +87,11 @@ $(BUILD)/$(1)/6_3_eco.odb: $(BUILD)/$(1)/eco.sum
 	LEVEL=$(1) $(TIME) $(OPENROAD) flow/common/eco_route.tcl > $(BUILD)/$(1)/eco_route.log 2>&1
 
 # The hold round: the ECO stage once more on its own routed database, with that route's extraction, for the hold
-# misses that its route left (flow/common/eco_hold_endpoints.tcl). With none, it routes nothing.
+# misses that its route left (flow/common/eco_hold_endpoints.tcl), after a level's own edits of that round
+# (flow/LEVEL/hold_round.tcl, where there is one). With none, it routes nothing.
 $(BUILD)/$(1)/hold.sum: $(BUILD)/$(1)/6_3_eco.odb FORCE
 	@scripts/stamp.sh $$@ $$< $(ECO_TCL) flow/common/eco_hold_endpoints.tcl flow/$(1)/setup.tcl \
-	  $(wildcard flow/$(1)/eco.tcl) constraints/$(1).func.sdc
+	  $(wildcard flow/$(1)/eco.tcl) $(wildcard flow/$(1)/hold_round.tcl) constraints/$(1).func.sdc
 
 $(BUILD)/$(1)/6_4_hold.odb: $(BUILD)/$(1)/hold.sum
 	$(call HOLD_ROUND,$(1)) $(TIME) $(OPENROAD) flow/common/eco_extract.tcl > $(BUILD)/$(1)/hold_extract.log 2>&1

@@ -5,5 +5,9 @@
 # survivor link inputs beside the packed port registers at the west edge, and its route diverged. In r20, with the
 # link inputs needing no cells, its 338 hold buffers (merge table paths within 10 ps of the margin) and 59 other
 # cells went into the central channel (x = 40 to 80 um) and the route diverged again: 8,795, 1,191 and 9,985
-# violations after passes 0 to 2. With no edits the stage only copies the routed database.
+# violations after passes 0 to 2. In r21, with hold repaired to no margin, the stage added 72 cells and resized 384
+# (1,175 nets routed again); its route stopped twice on pins without access (DRT-1231) and then stayed at 1,044
+# violations for 20 passes, most of them shorts and end-of-line keep-outs at x = 90 to 110 um, y = 220 to 260 um,
+# among the survivor link's port registers under the north-east pins. With no edits the stage only copies the
+# routed database; the hold round (hold_round.tcl) makes the smaller repairs.
 set eco_repair 0
