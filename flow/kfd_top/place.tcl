@@ -162,9 +162,36 @@ proc constant_ties {} {
   puts "constants: $tied ports and partition pins on tie cells of their own"
 }
 
+# The core reset's copy for the result port (RESET_DET_PORT, copy 14) stands at the middle of the result port's
+# registers, which are in the south-east strip by then. Left to the placer, it stood in the west channel beside
+# u_refine (r20), and its path to u_det_port ran up that channel, over u_refine and down the east one: 235 ps of
+# setup missed at SS. The wire from the copy before it takes the whole cycle with no logic on it.
+proc det_port_reset_area {} {
+  set block [ord::get_db_block]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match {u_det_port/*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "det_port_reset_area: no register of u_det_port"
+  }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  set size [ord::microns_to_dbu 2.0]
+  return [list $x $y [expr {$x + $size}] [expr {$y + $size}]]
+}
+
 # the database keeps the backslashes of escaped names, which the patterns match literally
 set module_areas {
   u_det_port/* south_east_strip
+  {u_core_reset.reset_copy\\\[14\\\]*} det_port_reset_area
   {g_engine\\\[2\\\].u_tile_tx.*} south_west_link
   {g_engine\\\[3\\\].u_tile_tx.*} south_east_link
   {g_engine\\\[2\\\].u_hit_rx.*} south_west_link
