@@ -182,13 +182,13 @@ check-floorplan-self-test: place
 	scripts/check_floorplan.sh --self-test $(LEVELS)
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/kfd_screen_eco
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/kfd_screen_eco $(BUILD)/kfd_top_eco
 
 # every level from a clean checkout to GDS and the clamp ECO, the installed sign-off on each (recording its figures
 # in runs/signoff.csv), then the project's own checks; it takes hours and runs outside continuous integration
-signoff: gds eco-clamp eco-cases
+signoff: gds eco-clamp eco-cases eco-top
 	status=0; \
-	for level in $(LEVELS) kfd_screen_eco; do \
+	for level in $(LEVELS) kfd_screen_eco kfd_top_eco; do \
 	  signoff run signoff/$$level.toml --record --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	for check in scan-sim scan-sim-self-test four-state four-state-netlist flat-timing targets targets-self-test; do \
@@ -342,3 +342,33 @@ eco/kfd_screen_clamp_instances.txt: $(ECO_LEVEL)/6_3_eco_grt.odb
 eco-clamp-edit: $(ECO_LEVEL)/6_3_eco_grt.odb
 eco-clamp-instances: eco/kfd_screen_clamp_instances.txt
 eco-clamp: $(ECO_LEVEL)/6_final.gds $(ECO_LEVEL)/6_final.v $(ECO_LEVEL)/6_final.spef eco/kfd_screen_clamp_instances.txt
+
+# the ECO'd kfd_screen's views for the top, written as the partitions' own, one corner a session
+ECO_VIEWS := $(foreach view,lef ss.lib ff.lib tt.lib,$(ECO_LEVEL)/kfd_screen.$(view))
+$(ECO_LEVEL)/views.sum: $(ECO_LEVEL)/6_final.odb FORCE
+	@scripts/stamp.sh $@ $< $(ABSTRACT_TCL) flow/kfd_screen/setup.tcl constraints/kfd_screen.func.sdc
+
+$(ECO_VIEWS) &: $(ECO_LEVEL)/views.sum
+	for corner in ss ff tt; do \
+	  LEVEL=kfd_screen LEVEL_DIR=$(ECO_LEVEL) CORNER=$$corner STAGE=6_final $(TIME) $(OPENROAD) flow/common/abstract.tcl \
+	    > $(ECO_LEVEL)/views.$$corner.log 2>&1 || exit 1; \
+	done
+
+# The frozen top with the ECO'd kfd_screen: the top's own layout does not change, since pins and outline stay, so
+# its DEF is streamed again in build/kfd_top_eco with the ECO'd kfd_screen's layout merged in place of the frozen one.
+# The streaming script takes a block's files from build/BLOCK, so the ECO's folder is named as a block, with its
+# abstract under that name too.
+ECO_TOP := $(BUILD)/kfd_top_eco
+$(ECO_TOP)/gds.sum: $(BUILD)/kfd_top/6_final.def $(ECO_LEVEL)/6_final.gds $(ECO_LEVEL)/kfd_screen.lef \
+  $(BUILD)/kfd_refine/6_final.gds $(BUILD)/kfd_refine/kfd_refine.lef FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^) scripts/stream_gds.sh
+
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/gds.sum
+	cp $(BUILD)/kfd_top/6_final.def $(ECO_TOP)/6_final.def
+	ln -sfn kfd_screen.lef $(ECO_LEVEL)/kfd_screen_eco.lef
+	LEVEL_DIR=$(ECO_TOP) $(TIME) scripts/stream_gds.sh kfd_top kfd_screen_eco kfd_refine > $(ECO_TOP)/gds.log 2>&1
+
+.PHONY: eco-views eco-top
+eco-views: $(ECO_VIEWS)
+eco-top: $(ECO_TOP)/6_final.gds $(ECO_VIEWS)

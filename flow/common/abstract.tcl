@@ -5,11 +5,17 @@ source flow/common/platform.tcl
 source flow/$design/setup.tcl
 set_thread_count $threads
 
+# the level's own folder, or the one that LEVEL_DIR names (the clamp ECO's)
+set level_dir build/$design
+if {[info exists ::env(LEVEL_DIR)]} {
+  set level_dir $::env(LEVEL_DIR)
+}
+
 # one corner a session, or the fast view takes the slow clock-to-output
 foreach lib [concat [stdcell_libs $corner {rvt lvt slvt}] $sram_libs] {
   read_liberty $lib
 }
-read_db build/$design/$stage.odb
+read_db $level_dir/$stage.odb
 
 # Routed views on extracted wires, placed ones on estimates, both ahead of the SDC, which picks the register nearest
 # the mean clock arrival. Extracted in the session, every driver stayed unannotated in the timer and the views came
@@ -17,8 +23,8 @@ read_db build/$design/$stage.odb
 if {$stage eq "6_final"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef build/$design/$design.$corner.spef
-  read_spef build/$design/$design.$corner.spef
+  write_spef $level_dir/$design.$corner.spef
+  read_spef $level_dir/$design.$corner.spef
 } else {
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
@@ -34,7 +40,7 @@ if {$stage ne "4_place"} {
   set_propagated_clock [all_clocks]
 }
 
-write_timing_model -library_name ${design}_$corner -cell_name $design build/$design/$design.$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $level_dir/$design.$corner.lib
 
 # The abstract gives each supply strap as abutting pieces of one to two top M7 pitches (10.8 um). The static drop
 # analysis joins a block's supply pin at the centre of each of its rectangles, so with one rectangle a strap the
@@ -72,5 +78,5 @@ if {$corner eq "ss"} {
       $bpin setPlacementStatus $status
     }
   }
-  write_abstract_lef -bloat_occupied_layers build/$design/$design.lef
+  write_abstract_lef -bloat_occupied_layers $level_dir/$design.lef
 }
