@@ -366,9 +366,37 @@ dict for {path copy} $copies {
   dict set copies $path removed $removed
 }
 
-# New gates go on a free spare of their type within 15 um of the old logic's centre, nearest first, or else at that
-# centre, from where legalization takes them to the nearest free sites. An input is taken from whichever of its nets
-# fed most of the old gates.
+# New gates are placed where their wires are shortest: each starts at the old logic's centre and then, some rounds
+# over, moves to the middle of the cells that its nets join, the cells outside the copy holding still. Left at the
+# centre, the first ECO run (r21) routed lane 0's clamp 35 um away from both the inverter that fed it and the gate
+# that it fed, and the address stage missed setup by 55.8 ps at SS. A gate then goes on a free spare of its type
+# within 15 um of its place where there is one, nearest first. An input is taken from whichever of its nets fed most
+# of the old gates.
+set clamp_place_rounds 40
+proc pin_neighbours_centre {inst} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      lassign [[$other getInst] getLocation] other_x other_y
+      incr x $other_x
+      incr y $other_y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return [$inst getLocation]
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
 set clamp_input_pins {}
 dict for {path copy} $copies {
   set prefix [string map {[ \\[ ] \\]} [join [lrange [split $path .] 0 end-1] .]]/[lindex [split $path .] end]
@@ -384,15 +412,36 @@ dict for {path copy} $copies {
       dict set wires $port [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]]
     }
   }
-  set added 0
-  set on_spares {}
+  set new_gates {}
   foreach gate $gates {
     lassign $gate master name pins
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $prefix/clamp_$name]
+    $inst setLocation $centre_x $centre_y
+    $inst setPlacementStatus PLACED
+    foreach {pin wire} $pins {
+      if {![dict exists $wires $wire]} {
+        dict set wires $wire [odb::dbNet_create $block $prefix/clamp_net_[string trim $wire _]]
+      }
+      [$inst findITerm $pin] connect [dict get $wires $wire]
+    }
+    lappend new_gates [list $inst $master $pins]
+  }
+  for {set round 0} {$round < $clamp_place_rounds} {incr round} {
+    foreach record $new_gates {
+      set inst [lindex $record 0]
+      $inst setLocation {*}[pin_neighbours_centre $inst]
+    }
+  }
+  set added 0
+  set on_spares {}
+  foreach record $new_gates {
+    lassign $record inst master pins
+    lassign [$inst getLocation] place_x place_y
     set spare ""
     set distance $spare_reach
     foreach candidate [expr {[dict exists $spares $master] ? [dict get $spares $master] : {}}] {
       lassign [$candidate getLocation] x y
-      set candidate_distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
+      set candidate_distance [expr {hypot($x - $place_x, $y - $place_y)}]
       if {$candidate_distance <= $distance} {
         set spare $candidate
         set distance $candidate_distance
@@ -406,18 +455,16 @@ dict for {path copy} $copies {
           $iterm disconnect
         }
       }
+      foreach {pin wire} $pins {
+        set net [[$inst findITerm $pin] getNet]
+        [$inst findITerm $pin] disconnect
+        [$spare findITerm $pin] connect $net
+      }
+      odb::dbInst_destroy $inst
       set inst $spare
       lappend on_spares [$spare getName]
-    } else {
-      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $prefix/clamp_$name]
-      $inst setLocation $centre_x $centre_y
-      $inst setPlacementStatus PLACED
     }
     foreach {pin wire} $pins {
-      if {![dict exists $wires $wire]} {
-        dict set wires $wire [odb::dbNet_create $block $prefix/clamp_net_[string trim $wire _]]
-      }
-      [$inst findITerm $pin] connect [dict get $wires $wire]
       if {[dict exists $ports $wire] && [dict get $ports $wire] eq "input"} {
         lappend clamp_input_pins [list $prefix [$inst findITerm $pin]]
       }
