@@ -9,5 +9,8 @@
 # (1,175 nets routed again); its route stopped twice on pins without access (DRT-1231) and then stayed at 1,044
 # violations for 20 passes, most of them shorts and end-of-line keep-outs at x = 90 to 110 um, y = 220 to 260 um,
 # among the survivor link's port registers under the north-east pins. With no edits the stage only copies the
-# routed database; the hold round (hold_round.tcl) makes the smaller repairs.
+# routed database. A hold round with slew and setup repair of its own (no setup margin, then 10 ps: 30 cells added,
+# 119 resized, 378 nets) stopped at 230 violations in the same two places, where it had put six long-wire buffers
+# among the survivor port registers (x = 95 to 105 um, y = 227 to 239 um) and resized 23 inverters of the det_data
+# outputs (y = 78 to 89 um), so kfd_refine's hold round places its hold cells only.
 set eco_repair 0
