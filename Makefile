@@ -155,14 +155,6 @@ eco: $(foreach level,$(LEVELS),eco-$(level))
 gds: $(foreach level,$(LEVELS),gds-$(level))
 abstract: $(foreach level,$(PARTITIONS),abstract-$(level))
 
-# hand-off views of every level, the assembled GDS and the ECO files in one folder with a manifest
-# The ECO files are not prerequisites: the script names each one that is missing and fails, where make would stop
-# at the first with no rule.
-HANDOFF_FILES := $(BUILD)/kfd_top/6_final.gds $(PARTITION_GDS) $(PARTITION_VIEWS) \
-  $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.v $(BUILD)/$(level)/6_final.spef)
-handoff: $(HANDOFF_FILES)
-	scripts/handoff.sh $(BUILD) $(BUILD)/handoff
-
 # placement pictures, offscreen
 images: place
 	for level in $(LEVELS); do \
@@ -372,3 +364,13 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/gds.sum
 .PHONY: eco-views eco-top
 eco-views: $(ECO_VIEWS)
 eco-top: $(ECO_TOP)/6_final.gds $(ECO_VIEWS)
+
+# The hand-off of the release, in one folder with a manifest: the clamp ECO's kfd_screen (views, netlist, SPEF and
+# layout from build/kfd_screen_eco), kfd_refine, the top's netlist and SPEF, the top's layout streamed again with the
+# ECO'd block (build/kfd_top_eco), and the ECO files. The ECO files are not prerequisites: the script names each one
+# that is missing and fails, where make would stop at the first with no rule.
+HANDOFF_FILES := $(ECO_TOP)/6_final.gds $(ECO_VIEWS) $(ECO_LEVEL)/6_final.gds $(ECO_LEVEL)/6_final.v \
+  $(ECO_LEVEL)/6_final.spef $(BUILD)/kfd_refine/6_final.gds $(foreach view,lef ss.lib ff.lib tt.lib,$(BUILD)/kfd_refine/kfd_refine.$(view)) \
+  $(foreach level,kfd_refine kfd_top,$(BUILD)/$(level)/6_final.v $(BUILD)/$(level)/6_final.spef)
+handoff: $(HANDOFF_FILES)
+	LEVEL_DIR_kfd_screen=$(ECO_LEVEL) TOP_GDS=$(ECO_TOP)/6_final.gds scripts/handoff.sh $(BUILD) $(BUILD)/handoff

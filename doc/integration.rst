@@ -162,7 +162,7 @@ The scan shift simulation (``make scan-sim``) flushes a pattern through every ch
 Hand-off views
 --------------
 
-``make handoff`` gathers the views into ``build/handoff``, one folder a level:
+``make handoff`` gathers the views into ``build/handoff``, one folder a level. It hands off the release, so ``kfd_screen`` is the clamp ECO's (its views, netlist, SPEF and layout from ``build/kfd_screen_eco``) and the assembled GDS is the top's layout streamed again with that block (``build/kfd_top_eco``); the top's own netlist and SPEF do not change with the ECO:
 
 .. list-table::
    :header-rows: 1
@@ -230,4 +230,4 @@ The ECO files are ``eco/kfd_probe_addr.patch`` (with the testbench's ``eco/kfd_t
 ECO
 ---
 
-After sign-off the screening engine's probe coordinates change from a wrap at the window margin to a clamp. The change is an ECO on the routed ``kfd_screen`` database, with outline, pins and macro placement unchanged, and it is timed at the top with all four placed copies. For the chip nothing changes at the boundary. The GDS, netlist, SPEF and timing views are delivered again with the ECO's patch, script and list of changed instances. The number of instances changed comes from the ECO run, which has not been made yet.
+After sign-off the screening engine's probe coordinates change from a wrap at the window margin to a clamp. The change is an ECO on the routed ``kfd_screen`` database, with outline, pins and macro placement unchanged, and it is timed at the top with all four placed copies. For the chip nothing changes at the boundary. The GDS, netlist, SPEF and timing views are delivered again with the ECO's patch, script and list of changed instances. In the ECO run of runs/r21_hold_round the frozen check of its sign-off counted 304 cells added (14 of the clamp's gates on spares, which keep their places), 225 removed, none resized or moved and 631 nets routed again, with pins, pin order and outline unchanged; ``eco/kfd_screen_clamp_instances.txt`` lists each instance. ``make eco-views`` writes the ECO'd block's abstract and timing models beside its layout in ``build/kfd_screen_eco``, and ``make eco-top`` streams the top's layout again with that block merged in ``build/kfd_top_eco``.

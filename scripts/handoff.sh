@@ -1,9 +1,16 @@
 #!/bin/sh
-# handoff.sh BUILD OUT: gathers the hand-off views of every level and the ECO from BUILD and eco/ into OUT
+# handoff.sh BUILD OUT: gathers the hand-off views of every level and the ECO from BUILD and eco/ into OUT. A level's
+# files come from BUILD/LEVEL unless LEVEL_DIR_<level> names another folder, and the top's GDS from
+# BUILD/kfd_top/6_final.gds unless TOP_GDS names another file: the release takes the clamp ECO's kfd_screen and the
+# top streamed again with it (make handoff).
 set -eu
 build=$1
 out=$2
 partitions="kfd_screen kfd_refine"
+dir_of() {
+  eval "echo \${LEVEL_DIR_$1:-$build/$1}"
+}
+top_gds=${TOP_GDS:-$build/kfd_top/6_final.gds}
 eco_files="${ECO_PATCH:-eco/kfd_probe_addr.patch} ${ECO_SCRIPT:-eco/kfd_screen_clamp.tcl} ${ECO_INSTANCES:-eco/kfd_screen_clamp_instances.txt}"
 
 # OUT appears only once every file is in it, and until then the files gathered so far stay in OUT.partial
@@ -32,20 +39,21 @@ budgets() {
 
 # partitions
 for level in $partitions; do
-  take "$build/$level/$level.lef" $level/$level.lef
+  dir=$(dir_of $level)
+  take "$dir/$level.lef" $level/$level.lef
   for corner in ss tt ff; do
-    take "$build/$level/$level.$corner.lib" $level/$level.$corner.lib
+    take "$dir/$level.$corner.lib" $level/$level.$corner.lib
   done
-  take "$build/$level/6_final.v" $level/$level.v
-  take "$build/$level/6_final.spef" $level/$level.spef
+  take "$dir/6_final.v" $level/$level.v
+  take "$dir/6_final.spef" $level/$level.spef
   for mode in func shift; do
     take constraints/$level.$mode.sdc $level/$level.$mode.sdc
   done
-  budgets $level "$build/$level/6_final.v"
+  budgets $level "$dir/6_final.v"
 done
 
 # top
-take "$build/kfd_top/6_final.gds" kfd_top/kfd_top.gds
+take "$top_gds" kfd_top/kfd_top.gds
 take "$build/kfd_top/6_final.v" kfd_top/kfd_top.v
 take "$build/kfd_top/6_final.spef" kfd_top/kfd_top.spef
 for mode in func shift; do
@@ -61,10 +69,11 @@ done
 # the assembled GDS must hold each partition's own layout at every placement
 layouts=""
 for level in $partitions; do
-  if [ -f "$build/$level/6_final.gds" ]; then
-    layouts="$layouts $build/$level/6_final.gds"
+  dir=$(dir_of $level)
+  if [ -f "$dir/6_final.gds" ]; then
+    layouts="$layouts $dir/6_final.gds"
   else
-    echo "handoff: missing $build/$level/6_final.gds, against which the assembled GDS is checked"
+    echo "handoff: missing $dir/6_final.gds, against which the assembled GDS is checked"
     missing=$((missing + 1))
   fi
 done
