@@ -39,13 +39,35 @@ global_connect
 check_placement -verbose
 
 # A route that leaves violations stops the stage, with its database kept aside for reading; in r19 kfd_screen's
-# third ECO run kept 225 and went on to finish.
+# third ECO run kept 225 and went on to finish. Violations whose nets and instances all appear in the level's
+# detailed route report are that route's own and do not stop it: the top's detailed route leaves a few markers
+# where its wires meet a partition's edge, which sign-off reports, and in r21 the top's hold round, which routed
+# 139 nets, kept those markers on the same three nets and stopped on them.
 source flow/common/route_check.tcl
 if {$changed} {
   set violations [route_violations ${eco_name}_drc.rpt]
-  if {$violations > 0} {
+  set inherited {}
+  if {[file exists build/$design/6_2_route_drc.rpt]} {
+    foreach names [route_violation_sources build/$design/6_2_route_drc.rpt] {
+      foreach name $names {
+        dict set inherited $name 1
+      }
+    }
+  }
+  set new 0
+  foreach names [route_violation_sources ${eco_name}_drc.rpt] {
+    foreach name $names {
+      if {![dict exists $inherited $name]} {
+        incr new
+        break
+      }
+    }
+  }
+  puts "eco route: $violations violations left, [expr {$violations - $new}] of them on nets and instances that\
+    the detailed route's own report lists"
+  if {$new > 0} {
     write_db ${eco_name}_failed.odb
-    error "eco route: $violations violations left, see ${eco_name}_drc.rpt and ${eco_name}_failed.odb"
+    error "eco route: $new new violations left, see ${eco_name}_drc.rpt and ${eco_name}_failed.odb"
   }
 }
 write_db $eco_name.odb

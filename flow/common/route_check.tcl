@@ -17,3 +17,18 @@ proc route_violations {report} {
   close $file
   return $count
 }
+
+# The sources (nets and instances) of each violation in a report, one list a violation, read as route_violations
+# reads the report.
+proc route_violation_sources {report} {
+  route_violations $report
+  set sources {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s+srcs:\s*(.*)$} $line -> names]} {
+      lappend sources [lsort [split [string trim $names]]]
+    }
+  }
+  close $file
+  return $sources
+}
