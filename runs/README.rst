@@ -512,6 +512,9 @@ Run records:
 - r20_budget_split: the link inputs' share of the period and the survivor link's hold share moved on flat timing's
   evidence, the scan enable tree built after the port registers move, the top's grid and feed points, and the flat
   timing reference of the top's ports.
+- r21_hold_round: the hold round after the ECO stage, kfd_screen and the clamp ECO signed off, kfd_refine's repairs
+  stopped by its packed port registers, and the top rebuilt with its reset copy placed and its port registers
+  balanced (not signed off).
 
 Run times of round l on 8 threads, two levels side by side: synthesis 26 to 32 s a partition and 14 s for the top,
 floorplan 17 s, power grid 68 s (most of it the grid check), placement 6 min a partition, views 14 to 18 s a corner,
