@@ -434,6 +434,15 @@ if {$port_clock_offset > 0} {
   estimate_parasitics -placement
 }
 
+# A level's own edits of the tree come before the constraints are read again, so that the port delays refer to the
+# edited tree, and before any repair. In r21 the top's port balance ran after the hold repair, which had put 3,721
+# hold buffers on paths timed against the tree as built; the AXI4 read data inputs kept three each and missed setup.
+if {[info procs far_clock_sinks] ne ""} {
+  far_clock_sinks
+  detailed_placement -max_displacement {100 100}
+  estimate_parasitics -placement
+}
+
 # the constraints again, now that port delays can refer to the built tree
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
@@ -570,10 +579,6 @@ if {[llength $split_around] > 0} {
   }
 }
 detailed_placement -max_displacement {100 100}
-if {[info procs far_clock_sinks] ne ""} {
-  far_clock_sinks
-  detailed_placement -max_displacement {100 100}
-}
 # the rule once more for the leaves and tree buffers that the port leaves and repair placed since
 set moved [clock_buffers_to_straps 0.25]
 puts "cts: [llength $moved] more clock buffers moved under the straps at row ends: $moved"

@@ -68,14 +68,16 @@ proc far_clock_sinks {} {
   balance_port_registers
 }
 
-# The registers on clk's port paths are brought within port_balance_tolerance of their mean arrival at SS, as the
-# port skew limit (47 ps) asks. In r20 the result port's output registers, behind eight clock gate copies at the end
-# of a 220 um branch in the south-east strip, were clocked about 150 ps after the fetch's input registers (628 against
-# 474 ps on the tree stage's estimate), and the registers on port paths spread 135 ps at sign-off. Gates whose
-# registers are late get a branch of their own from higher in the tree; then each group that is early, by the gate or
-# leaf buffer that clocks it, gets buffers in front of that gate or buffer one at a time, of the tree's own kind so
-# that they follow the corners as the tree does. Moving the gates themselves onto higher tree nets loaded those nets
-# with their clock pins and long wires and made the whole branch later.
+# The registers on clk's port paths are brought within port_balance_tolerance of the mean arrival of all of clk's
+# registers at SS, to which the port delays refer, and so within the port skew limit (47 ps) of each other. In r20 the
+# result port's output registers, behind eight clock gate copies at the end of a 220 um branch in the south-east
+# strip, were clocked about 150 ps after the fetch's input registers, and the registers on port paths spread 135 ps at
+# sign-off. In r21 they were balanced at their own mean, about 564 ps against 419 ps for the register that the port
+# delays refer to, and each AXI4 read data input took three hold buffers (-47 ps of setup on the tree stage's
+# estimate). Gates whose registers are late get a branch of their own from higher in the tree; then each group that
+# is early, by the gate or leaf buffer that clocks it, gets buffers in front of that gate or buffer one at a time, of
+# the tree's own kind so that they follow the corners as the tree does. Moving the gates themselves onto higher tree
+# nets loaded those nets with their clock pins and long wires and made the whole branch later.
 set port_balance_tolerance 15.0
 set port_balance_cell BUFx4_ASAP7_75t_L
 
@@ -94,7 +96,8 @@ proc port_branch {source end_x end_y index} {
   lassign [[[$source getFirstOutput] getInst] getLocation] start_x start_y
   set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
   set count [expr {max(1, int(ceil($length / double([ord::microns_to_dbu $::port_branch_step]))))}]
-  # no buffer over a partition, where legalization would take it far away: the wire crosses above it
+  # no buffer over a partition, where legalization would take it far away: a point over one moves out to its
+  # nearest edge, so that the branch runs along the channel with its buffers
   set blocks {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -108,14 +111,19 @@ proc port_branch {source end_x end_y index} {
     set fraction [expr {double($step) / $count}]
     set x [expr {int($start_x + ($end_x - $start_x) * $fraction)}]
     set y [expr {int($start_y + ($end_y - $start_y) * $fraction)}]
-    set covered 0
     foreach box $blocks {
       if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        set covered 1
+        set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] \
+          [expr {[$box yMax] - $y}]]
+        set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+        set clear [ord::microns_to_dbu 2.0]
+        switch $side {
+          0 { set x [expr {[$box xMin] - $clear}] }
+          1 { set x [expr {[$box xMax] + $clear}] }
+          2 { set y [expr {[$box yMin] - $clear}] }
+          3 { set y [expr {[$box yMax] + $clear}] }
+        }
       }
-    }
-    if {$covered && $step > 0 && $step < $count} {
-      continue
     }
     set cell [odb::dbInst_create $block $master port_branch_${index}_$step]
     set out [odb::dbNet_create $block port_branch_net_${index}_$step]
@@ -189,12 +197,12 @@ proc balance_port_registers {} {
   if {[llength $all_pins] == 0} {
     error "port balance: no register on clk's port paths"
   }
-  set target [port_arrival_mean $all_pins]
-  puts [format "port balance: %d registers in %d groups, mean %.1f ps at SS before" [llength $all_pins] \
-    [dict size $groups] $target]
+  set target [mean_register_arrival clk]
+  puts [format "port balance: %d registers in %d groups, mean %.1f ps at SS before; all of clk's registers %.1f ps" \
+    [llength $all_pins] [dict size $groups] [port_arrival_mean $all_pins] $target]
 
   # Late gates, clustered by place, get a branch of their own: a chain of buffers from a net higher in the tree to the
-  # cluster's middle, which then drives their clock pins. The net is taken one to four levels above the gates' leaf,
+  # cluster's middle, which then drives their clock pins. The net is taken one to seven levels above the gates' leaf,
   # whichever brings the cluster closest to the mean, and the chain has a buffer every port_branch_step um.
   set late {}
   dict for {name pins} $groups {
@@ -239,7 +247,7 @@ proc balance_port_registers {} {
     # the nets above the first gate's leaf
     set ancestors {}
     set net [lindex $originals 0 1]
-    for {set level 0} {$level < 5} {incr level} {
+    for {set level 0} {$level < 8} {incr level} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
         break
@@ -304,12 +312,12 @@ proc balance_port_registers {} {
   set moved [llength $late]
   puts "port balance: $branches branches for [llength $late] late gates, $emptied clock buffers left without loads removed"
 
-  # the target: the mean, or the latest group's arrival less the tolerance where that is later
+  # the target: the mean of all registers, or the latest group's arrival less the tolerance where that is later
   set latest 0.0
   dict for {name pins} $groups {
     set latest [expr {max($latest, [port_arrival_mean $pins])}]
   }
-  set target [expr {max([port_arrival_mean $all_pins], $latest - $::port_balance_tolerance)}]
+  set target [expr {max($target, $latest - $::port_balance_tolerance)}]
   puts [format "port balance: target %.1f ps, latest group %.1f ps" $target $latest]
 
   # buffers in front of each early group's gate or leaf buffer
