@@ -1,5 +1,8 @@
 source flow/common/eco_setup.tcl
 read_db $eco_start
+
+# A violation report left by an earlier run of this stage would be read as this run's by the next round.
+file delete ${eco_name}_drc.rpt
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 set started [clock seconds]
@@ -214,6 +217,29 @@ foreach net [$block getNets] {
     dict set touched [$net getName] $net
   }
 }
+# Nets that the start database's own route left with violations are routed again with every other wire in place. The
+# top's detailed route kept four markers where its wires meet a partition's east edge through all of its passes (r21).
+set start_report "[file rootname $eco_start]_drc.rpt"
+set marked 0
+if {[file exists $start_report]} {
+  source flow/common/route_check.tcl
+  foreach names [route_violation_sources $start_report] {
+    foreach name $names {
+      if {[string match net:* $name]} {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} [string range $name 4 end]]]
+        }
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+          dict set touched [$net getName] $net
+          incr marked
+        }
+      }
+    }
+  }
+}
+puts "eco: $marked nets with violations in $start_report to route again"
+
 set destroyed 0
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
