@@ -6,7 +6,10 @@
 # one at a time and placed beside its register, until its hold slack reaches hold_round_target; a cell that takes
 # the endpoint's setup slack at SS under hold_round_setup_margin is taken out again and the endpoint is listed as
 # left. No other cell is touched, so the round routes only the nets of the endpoints it mends.
-set hold_round_target 5.0
+# a level's hold_round.tcl may ask for more
+if {![info exists hold_round_target]} {
+  set hold_round_target 5.0
+}
 set hold_round_setup_margin 10.0
 set hold_round_cell BUFx2_ASAP7_75t_R
 set hold_round_max_cells 4
@@ -32,6 +35,10 @@ foreach {name pin} $ends {
   } else {
     set iterm [sta::sta_to_db_pin $pin]
     lassign [[$iterm getInst] getLocation] x y
+    # a partition's pin: the cell goes at the pin, not at the partition's origin
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+    }
   }
   set cells 0
   while {1} {
@@ -58,9 +65,14 @@ foreach {name pin} $ends {
       incr cells
       continue
     }
-    # undone by hand: remove_buffers, given one instance, removed every buffer of the block
-    set cell [$block findInst $cell_name]
-    set new_net [[$cell findITerm Y] getNet]
+    # undone by hand: remove_buffers, given one instance, removed every buffer of the block. The new cell is found
+    # through the endpoint's new net, since inside a kept module it takes the module's name as a prefix.
+    if {[llength $port] > 0} {
+      set new_net [$bterm getNet]
+    } else {
+      set new_net [$iterm getNet]
+    }
+    set cell [[$new_net getFirstOutput] getInst]
     if {[llength $port] > 0} {
       $bterm disconnect
       $bterm connect $net_before
