@@ -79,7 +79,8 @@ $(BUILD)/$(1)/6_2_route.odb: $(BUILD)/$(1)/route.sum
 
 # the last misses repaired on the routed database, and only the changed nets routed again
 $(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/6_2_route.odb FORCE
-	@scripts/stamp.sh $$@ $$< $(ECO_TCL) flow/$(1)/setup.tcl $(wildcard flow/$(1)/eco.tcl) constraints/$(1).func.sdc
+	@scripts/stamp.sh $$@ $$< $(ECO_TCL) flow/$(1)/setup.tcl $(wildcard flow/$(1)/eco.tcl) \
+	  $(wildcard flow/$(1)/hold_round.tcl) constraints/$(1).func.sdc
 
 $(BUILD)/$(1)/6_3_eco.odb: $(BUILD)/$(1)/eco.sum
 	LEVEL=$(1) $(TIME) $(OPENROAD) flow/common/eco_extract.tcl > $(BUILD)/$(1)/eco_extract.log 2>&1

@@ -12,5 +12,9 @@
 # routed database. A hold round with slew and setup repair of its own (no setup margin, then 10 ps: 30 cells added,
 # 119 resized, 378 nets) stopped at 230 violations in the same two places, where it had put six long-wire buffers
 # among the survivor port registers (x = 95 to 105 um, y = 227 to 239 um) and resized 23 inverters of the det_data
-# outputs (y = 78 to 89 um), so kfd_refine's hold round places its hold cells only.
+# outputs (y = 78 to 89 um).
 set eco_repair 0
+
+# Cells are sized instead, in both rounds, and none added but the hold round's delay cells. In a trial of r22 the
+# sizing alone took setup from -36.9 to -8.4 ps on the routed extraction and the route had no violation (1,461 s).
+set eco_edits {flow/kfd_refine/hold_round.tcl}
