@@ -380,6 +380,13 @@ to 90 um away. After legalization every register more than 30 um from the buffer
 gets a leaf buffer of its own beside it, fed from that buffer's net, so that the long wire ends at a buffer input
 and not at the register's clock pin.
 
+The port delays of every level refer to the mean clock arrival of all of a clock's registers. At the top the
+registers on clk's port paths are therefore balanced at that mean at SS: clusters of clock gates whose registers are
+late get a branch of buffers of their own from a net up to seven levels higher in the tree, and early leaf buffers or
+gates get tree buffers in front of them, one at a time, until every group is within 15 ps of the mean. A tree net
+whose leaf buffers stand more than 60 um from its driver is split, with a buffer at the middle of the far leaves.
+These edits are made before any timing repair, so that hold repair sees the finished tree.
+
 The project's target script (``scripts/targets.sh``) reports the insertion delay and skew of every level, and at the
 top the arrival at each link's registers on both sides, against the 30 ps of the link budget.
 

@@ -3,3 +3,12 @@
 # slew at SS against the 320 ps limit. Design repair runs here on the routed extraction with no margin, so that only
 # nets over a limit are buffered and the round's route stays small.
 repair_design -slew_margin 0 -cap_margin 0
+
+# setup by sizing alone, which in r22 left the eviction counters' carry chain 4.0 ps short after the route
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10 -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -skip_buffer_removal
+
+# The top's hold cells go in among the result port's packed entry registers, where the routed wires came out shorter
+# than estimated: in r22 u_det_port/g_entry[2].entry[14] was mended to 5 ps on the estimate and read -8.4 ps after
+# the route. The round therefore aims at 15 ps here.
+set hold_round_target 15.0
