@@ -462,6 +462,36 @@ global-route row gives the flow's figures after that stage's repair, on global-r
      - 2
      - 170,478
      - r20_budget_split
+   * - aa
+     - kfd_refine
+     - hold round, routed (sized rounds)
+     - -23.7
+     - -0.02
+     - +0.2
+     - 0
+     - 0
+     - 17,431
+     - r22_sizing_rounds
+   * - ab
+     - kfd_top
+     - hold round, routed (kfd_refine's r21 views)
+     - -4.0
+     - -0.01
+     - -8.4
+     - 0
+     - 3
+     - 170,483
+     - r22_sizing_rounds
+   * - ac
+     - kfd_top
+     - routed, ECO stage (edge blockages, not kept)
+     - -10.4
+     - -0.02
+     - -62.0
+     - 0
+     - 7
+     - 
+     - r22_sizing_rounds
 
 The routed rows before u were timed on an extraction that the timer never took (r17_eco_stage), so their WNS and
 hold carry no wire delay; sign-off's figures for those databases are in their records. Rows u to w read the SPEF
@@ -515,6 +545,9 @@ Run records:
 - r21_hold_round: the hold round after the ECO stage, kfd_screen and the clamp ECO signed off, kfd_refine's repairs
   stopped by its packed port registers, and the top rebuilt with its reset copy placed and its port registers
   balanced (not signed off).
+- r22_sizing_rounds: kfd_refine's ECO stage and hold round sizing cells (one output left), the top's tree edits
+  before repair with its port registers at the mean of all registers, and routing blockages at the partitions'
+  edges tried and dropped.
 
 Run times of round l on 8 threads, two levels side by side: synthesis 26 to 32 s a partition and 14 s for the top,
 floorplan 17 s, power grid 68 s (most of it the grid check), placement 6 min a partition, views 14 to 18 s a corner,

@@ -4,7 +4,7 @@ Kirkenes-FD is the face detection and landmark alignment subsystem of the camera
 
 ![kfd_top after routing](runs/kfd_top_route.png)
 
-The design is not signed off as a whole: kfd_screen and the clamp ECO's kfd_screen say SIGNOFF PASS (runs/r21_hold_round), kfd_refine is open and the top was last signed off in r20. The RTL, its testbench (100% of lines, 99.8% of branches, mutants passed at every level), the constraints and the Tcl flow from synthesis to GDS are in place, and every level has been routed, streamed to GDS and run through the sign-off command. The results, and what is still open, are listed below.
+The design is not signed off as a whole: kfd_screen and the clamp ECO's kfd_screen say SIGNOFF PASS (runs/r21_hold_round), kfd_refine is open on one output (runs/r22_sizing_rounds) and the top was last signed off in r20. The RTL, its testbench (100% of lines, 99.8% of branches, mutants passed at every level), the constraints and the Tcl flow from synthesis to GDS are in place, and every level has been routed, streamed to GDS and run through the sign-off command. The results, and what is still open, are listed below.
 
 ## Targets and results
 
@@ -20,13 +20,13 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 | channels between partitions | at most 12 um | 11.47 to 11.54 um | r07_integration_round, 457faab |
 | keep-out | 40 x 40 um at the south-west corner, no cells or metal | empty, power included | r07_integration_round, 457faab |
 | placed setup at SS, ideal clocks | within 47 ps of the period | kfd_screen -9.2 ps, kfd_refine -11.1 ps; kfd_top -9.2 ps in round o, and -370 ps in the rebuilt top, all on the east engines' scan inputs, which now cross above u_refine | r08_placement_closure, 137d3fd (partitions) and 0cd493e (top); r11_top_route, 300026e |
-| setup at SS after routing, extracted | no negative slack | sign-off runs: kfd_screen met at every corner, +9.3 ps (r21, SIGNOFF PASS), and the clamp ECO's kfd_screen +8.4 ps (r21, SIGNOFF PASS); kfd_refine -37.1 ps on 29 internal endpoints and -11.9 ps on 16 det_data outputs, its ECO repair off (r21); kfd_top -235.1 ps in its r20 sign-off; its r21 rebuild, not signed off, reads -38.3 ps in the flow (AXI4 read data inputs behind hold buffers) with the reset path gone; flat, all four contexts (r20 top and kfd_refine with the r21 kfd_screen): engines met (+15.7 to +19.6 ps), u_refine -36.3 ps, top -235.1 ps | r21_hold_round: kfd_screen a86cf34, clamp ECO 68742b8, kfd_refine 9e51447, top b302262 (flow only); r20_budget_split, 1146f37 |
-| hold at SS, TT and FF | no negative slack | kfd_screen met, +6.0 ps at FF (r21; -3.9 ps in r20), clamp ECO +6.4 ps; kfd_refine -0.14 ps at FF on 1 endpoint (r21; -5.8 ps on 15 in r20); kfd_top -13.0 ps at SS in its r20 sign-off, -11.2 ps at FF in the r21 flow after its hold round; flat at FF (r20 top and kfd_refine, r21 kfd_screen): -14.1 ps at u_screen0's tile link, -6.7 ps at u_screen1, -7.8 ps at the top, -5.8 ps in u_refine | r21_hold_round: a86cf34, 68742b8, 9e51447, b302262 (flow only) |
-| clock insertion delay | partitions reached early by their own insertion delay; aimed at 350 ps or less in a partition | sign-off mean arrival: kfd_screen 285.3 ps at SS, 219.6 at TT, 185.6 at FF, port registers within 27.0 / 24.9 / 24.9 ps (limit 47), clock-pin slew 51.5 ps at TT (r21); kfd_refine 317.5 ps at SS, port registers within 39.4 / 32.3 / 27.9 ps, clock-pin slew 45.6 ps (r21); kfd_top's port registers spread 135.1 / 119.7 / 110.0 ps in its r20 sign-off; the r21 tree stage balances them to 543.6 to 578.6 ps on its own placement estimate (545 to 608 ps at global route), not yet measured by sign-off | r21_hold_round: a86cf34, 9e51447, 0faf470; r20_budget_split, 1146f37 |
-| routing | no overflow, no DRC | no global-route overflow at any level; router markers left: kfd_screen 0 (also after the clamp ECO), kfd_refine 0, kfd_top 2 in its r20 sign-off and 4 after its r21 rebuild, all where top wires meet a partition's east edge; kfd_refine's ECO route with repair stopped at 1,044 violations and its hold round with slew and setup repair at 230, among its packed port registers, so only hold cells go in there (r21) | r21_hold_round, 9e51447, b302262; r20_budget_split |
+| setup at SS after routing, extracted | no negative slack | sign-off runs: kfd_screen met at every corner, +9.3 ps (r21, SIGNOFF PASS), and the clamp ECO's kfd_screen +8.4 ps (r21, SIGNOFF PASS); kfd_refine +10.4 ps inside and -24 ps on one det_data output, det_data[58] (r22, sized rounds; -37.1 ps in r21); kfd_top -235.1 ps in its r20 sign-off; its r22 build on kfd_refine's r21 views, not signed off, reads -4.0 ps in the flow after its hold round (r21: -38.3 ps); flat, all four contexts (r20 top and kfd_refine with the r21 kfd_screen): engines met (+15.7 to +19.6 ps), u_refine -36.3 ps, top -235.1 ps | r21_hold_round: kfd_screen a86cf34, clamp ECO 68742b8; r22_sizing_rounds: kfd_refine bec0c5d, top 3494b39 (flow only); r20_budget_split, 1146f37 |
+| hold at SS, TT and FF | no negative slack | kfd_screen met, +6.0 ps at FF (r21; -3.9 ps in r20), clamp ECO +6.4 ps; kfd_refine met, +0.18 ps at FF (r22; -0.14 ps in r21); kfd_top -13.0 ps at SS in its r20 sign-off, -8.4 ps at FF in the r22 flow after its hold round (u_det_port's det_data registers into its entries' scan inputs); flat at FF (r20 top and kfd_refine, r21 kfd_screen): -14.1 ps at u_screen0's tile link, -6.7 ps at u_screen1, -7.8 ps at the top, -5.8 ps in u_refine | r21_hold_round: a86cf34, 68742b8; r22_sizing_rounds: bec0c5d, 3494b39 (flow only) |
+| clock insertion delay | partitions reached early by their own insertion delay; aimed at 350 ps or less in a partition | sign-off mean arrival: kfd_screen 285.3 ps at SS, 219.6 at TT, 185.6 at FF, port registers within 27.0 / 24.9 / 24.9 ps (limit 47), clock-pin slew 51.5 ps at TT (r21); kfd_refine 318.0 ps at SS, port registers within 40.6 / 33.4 / 29.0 ps, clock-pin slew 45.6 ps (r22); kfd_top's port registers spread 135.1 / 119.7 / 110.0 ps in its r20 sign-off; since r22 its tree stage balances them at the mean of all of clk's registers, 468.3 to 498.9 ps at SS against 481.8 ps on its own placement estimate, not yet measured by sign-off | r21_hold_round: a86cf34; r22_sizing_rounds: bec0c5d, 3df42b7; r20_budget_split, 1146f37 |
+| routing | no overflow, no DRC | no global-route overflow at any level; router markers left: kfd_screen 0 (also after the clamp ECO), kfd_refine 0 (r22, its sized rounds routed in 1,478 s and 1,642 s), kfd_top 2 in its r20 sign-off and 3 in its r22 build, all where top wires meet a partition's east edge; routing blockages along those edges, tried in r22, made 11 and are not kept | r21_hold_round; r22_sizing_rounds, bec0c5d, 3494b39; r20_budget_split |
 | SLVT share | at most 32% of cells per block | 0% in synthesis and repair (RVT and LVT only) | r07_integration_round, 457faab |
-| static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | kfd_screen 0.57% (VDD) and 0.44% (VSS) at 86.9 mW (r21; the clamp ECO 0.57% / 0.45%); kfd_refine 0.41% and 0.40% at 71.9 mW (r21); kfd_top 0.88% (VDD) and 1.18% (VSS) with each partition copy at its own run's power, fed by bumps on 16 um pads over its M9 straps (r20) | r21_hold_round: a86cf34, 68742b8, 9e51447; r20_budget_split, 1146f37 |
-| DRC, LVS | clean | kfd_screen, the clamp ECO's kfd_screen and kfd_refine pass both (r21); kfd_top passes both (DRC in 427 of 2,132 windows, r20) | r21_hold_round: a86cf34, 68742b8, 9e51447; r20_budget_split, 1146f37 |
+| static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | kfd_screen 0.57% (VDD) and 0.44% (VSS) at 86.9 mW (r21; the clamp ECO 0.57% / 0.45%); kfd_refine 0.41% and 0.40% at 71.9 mW (r22); kfd_top 0.88% (VDD) and 1.18% (VSS) with each partition copy at its own run's power, fed by bumps on 16 um pads over its M9 straps (r20) | r21_hold_round: a86cf34, 68742b8; r22_sizing_rounds, bec0c5d; r20_budget_split, 1146f37 |
+| DRC, LVS | clean | kfd_screen and the clamp ECO's kfd_screen pass both (r21), kfd_refine (r22); kfd_top passes both (DRC in 427 of 2,132 windows, r20) | r21_hold_round: a86cf34, 68742b8; r22_sizing_rounds, bec0c5d; r20_budget_split, 1146f37 |
 | testbench | twelve self-checking runs | all pass; run time summed 38.7 to 47.2 s under the sign-off command at a load of 15 to 17, over the 40 s aimed at (the bench check itself 98 to 116 s, was 187 to 195 s) | r16_bench_time, c96af83 |
 | coverage | 90% of lines and branches | kfd_top 100% and 99.8%, kfd_screen 100% and 99.4%, kfd_refine 100% and 100% | signoff run s8, 1f6ec31 |
 | mutants | 26 of 30 and 14 of 20 caught | kfd_top 30 and 20, kfd_screen 26 and 20, kfd_refine 28 and 16 | signoff run s8, 1f6ec31 |
@@ -45,8 +45,8 @@ The RTL is frozen from commit f9ccf0c on. Later RTL changes need a reason from a
 
 - Every level goes from detailed routing through an ECO stage and a hold round to finish (runs/r17_eco_stage, runs/r21_hold_round): the ECO stage repairs design, setup and hold on the extracted routed database, and the hold round then puts delay cells only at the endpoints that still miss hold on that route's own extraction, after a level's own edits of the round (`flow/LEVEL/hold_round.tcl`).
 - kfd_screen says SIGNOFF PASS (runs/r21_hold_round, database of 1eef80a, record a86cf34). The clamp ECO on it says SIGNOFF PASS with pins, pin order, outline and placement unchanged (database of 3943127, record 68742b8): 304 cells added, 225 removed, 631 nets routed again. Loop stage 3 keeps 24.4 ps in lane 0 of the frozen design (under the 30 ps of the ECO provision) and 50.9 ps or more after the clamp, in every context.
-- kfd_refine (r21): SIGNOFF OPEN. Setup misses by 37.1 ps (cfg_data_q to a node memory's write data, behind a hold buffer shared by the register's loads) and by 11.9 ps at 16 det_data outputs, hold by 0.14 ps on one endpoint, and 57 pins miss slew at SS. Every repair that touches its packed port registers (north-east survivor inputs, east det_data outputs) has stopped the router, so only hold cells go in; the next step is room or a different repair at those registers.
-- Top (r21, not signed off): the reset path of r20 is gone and the port registers are balanced at the tree stage, but the rebuild reads -38.3 ps setup (AXI4 read data inputs behind hold buffers) and -11.2 ps hold in the flow, and its hold round's route stopped on one new marker at a partition's east edge, so its finish was run by hand on that round's database and `make` does not reproduce it. Open: a top sign-off, the edge markers (4), flat timing on the rebuilt top, and the top on the clamp ECO's views (`make eco-top`, `signoff/kfd_top_eco.toml`), which was not run.
+- kfd_refine (r22): SIGNOFF OPEN, 27 passed. Its ECO stage and hold round size cells and add only hold cells, since every buffer among its packed port registers had stopped the router. Only det_data[58] misses, by 24 ps of output setup at SS: its SDFHx1 register is clocked about 23 ps after the port delays' reference. Setup inside is +10.4 ps, hold +0.18 ps, and no pin is over the slew limit (57 in r21).
+- Top (r22, not signed off): its tree edits now come before timing repair and balance the port registers at the mean of all of clk's registers, to which the port delays refer, and `make` builds it to GDS again. On kfd_refine's r21 views it read -4.0 ps setup and -8.4 ps hold in the flow with 3 router markers at a partition's east edge; on kfd_refine's r22 views, with routing blockages tried along those edges (not kept), the route left 11 markers and -62 ps of hold on u_det_port's det_data registers into its entries' scan inputs, whose clocks the port balance moves apart. Open: those clocks, the edge markers, a top sign-off, flat timing on the rebuilt top, and the top on the clamp ECO's views (`make eco-top`, `signoff/kfd_top_eco.toml`), which was not run.
 - Link ports. The partitions' link inputs keep 30% of the period and the outputs 25% (70% and 75% outside); the survivor link's hold share is 40 ps at its output end, the other links' 20 ps at each end (doc/plan.rst, Links between partitions). Flat timing of r20 shows every link with at least 68 ps of setup, and hold at FF missing at u_screen0's tile link (-14.1 ps) and at a few configuration and tile inputs by up to 8.8 ps.
 - The bench check builds in half the time (runs/r16_bench_time), but its runs still sum to 39 to 47 s under load, over the 40 s aimed at; what remains would need a case to check less.
 
