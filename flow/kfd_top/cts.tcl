@@ -65,7 +65,138 @@ proc far_clock_sinks {} {
   }
   puts "clock leaves: $added registers far from their clock buffer on leaf buffers of their own"
   split_wide_clock_nets
+  even_neighbour_leaves
   balance_port_registers
+}
+
+# A leaf buffer whose registers are clocked more than leaf_balance_tolerance after the mean of all of clk's registers
+# moves onto the parent net of a leaf within leaf_balance_reach whose registers are within that tolerance of the mean.
+# The tree builder reaches the south strip through buffers that legalization moved off the partitions into the
+# channels, and in r22 the result port's entry registers were clocked from 487 to 625 ps at SS by neighbouring leaves
+# there; the output registers, 100 ps earlier than the latest entries, then missed hold by 62 ps at FF into the
+# entries' scan inputs. The registers behind a leaf count through one clock gate, so a leaf of gates and a leaf of
+# registers compare at the registers. Moving every leaf that was late against its earliest neighbour, in three rounds,
+# left more neighbours over 30 ps apart than before (338 pairs, was 324) and took 3,127 hold buffers in the tree
+# stage, against 2,834 with only the late tail moved, so only that tail moves here.
+set leaf_balance_reach 40.0
+set leaf_balance_tolerance 60.0
+
+proc leaf_register_arrival {net} {
+  set arrivals {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    if {[string match {ICG*} [$master getName]]} {
+      foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$gated isInputSignal] && [[[$gated getInst] getMaster] isSequential]} {
+          lappend arrivals [pin_arrival [get_pins [[$gated getInst] getName]/CLK]]
+        }
+      }
+    } elseif {[$master isSequential] && ![$master isBlock] && [[$load getMTerm] getName] eq "CLK"} {
+      lappend arrivals [pin_arrival [get_pins [$inst getName]/CLK]]
+    }
+  }
+  set arrivals [lsearch -all -inline -not -regexp $arrivals {^(INF|)$}]
+  if {[llength $arrivals] == 0} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# leaf buffers of clk, tree buffers driving gates and registers only: {inst parent x y arrival}
+proc clock_leaves {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match {BUF*} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set parent [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || $parent eq "NULL" || [$net getSigType] ne "CLOCK" || [$parent getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set leaf 1
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && ([[[$load getInst] getMaster] isBlock] ||
+          [string match {BUF*} [[[$load getInst] getMaster] getName]])} {
+        set leaf 0
+      }
+    }
+    set clocks [get_property [get_pins [$inst getName]/A] clocks]
+    if {!$leaf || [llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk"} {
+      continue
+    }
+    set arrival [leaf_register_arrival $net]
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend leaves [list $inst $parent $x $y $arrival]
+  }
+  return $leaves
+}
+
+proc even_neighbour_leaves {} {
+  estimate_parasitics -placement
+  set_case_analysis 0 [get_ports [ports_matching {scan_en test_mode}]]
+  set reach [ord::microns_to_dbu $::leaf_balance_reach]
+  set target [mean_register_arrival clk]
+  set leaves [clock_leaves]
+
+  # choices on the tree as built
+  set moves {}
+  set joined {}
+  set late_before 0
+  foreach item $leaves {
+    lassign $item inst parent x y arrival
+    if {$arrival <= $target + $::leaf_balance_tolerance} {
+      continue
+    }
+    incr late_before
+    set best ""
+    foreach other $leaves {
+      lassign $other other_inst other_parent other_x other_y other_arrival
+      if {abs($other_x - $x) + abs($other_y - $y) > $reach || $other_parent eq $parent ||
+          abs($other_arrival - $target) > $::leaf_balance_tolerance} {
+        continue
+      }
+      # at most four leaves join one net, whose slew would otherwise grow unrepaired
+      if {[dict exists $joined $other_parent] && [dict get $joined $other_parent] >= 4} {
+        continue
+      }
+      if {$best eq "" || abs($other_arrival - $target) < abs([lindex $best 4] - $target)} {
+        set best $other
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    dict incr joined [lindex $best 1]
+    lappend moves [list $inst [lindex $best 1] $arrival [lindex $best 4] [lindex $best 0]]
+  }
+  foreach move $moves {
+    lassign $move inst parent arrival early early_inst
+    set input [$inst findITerm A]
+    $input disconnect
+    $input connect $parent
+    puts [format "leaf balance: %s (%.1f ps at its registers) onto %s beside %s (%.1f ps)" [$inst getName] $arrival \
+      [$parent getName] [$early_inst getName] $early]
+  }
+  estimate_parasitics -placement
+  set late_after 0
+  set latest 0.0
+  foreach item [clock_leaves] {
+    set arrival [lindex $item 4]
+    incr late_after [expr {$arrival > $target + $::leaf_balance_tolerance}]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  puts [format "leaf balance: mean of clk's registers %.1f ps; leaves later by %.0f ps or more: %d before, %d after\
+    %d moves; latest leaf now %.1f ps" $target $::leaf_balance_tolerance $late_before $late_after [llength $moves] \
+    $latest]
+  unset_case_analysis [get_ports [ports_matching {scan_en test_mode}]]
 }
 
 # The registers on clk's port paths are brought within port_balance_tolerance of the mean arrival of all of clk's
