@@ -219,9 +219,10 @@ foreach net [$block getNets] {
 }
 # Nets that the start database's own route left with violations are routed again with every other wire in place. The
 # top's detailed route kept four markers where its wires meet a partition's east edge through all of its passes (r21).
+# A level may turn this off in its eco.tcl (eco_reroute_marked 0).
 set start_report "[file rootname $eco_start]_drc.rpt"
 set marked 0
-if {[file exists $start_report]} {
+if {$eco_reroute_marked && [file exists $start_report]} {
   source flow/common/route_check.tcl
   foreach names [route_violation_sources $start_report] {
     foreach name $names {

@@ -17,6 +17,9 @@ if {[file exists flow/$design/eco.tcl]} {
 if {![info exists eco_repair]} {
   set eco_repair 1
 }
+if {![info exists eco_reroute_marked]} {
+  set eco_reroute_marked 1
+}
 if {[info exists ::env(ECO_START)]} {
   set eco_start $::env(ECO_START)
   set eco_name $::env(ECO_NAME)

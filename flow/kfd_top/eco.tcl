@@ -6,3 +6,9 @@
 # partitions' own ECO stages are not settled yet (kfd_refine's is off), and a top ECO route that diverged would
 # leave neither. Turn it on again once both partitions pass.
 set eco_repair 0
+
+# The markers that the top's route leaves at the engines' east edges are not routed again. In r22 the ECO stage
+# routed those two nets alone again (1,340 s) and the same 3 markers came back, and on the second build 7 of 11
+# stayed (2,118 s). The router ends an M6 wire inside an engine's blockage at its edge, in r20 between two of its pins
+# 128 nm apart; those pins are the signed-off kfd_screen's.
+set eco_reroute_marked 0
