@@ -39,16 +39,30 @@ kfd_screen_eco,synth_cells,34361
 kfd_screen_eco,timed_endpoints,40252
 kfd_screen_eco,wire_length_um,392796
 kfd_top,bench_tile_cycles,882
-kfd_top,cell_area_um2,3384.27
+kfd_top,cell_area_um2,3346.18
 kfd_top,core_area_um2,208355
 kfd_top,die_area_um2,208355
-kfd_top,excepted_endpoints,2544
+kfd_top,excepted_endpoints,2546
 kfd_top,exceptions,10
-kfd_top,hold_slack_ns,-0.013029
+kfd_top,hold_slack_ns,0.000124
 kfd_top,max_delays_ns,10.943
 kfd_top,period_ns,0.943
-kfd_top,power_mw,441.99
-kfd_top,setup_slack_ns,-0.23505
+kfd_top,power_mw,441.881
+kfd_top,setup_slack_ns,0.011023
 kfd_top,synth_cells,14887
-kfd_top,timed_endpoints,20345
-kfd_top,wire_length_um,370195
+kfd_top,timed_endpoints,20347
+kfd_top,wire_length_um,368467
+kfd_top_eco,bench_tile_cycles,848
+kfd_top_eco,cell_area_um2,3346.18
+kfd_top_eco,core_area_um2,208355
+kfd_top_eco,die_area_um2,208355
+kfd_top_eco,excepted_endpoints,2546
+kfd_top_eco,exceptions,10
+kfd_top_eco,hold_slack_ns,0.000124
+kfd_top_eco,max_delays_ns,10.943
+kfd_top_eco,period_ns,0.943
+kfd_top_eco,power_mw,441.766
+kfd_top_eco,setup_slack_ns,0.011023
+kfd_top_eco,synth_cells,14887
+kfd_top_eco,timed_endpoints,20347
+kfd_top_eco,wire_length_um,368467
