@@ -4,7 +4,7 @@ Kirkenes-FD is the face detection and landmark alignment subsystem of the camera
 
 ![kfd_top after routing](runs/kfd_top_route.png)
 
-The design is not signed off as a whole: kfd_screen and the clamp ECO's kfd_screen say SIGNOFF PASS (runs/r21_hold_round), kfd_refine is open on one output (runs/r22_sizing_rounds) and the top was last signed off in r20. The RTL, its testbench (100% of lines, 99.8% of branches, mutants passed at every level), the constraints and the Tcl flow from synthesis to GDS are in place, and every level has been routed, streamed to GDS and run through the sign-off command. The results, and what is still open, are listed below.
+The design is not signed off as a whole: kfd_screen and the clamp ECO's kfd_screen say SIGNOFF PASS (runs/r21_hold_round), kfd_refine says SIGNOFF PASS (runs/r23_leaf_balance, database of fc0e341), and the top says SIGNOFF FAIL on the r23 database (2f8fef0): port skew 47.4 ps at SS against 47.15 ps on 2 of 298 port registers, and 4 router markers at partition edges (listed). Its setup, hold, electrical, IR, DRC and LVS checks pass. Flat timing misses hold at FF by up to 13.9 ps on 35 endpoints. The RTL, its testbench (100% of lines, 99.8% of branches, mutants passed at every level), the constraints and the Tcl flow from synthesis to GDS are in place. The results, and what is still open, are listed below; figures in the table that name r20 to r22 are older than r23.
 
 ## Targets and results
 
@@ -45,8 +45,8 @@ The RTL is frozen from commit f9ccf0c on. Later RTL changes need a reason from a
 
 - Every level goes from detailed routing through an ECO stage and a hold round to finish (runs/r17_eco_stage, runs/r21_hold_round): the ECO stage repairs design, setup and hold on the extracted routed database, and the hold round then puts delay cells only at the endpoints that still miss hold on that route's own extraction, after a level's own edits of the round (`flow/LEVEL/hold_round.tcl`).
 - kfd_screen says SIGNOFF PASS (runs/r21_hold_round, database of 1eef80a, record a86cf34). The clamp ECO on it says SIGNOFF PASS with pins, pin order, outline and placement unchanged (database of 3943127, record 68742b8): 304 cells added, 225 removed, 631 nets routed again. Loop stage 3 keeps 24.4 ps in lane 0 of the frozen design (under the 30 ps of the ECO provision) and 50.9 ps or more after the clamp, in every context.
-- kfd_refine (r22): SIGNOFF OPEN, 27 passed. Its ECO stage and hold round size cells and add only hold cells, since every buffer among its packed port registers had stopped the router. Only det_data[58] misses, by 24 ps of output setup at SS: its SDFHx1 register is clocked about 23 ps after the port delays' reference. Setup inside is +10.4 ps, hold +0.18 ps, and no pin is over the slew limit (57 in r21).
-- Top (r22, not signed off): its tree edits now come before timing repair and balance the port registers at the mean of all of clk's registers, to which the port delays refer, and `make` builds it to GDS again. On kfd_refine's r21 views it read -4.0 ps setup and -8.4 ps hold in the flow with 3 router markers at a partition's east edge; on kfd_refine's r22 views, with routing blockages tried along those edges (not kept), the route left 11 markers and -62 ps of hold on u_det_port's det_data registers into its entries' scan inputs, whose clocks the port balance moves apart. Open: those clocks, the edge markers, a top sign-off, flat timing on the rebuilt top, and the top on the clamp ECO's views (`make eco-top`, `signoff/kfd_top_eco.toml`), which was not run.
+- kfd_refine (r23): SIGNOFF PASS, 28 passed (recorded in 401cc11 on fc0e341). Output setup +6.5 ps at SS, setup inside +10.4 ps, hold +0.18 ps at FF, port registers within 40.6 / 33.4 / 29.0 ps, IR 0.41% / 0.40%, 0 router markers. The hold round gives an output register that sizing leaves under the setup margin the strongest scan flop (det_data[58], -24 ps in r22).
+- Top (r23, database of 2f8fef0): SIGNOFF FAIL, 27 passed. Setup +11.0 ps at SS, hold +0.12 ps at FF, electrical passes, IR 0.99% (VDD) and 1.02% (VSS), DRC, LVS and levels pass. Open: port skew (u_det_port's taken and taken_evicted 47.4 / 51.6 / 52.7 ps from the mean at SS / TT / FF, limit 47.15 ps; 71 ps before the hold round moved them), 4 router markers where M6 wire ends meet the blockage of u_screen2 and u_refine (a probe with M3 and M5 blockages beside the edges is the next attempt), and flat hold at FF (-13.9 ps, 35 endpoints). The top on the clamp ECO's views (`make eco-top`, `signoff/kfd_top_eco.toml`) says SIGNOFF FAIL on the same two checks; `make handoff` builds. The tree stage moves the late tail of clk's leaves onto the parent of a neighbour near the mean (runs/r23_leaf_balance).
 - Link ports. The partitions' link inputs keep 30% of the period and the outputs 25% (70% and 75% outside); the survivor link's hold share is 40 ps at its output end, the other links' 20 ps at each end (doc/plan.rst, Links between partitions). Flat timing of r20 shows every link with at least 68 ps of setup, and hold at FF missing at u_screen0's tile link (-14.1 ps) and at a few configuration and tile inputs by up to 8.8 ps.
 - The bench check builds in half the time (runs/r16_bench_time), but its runs still sum to 39 to 47 s under load, over the 40 s aimed at; what remains would need a case to check less.
 
