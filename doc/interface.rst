@@ -286,7 +286,7 @@ leaves          i < 512, memory i[8], word i[7:0],     i < 1024, memory i[9:8], 
                 written to every lane
 =============== ====================================== ======================================
 
-Node words k = 0 to 6 are held in a staging register, and the memory word is written when k = 7 arrives, with the staging register's words below it. A tree must therefore be written as k = 0 to 7 of the same tree, with k = 7 last. In the same way a leaf is written when k = 1 arrives, after its k = 0. The stage table must keep FIRST_TREE + TREE_COUNT within the trees of the partition (64 or 128).
+Node words k = 0 to 6 are held in a staging register, and the memory word is written when k = 7 arrives, with the staging register's words below it. A tree must therefore be written as k = 0 to 7 of the same tree, with k = 7 last. In the same way a leaf is written when k = 1 arrives, after its k = 0. The node and leaf staging registers are separate, so leaf writes may fall between the words of a tree. The stage table must keep FIRST_TREE + TREE_COUNT within the trees of the partition (64 or 128), and no two stages of a partition may share a tree.
 
 On a core reset the stage table, STAGE_COUNT, the mean shape, MERGE_DIST, MIN_COUNT and the staging registers clear to 0. The node and leaf memories keep their content. With STAGE_COUNT 0 every window passes at once, so every window is a survivor in ``kfd_screen`` and every survivor is a late survivor in ``kfd_refine``.
 
@@ -322,13 +322,13 @@ A job fetches TILE_COUNT tiles in job order. Tile i is read from TILE_BASE + 409
 
 At most 8 bursts are outstanding, counting from the address handshake to the beat with ``m_axi_rlast``. All bursts use one ID, so the interconnect returns them in order. The fetch reads into whichever half of the staging buffer is free and reserves the room for every burst it requests, so ``m_axi_rready`` is high at all times outside reset and the R channel is never stalled by the block. When both halves hold tiles that have not yet been dealt, the fetch issues no address until one is free. A request stays on the AR channel until ``m_axi_arready`` accepts it, as AXI4 requires.
 
-A beat with ``m_axi_rresp`` other than OKAY, or with ``m_axi_rid`` other than 0, sets STATUS.AXI_ERR. The beat is still taken as the next beat of the tile and the job goes on. The fetch counts completed bursts by ``m_axi_rlast`` and does not check the length of a burst.
+A beat with ``m_axi_rresp`` other than OKAY, or with ``m_axi_rid`` other than 0, sets STATUS.AXI_ERR. The beat is still taken as the next beat of the tile and the job goes on. The fetch counts completed bursts by ``m_axi_rlast`` and does not check the length of a burst. Beats that the drain of a core reset discards set no status bit.
 
 
 AXI4-Lite registers
 -------------------
 
-The slave serves one transaction at a time. A write is taken when both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high, and its response is given before the next transaction is taken. A read is answered with ``s_axil_rvalid`` before the next transaction is taken. Address bits [1:0] are ignored. Writes with ``s_axil_wstrb`` other than 4'b1111 get SLVERR and change nothing. Reads and writes outside the map get SLVERR, and such reads return 0.
+The slave serves one transaction at a time. A write is taken when both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high, and its response is given before the next transaction is taken. A read is answered with ``s_axil_rvalid`` before the next transaction is taken. Address bits [1:0] are ignored. Writes with ``s_axil_wstrb`` other than 4'b1111 get SLVERR and change nothing. Reads and writes outside the map get SLVERR, and such reads return 0. A write to a read-only register is ignored and gets OKAY.
 
 ==================== ================ ======== ============ ==============================================================
 address              name             access   reset value  fields
@@ -372,7 +372,7 @@ AXI_ERR     W1C       set by a read beat with RRESP other than OKAY or RID other
 Jobs
 ~~~~
 
-A job starts with a write of 1 to CTRL.START while BUSY is 0. It fetches and deals its tiles, and it ends normally when every tile has been fetched and dealt, every lane has returned lane-done for its tiles, every partition idle bit is 1 and the ``det_`` output holds no record. DONE then sets and BUSY clears in the same cycle. A job with TILE_COUNT 0 ends at once, with no fetch. DONE is not cleared by the next START.
+A job starts with a write of 1 to CTRL.START while BUSY is 0. It fetches and deals its tiles in job order, and it ends normally when every tile has been fetched and dealt, every lane has returned lane-done for its tiles, every partition idle bit is 1 and the ``det_`` output holds no record. DONE then sets and BUSY clears in the same cycle. A job with TILE_COUNT 0 ends at once, with no fetch. DONE is not cleared by the next START.
 
 If the core logic is in reset when START is written, the start is held and the job begins when the core logic leaves reset. BUSY reads 1 meanwhile.
 
@@ -405,33 +405,45 @@ Since both ends of a link count the beats in their own edge registers, and both 
 Where requests meet
 -------------------
 
-=============================================================== =================================================================================
-case                                                            outcome
-=============================================================== =================================================================================
-model-window write while the block is not idle                  SLVERR, the write is dropped and no partition sees it
-AXI4-Lite write and read presented in the same cycle            served one at a time, the write first, so a read of the same register returns
-                                                                the written value
-START while BUSY is 1                                           ignored, with an OKAY response, and the running job is unchanged. A HOLD value
-                                                                in the same write takes effect.
-W1C of DONE or AXI_ERR in the cycle in which it sets            the set wins and the bit stays 1
-tile beats and commands for the two lanes of one engine         the order between the lanes is free, and each lane gets its own beats in order
-two lanes of one engine send hit-link events in one cycle       the order between the lanes is free. Each lane keeps its own order (hits, then
-                                                                coarse-done, later lane-done).
-survivor records of the two lanes of one engine                 sent as whole records, round-robin between the lanes, so the order between them
-                                                                is free
-survivor records of the four engines at kfd_refine              served round-robin by whole records. The order between engines is free, and
-                                                                the order on one link is kept.
-a late survivor that matches more than one merge entry          it joins the lowest-index matching entry
-the merge table is full when a new cluster starts               the oldest entry is evicted first (see Merge and eviction)
-detection records of different tiles                            order free
-detection records of one tile at its close                      entry-index order
-det_ready held low                                              the record stays on the pins until taken. Later records, the merge, the late
-                                                                lane and the survivor links back up in turn, and nothing is lost.
-configuration write to a node word while a lane reads it        cannot happen, because model writes are accepted only while the block is idle
-tile copy written while a lane reads it                         cannot happen, because a lane is given a tile only after lane-done of the last
-staging half written while it is dealt                          cannot happen, because the fetch writes only a free half
-a counter read in the cycle of an event                         either the value before the event or the value after it
-=============================================================== =================================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - model-window write while the block is not idle
+     - SLVERR, the write is dropped and no partition sees it
+   * - AXI4-Lite write and read presented in the same cycle, or both waiting while a transaction is served
+     - served one at a time, the write first, so a read of the same register returns the written value
+   * - START while BUSY is 1
+     - ignored, with an OKAY response, and the running job is unchanged. A HOLD value in the same write takes effect.
+   * - W1C of DONE or AXI_ERR in the cycle in which it sets
+     - the set wins and the bit stays 1
+   * - tile beats and commands for the two lanes of one engine
+     - the order between the lanes is free, and each lane gets its own beats in order
+   * - two lanes of one engine send hit-link events in one cycle
+     - the order between the lanes is free. Each lane keeps its own order (hits, then coarse-done, later lane-done).
+   * - survivor records of the two lanes of one engine
+     - sent as whole records, round-robin between the lanes, so the order between them is free
+   * - survivor records of the four engines at kfd_refine
+     - served round-robin by whole records. The order between engines is free, and the order on one link is kept.
+   * - a late survivor that matches more than one merge entry
+     - it joins the lowest-index matching entry
+   * - the merge table is full when a new cluster starts
+     - the oldest entry is evicted first (see Merge and eviction)
+   * - detection records of different tiles
+     - order free
+   * - detection records of one tile at its close
+     - entry-index order
+   * - det_ready held low
+     - the record stays on the pins until taken. Later records, the merge, the late lane and the survivor links back up in turn, and nothing is lost.
+   * - configuration write to a node word while a lane reads it
+     - cannot happen, because model writes are accepted only while the block is idle
+   * - tile copy written while a lane reads it
+     - cannot happen, because a lane is given a tile only after lane-done of the last
+   * - staging half written while it is dealt
+     - cannot happen, because the fetch writes only a free half
+   * - a counter read in the cycle of an event
+     - either the value before the event or the value after it
 
 Merge and eviction
 ~~~~~~~~~~~~~~~~~~
@@ -444,7 +456,7 @@ Because the anchor is the first member, the clusters can depend on the order in 
 Resets
 ------
 
-The three resets are asynchronous and active low. Each is synchronized in the top to its own clock (``rst_n`` and ``noc_rst_n`` to ``clk``, ``lite_rst_n`` to ``lite_clk``), so both its assertion and its release reach the logic synchronously. The flops of a domain take their reset values at the third rising edge of its clock after the pin is asserted, and they run again from at most the sixth rising edge after the pin is released. The partitions register the core reset once more at their edge, which adds one edge at each end. Before the reset takes effect a port can still complete a transfer. While the logic behind a port is in reset the port accepts no transfer.
+The three resets are asynchronous and active low. Each is synchronized in the top to its own clock (``rst_n`` and ``noc_rst_n`` to ``clk``, ``lite_rst_n`` to ``lite_clk``), so both its assertion and its release reach the logic synchronously. The flops of a domain take their reset values at the third rising edge of its clock after the pin is asserted, and they run again from at most the sixth rising edge after the pin is released. The partitions register the core reset once more at their edge, which adds one edge at each end. Before the reset takes effect a port can still complete a transfer. While the logic behind a port is in reset the port accepts no transfer. A pulse of any length, even one between two edges, resets the domain, and a release that spans fewer than three rising edges is not seen.
 
 In shift mode (``test_mode`` 1) each reset pin drives its logic directly.
 

@@ -162,7 +162,7 @@ A survivor keeps the score and landmarks from its header and continues with the 
 Throughput
 ----------
 
-The workload run of the testbench reports ``tile_cycles``, the mean number of core cycles per tile over the sustained part of a many-tile job. With s early survivors a tile on average, the design must reach at most the larger of 400 and 300s core cycles per tile. The workload case of the testbench has 128 early survivors on 40 tiles (s = 3.2, about 2.4% of its windows, because it holds many faces), so its bound is 960 cycles.
+The workload run of the testbench reports ``tile_cycles``, the mean number of core cycles per tile over the sustained part of a many-tile job, measured as the mean number of cycles between the first bursts of consecutive tiles, from the eleventh tile of the job to the last. With s early survivors a tile on average, the design must reach at most the larger of 400 and 300s core cycles per tile. The workload case of the testbench has 128 early survivors on 40 tiles (s = 3.2, about 2.4% of its windows, because it holds many faces), so its bound is 960 cycles.
 
 The bound comes from three rates:
 
