@@ -450,6 +450,8 @@ Merge and eviction
 
 ``kfd_refine`` merges one late survivor at a time, in the order the late lane retires them. A late survivor joins the lowest-index valid entry of the same tile and level whose anchor (the origin of its first member) lies within MERGE_DIST pixels in both x and y. Otherwise it takes the lowest free entry and becomes its anchor. If no entry is free, the oldest entry (the earliest allocated) is evicted first. It is sent with the evicted bit if its count is at least MIN_COUNT, and otherwise dropped with a ``merge_drop`` pulse. A tile closes when its tile-end record has arrived and every window of the tile that ``kfd_refine`` accepted has retired. Its entries with at least MIN_COUNT members are then sent in entry-index order, and all its entries are freed.
 
+The 16 entries are shared by every tile in flight. Each of the eight lanes works on a tile of its own, and a tile's coarse survivors open clusters thousands of cycles before its fine survivors arrive, so up to eight tiles hold entries at once. When they open more than 16 clusters together, a new cluster evicts the oldest entry, which may be a cluster of another tile still waiting for its fine members. A job can then report fewer records than its tiles give one at a time, and a face can lose its record or be split into two. A tile run alone is merged without eviction as long as it opens at most 16 clusters.
+
 Because the anchor is the first member, the clusters can depend on the order in which late survivors arrive. They do not when, within each tile and level, the late survivors fall into groups such that every two members of a group lie within MERGE_DIST of each other in both axes and every two windows of different groups lie more than MERGE_DIST apart in at least one axis. The set of records of each tile is then fixed, apart from evictions, and a testbench can compare records of one tile as a set.
 
 

@@ -71,7 +71,7 @@ Fine origins at image positions 44k - 2 lie in no tile and are never tested, and
 Merge
 ~~~~~
 
-The refinement engine merges late survivors of the same tile and level into clusters in a 16-entry table. A cluster is anchored at the origin of its first member and takes members within MERGE_DIST pixels of the anchor in both axes. When a tile has closed, its clusters with at least MIN_COUNT members go out as detection records, each with its member count, highest score, mean origin and mean landmarks. When a new cluster finds the table full, the oldest entry is sent early (with the evicted bit) if it has MIN_COUNT members and is dropped otherwise, so the merge never stops the survivor links. The rules and the record are specified exactly in the interface document.
+The refinement engine merges late survivors of the same tile and level into clusters in a 16-entry table. A cluster is anchored at the origin of its first member and takes members within MERGE_DIST pixels of the anchor in both axes. When a tile has closed, its clusters with at least MIN_COUNT members go out as detection records, each with its member count, highest score, mean origin and mean landmarks. When a new cluster finds the table full, the oldest entry is sent early (with the evicted bit) if it has MIN_COUNT members and is dropped otherwise, so the merge never stops the survivor links. The table is shared by the tiles in flight, up to eight at once, and the eviction can take a cluster of another tile (design review, D1). The rules and the record are specified exactly in the interface document.
 
 
 Top level
@@ -320,7 +320,7 @@ Timing
 Corners and margins
 ~~~~~~~~~~~~~~~~~~~
 
-Setup is closed at SS (0.63 V, 100 C) and hold at FF, both in every mode. The derates are 5% on cells and nets and 10% on the SRAMs, whose timing exists only as a typical view. The setup uncertainty is 30 ps and the hold uncertainty 8 ps.
+Setup and hold are closed at SS (0.63 V, 100 C), and hold also at FF, each in every mode. The derates are 5% on cells and nets and 10% on the SRAMs, whose timing exists only as a typical view. The setup uncertainty is 30 ps and the hold uncertainty 8 ps.
 
 An SRAM read is 218 ps from clock to output in the typical view, 240 ps with the derate, and its inputs need 50 ps of setup. A loop stage that reads an SRAM therefore has about 943 - 30 - 240 = 673 ps for its wire and logic, less the capturing flop's setup, and a stage that drives an SRAM address has 943 - 30 - 50 = 863 ps less the launching flop's clock-to-output. Hold buffers on the address inputs add delay in stages 3 and 7, so both keep 100 ps for them at the first placement. Stage 3 also keeps 30 ps for the later clamp (see ECO provision).
 
