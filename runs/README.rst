@@ -492,6 +492,36 @@ global-route row gives the flow's figures after that stage's repair, on global-r
      - 7
      - 
      - r22_sizing_rounds
+   * - ad
+     - kfd_refine
+     - hold round, routed (output register sized in the round)
+     - +7.0
+     - 0
+     - +0.18
+     - 0
+     - 0
+     - 
+     - r23_leaf_balance
+   * - ae
+     - kfd_top
+     - hold round, routed (late clock leaves moved)
+     - +11.0
+     - 0
+     - +0.12
+     - 0
+     - 4
+     - 
+     - r23_leaf_balance
+   * - af
+     - kfd_refine
+     - synthesized, 32 merge entries (not kept)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 17,100
+     - r24_merge_capacity
 
 The routed rows before u were timed on an extraction that the timer never took (r17_eco_stage), so their WNS and
 hold carry no wire delay; sign-off's figures for those databases are in their records. Rows u to w read the SPEF
@@ -548,6 +578,9 @@ Run records:
 - r22_sizing_rounds: kfd_refine's ECO stage and hold round sizing cells (one output left), the top's tree edits
   before repair with its port registers at the mean of all registers, and routing blockages at the partitions'
   edges tried and dropped.
+- r23_leaf_balance: the top's late clock leaves moved near the mean, kfd_refine signed off, and the top's sign-off
+  failing on two port registers' skew and four router markers at partition edges.
+- r24_merge_capacity: the merge table size that tiles in flight would need, and its cost in cells.
 
 Run times of round l on 8 threads, two levels side by side: synthesis 26 to 32 s a partition and 14 s for the top,
 floorplan 17 s, power grid 68 s (most of it the grid check), placement 6 min a partition, views 14 to 18 s a corner,
