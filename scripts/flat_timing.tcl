@@ -32,13 +32,11 @@ set clocks $::env(CLOCKS)
 set tag $out/$mode.$corner
 sta::set_thread_count 1
 
-# setup at the slow corner, hold at the fast one
+# setup and hold at the slow corner, hold also at the fast one
 if {$corner eq "ss"} {
-  set check setup
-  set delay max
+  set checks {setup max hold min}
 } else {
-  set check hold
-  set delay min
+  set checks {hold min}
 }
 
 proc spef_design {file} {
@@ -249,110 +247,114 @@ if {$mode eq "shift"} {
   set_false_path -from [get_ports scan_en]
 }
 
-# worst paths of every group
 set paths [open $tag.paths.txt w]
-sta::redirect_string_begin
-report_checks -path_delay $delay -group_path_count 3 -format full_clock_expanded -fields {slew cap input_pin} -digits 1
-puts $paths [sta::redirect_string_end]
-set total_wns [sta::worst_slack -$delay]
-set total_tns [sta::total_negative_slack -$delay]
-set total_violations [sta::endpoint_violation_count $delay]
-
-# endpoints of each context
-foreach context $contexts {
-  set wns($context) ""
-  set tns($context) 0.0
-  set violations($context) 0
-}
-set endpoints 0
-set timed 0
-foreach pin [sta::endpoints] {
-  incr endpoints
-  set slack [get_property $pin slack_$delay]
-  if {![string is double -strict $slack] || abs($slack) > 1e20} {
-    continue
-  }
-  incr timed
-  set context [lindex [split [get_full_name $pin] /] 0]
-  if {$context ni $contexts} {
-    set context kfd_top
-  }
-  if {$wns($context) eq "" || $slack < $wns($context)} {
-    set wns($context) $slack
-  }
-  if {$slack < 0} {
-    set tns($context) [expr {$tns($context) + $slack}]
-    incr violations($context)
-  }
-}
-
-# worst path through each link's pins of each instance; the top's own row takes its det_ and scan ports
-set links {tile {tile_*} hit {hit_*} surv {surv_* surv?_*} cfg {cfg_*} det {det_*} scan {scan_in* scan_out*}
-  control {rst_n idle merge_drop}}
 set rows [open $tag.rows w]
-foreach context $contexts {
-  set row [list $context $mode $corner $check]
-  set missed [expr {$wns($context) ne "" && $wns($context) < 0}]
-  lappend row [expr {$wns($context) eq "" ? "none" : [format %.1f $wns($context)]}]
-  lappend row [format %.1f $tns($context)] $violations($context)
-  foreach {link patterns} $links {
-    set through {}
-    foreach pattern $patterns {
-      if {$context eq "kfd_top"} {
-        if {$link in {det scan}} {
-          lappend through {*}[get_ports -quiet $pattern]
-        }
-      } else {
-        lappend through {*}[get_pins -quiet $context/$pattern]
-      }
-    }
-    if {![llength $through]} {
-      lappend row -
+set stage3 [open $tag.stage3 w]
+set summary {}
+foreach {check delay} $checks {
+  # worst paths of every group
+  sta::redirect_string_begin
+  report_checks -path_delay $delay -group_path_count 3 -format full_clock_expanded -fields {slew cap input_pin} -digits 1
+  puts $paths [sta::redirect_string_end]
+  set total_wns [sta::worst_slack -$delay]
+  set total_tns [sta::total_negative_slack -$delay]
+  set total_violations [sta::endpoint_violation_count $delay]
+
+  # endpoints of each context
+  foreach context $contexts {
+    set wns($context) ""
+    set tns($context) 0.0
+    set violations($context) 0
+  }
+  set endpoints 0
+  set timed 0
+  foreach pin [sta::endpoints] {
+    incr endpoints
+    set slack [get_property $pin slack_$delay]
+    if {![string is double -strict $slack] || abs($slack) > 1e20} {
       continue
     }
-    sta::redirect_string_begin
-    report_checks -path_delay $delay -through $through -format full_clock_expanded -fields {slew cap input_pin} \
-      -digits 1
-    set text [sta::redirect_string_end]
-    puts $paths "$context $link\n$text"
-    if {[regexp -line {^\s*(-?[0-9.]+)\s+slack} $text -> slack]} {
-      lappend row $slack
-      if {$slack < 0} {
-        set missed 1
+    incr timed
+    set context [lindex [split [get_full_name $pin] /] 0]
+    if {$context ni $contexts} {
+      set context kfd_top
+    }
+    if {$wns($context) eq "" || $slack < $wns($context)} {
+      set wns($context) $slack
+    }
+    if {$slack < 0} {
+      set tns($context) [expr {$tns($context) + $slack}]
+      incr violations($context)
+    }
+  }
+
+  # worst path through each link's pins of each instance; the top's own row takes its det_ and scan ports
+  set links {tile {tile_*} hit {hit_*} surv {surv_* surv?_*} cfg {cfg_*} det {det_*} scan {scan_in* scan_out*}
+    control {rst_n idle merge_drop}}
+  foreach context $contexts {
+    set row [list $context $mode $corner $check]
+    set missed [expr {$wns($context) ne "" && $wns($context) < 0}]
+    lappend row [expr {$wns($context) eq "" ? "none" : [format %.1f $wns($context)]}]
+    lappend row [format %.1f $tns($context)] $violations($context)
+    foreach {link patterns} $links {
+      set through {}
+      foreach pattern $patterns {
+        if {$context eq "kfd_top"} {
+          if {$link in {det scan}} {
+            lappend through {*}[get_ports -quiet $pattern]
+          }
+        } else {
+          lappend through {*}[get_pins -quiet $context/$pattern]
+        }
       }
-    } else {
-      lappend row none
+      if {![llength $through]} {
+        lappend row -
+        continue
+      }
+      sta::redirect_string_begin
+      report_checks -path_delay $delay -through $through -format full_clock_expanded -fields {slew cap input_pin} \
+        -digits 1
+      set text [sta::redirect_string_end]
+      puts $paths "$context $link\n$text"
+      if {[regexp -line {^\s*(-?[0-9.]+)\s+slack} $text -> slack]} {
+        lappend row $slack
+        if {$slack < 0} {
+          set missed 1
+        }
+      } else {
+        lappend row none
+      }
+    }
+    lappend row [expr {$missed ? "MISSED" : "met"}]
+    puts $rows [join $row \t]
+  }
+  # Loop stage 3 of each lane (the probe address logic, kfd_probe_addr) keeps 30 ps of setup slack at the slow corner
+  # in every context, so that the clamp ECO fits there.
+  foreach context [lsearch -all -inline $contexts u_screen*] {
+    foreach lane {0 1} {
+      set nets [get_nets -quiet "$context/g_lane\\\[$lane\\\].u_lane/u_probe*_addr/*"]
+      if {![llength $nets]} {
+        error "no net of $context lane $lane's probe address logic found"
+      }
+      sta::redirect_string_begin
+      report_checks -path_delay $delay -through $nets -format full_clock_expanded -fields {slew cap input_pin} -digits 1
+      set text [sta::redirect_string_end]
+      puts $paths "$context lane $lane stage 3\n$text"
+      if {![regexp -line {^\s*(-?[0-9.]+)\s+slack} $text -> slack]} {
+        error "no path through $context lane $lane's probe address logic"
+      }
+      set floor [expr {$check eq "setup" ? 30.0 : 0.0}]
+      puts $stage3 [join [list $context $lane $mode $corner $check $slack $floor [expr {$slack < $floor ? "MISSED" : "met"}]] \t]
     }
   }
-  lappend row [expr {$missed ? "MISSED" : "met"}]
-  puts $rows [join $row \t]
-}
-# Loop stage 3 of each lane (the probe address logic, kfd_probe_addr) keeps 30 ps of setup slack at the slow corner
-# in every context, so that the clamp ECO fits there.
-set stage3 [open $tag.stage3 w]
-foreach context [lsearch -all -inline $contexts u_screen*] {
-  foreach lane {0 1} {
-    set nets [get_nets -quiet "$context/g_lane\\\[$lane\\\].u_lane/u_probe*_addr/*"]
-    if {![llength $nets]} {
-      error "no net of $context lane $lane's probe address logic found"
-    }
-    sta::redirect_string_begin
-    report_checks -path_delay $delay -through $nets -format full_clock_expanded -fields {slew cap input_pin} -digits 1
-    set text [sta::redirect_string_end]
-    puts $paths "$context lane $lane stage 3\n$text"
-    if {![regexp -line {^\s*(-?[0-9.]+)\s+slack} $text -> slack]} {
-      error "no path through $context lane $lane's probe address logic"
-    }
-    set floor [expr {$check eq "setup" ? 30.0 : 0.0}]
-    puts $stage3 [join [list $context $lane $mode $corner $check $slack $floor [expr {$slack < $floor ? "MISSED" : "met"}]] \t]
-  }
+
+  puts $rows [join [list all $mode $corner $check [format %.1f $total_wns] [format %.1f $total_tns] $total_violations \
+    - - - - - - - [expr {$total_wns < 0 ? "MISSED" : "met"}]] \t]
+  puts $rows "# $check: $timed of $endpoints endpoints timed"
+  lappend summary "$mode $corner $check: WNS [format %.1f $total_wns] ps, TNS [format %.1f $total_tns] ps,\
+      $total_violations violating endpoints, $timed of $endpoints endpoints timed"
 }
 close $stage3
-
-puts $rows [join [list all $mode $corner $check [format %.1f $total_wns] [format %.1f $total_tns] $total_violations \
-  - - - - - - - [expr {$total_wns < 0 ? "MISSED" : "met"}]] \t]
-puts $rows "# $timed of $endpoints endpoints timed"
 close $rows
 close $paths
-puts "$mode $corner $check: WNS [format %.1f $total_wns] ps, TNS [format %.1f $total_tns] ps, $total_violations violating endpoints,\
-  $timed of $endpoints endpoints timed"
+puts [join $summary \n]

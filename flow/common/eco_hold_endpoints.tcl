@@ -21,6 +21,26 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_c
 }
 puts "hold round: [dict size $ends] endpoints miss hold"
 
+# A level with partitions may hold the paths into and out of them to a target of their own
+# (hold_round_pin_target), because a partition's timing model gives less hold there than the flat timing of both
+# netlists finds.
+proc at_partition {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  return [expr {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]}]
+}
+set pin_targets {}
+if {[info exists hold_round_pin_target]} {
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_round_pin_target -group_path_count 10000 \
+                      -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {[at_partition $pin] || [at_partition [get_property $path_end startpoint]]} {
+      dict set pin_targets [get_full_name $pin] 1
+      dict set ends [get_full_name $pin] $pin
+    }
+  }
+}
+puts "hold round: [dict size $pin_targets] endpoints of paths at a partition under their own target"
+
 set added_cells 0
 set mended 0
 set left {}
@@ -40,10 +60,14 @@ foreach {name pin} $ends {
       lassign [$iterm getAvgXY] found x y
     }
   }
+  set target $hold_round_target
+  if {[dict exists $pin_targets $name]} {
+    set target [expr {max($hold_round_target, $hold_round_pin_target)}]
+  }
   set cells 0
   while {1} {
     set hold [get_property $pin slack_min]
-    if {$hold eq "" || $hold eq "INF" || $hold >= $hold_round_target} {
+    if {$hold eq "" || $hold eq "INF" || $hold >= $target} {
       incr mended
       break
     }
@@ -86,7 +110,7 @@ foreach {name pin} $ends {
     break
   }
 }
-puts "hold round: $added_cells delay cells added, $mended endpoints at $hold_round_target ps or more,\
+puts "hold round: $added_cells delay cells added, $mended endpoints at their target or more,\
   [llength $left] left"
 foreach line $left {
   puts "hold round: left $line"

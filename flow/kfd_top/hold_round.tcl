@@ -1,10 +1,11 @@
 # Port registers clocked more than port_move_tolerance from the port registers' mean at SS, on the route's own
-# extraction, move their clock pins to the nearest leaf net whose registers are within that tolerance of the mean,
-# where a tree buffer drives both. The tree stage balances port registers on placement estimates, and only
-# clock gates that are late get a branch of their own: in r23 u_det_port's taken and taken_evicted, on a free-running
-# leaf at the end of a split branch in the south strip, were clocked 71 ps after the mean at sign-off (limit 47 ps).
-set port_move_tolerance 25.0
-set port_move_reach [ord::microns_to_dbu 60.0]
+# extraction, move their clock pins to whichever tree net comes nearest the mean: a leaf net within reach whose
+# registers are within the tolerance, a net above their own leaf buffer, or a new buffer on such a net. The tree stage
+# balances port registers on placement estimates, and only clock gates that are late get a branch of their own: in
+# r23 u_det_port's taken and taken_evicted, on a free-running leaf at the end of a split branch in the south strip,
+# were clocked 71 ps after the mean at sign-off (limit 47 ps).
+set port_move_tolerance 15.0
+set port_move_reach [ord::microns_to_dbu 100.0]
 set_case_analysis 0 [get_ports [ports_matching {scan_en test_mode}]]
 set port_excluded [ports_matching {scan_en test_mode scan_in* scan_out*}]
 foreach clock [all_clocks] {
@@ -56,58 +57,118 @@ foreach inst [$block getInsts] {
   set arrival [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK"] \
     arrival_max_rise]
   if {$arrival ne "" && $arrival ne "INF" && abs($arrival - $port_mean) <= $port_move_tolerance} {
-    dict lappend near_leaves [$net getName] $inst
+    dict lappend near_leaves [$net getName] [list $inst $arrival]
   }
 }
+# The flow's estimate of a moved pin leaves out the new wire: in r23 the move to a net 50 um away read 24 ps after
+# the mean in the flow and 47 ps at sign-off, so each candidate's wire counts at about 0.45 ps/um.
+set port_wire_delay 0.45
+proc nearest_pin_distance {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+proc is_tree_buffer {inst} {
+  return [string match {BUF*} [[$inst getMaster] getName]]
+}
+
 set port_moves 0
+set port_buffers {}
 foreach item $port_registers {
   lassign $item inst arrival
   set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-  if {abs($arrival - $port_mean) <= $port_move_tolerance || $driver eq "NULL" ||
-      ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+  if {abs($arrival - $port_mean) <= $port_move_tolerance || $driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
     continue
   }
   lassign [$inst getLocation] x y
-  set best ""
-  set best_distance $port_move_reach
+
+  # candidates as {offset from the mean, net, whether a new buffer goes on it, distance}
+  set candidates {}
+  set own_net [[[$inst findITerm CLK] getNet] getName]
   dict for {name members} $near_leaves {
-    foreach member $members {
-      lassign [$member getLocation] member_x member_y
-      set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $name
-        set best_distance $distance
-      }
-    }
-  }
-  # with no such leaf within reach, a late register goes onto its own leaf buffer's input net, where that comes
-  # closer to the mean by the buffer's delay
-  if {$best eq ""} {
-    set leaf [$driver getInst]
-    set parent [[$leaf findITerm A] getNet]
-    set parent_driver [$parent getFirstOutput]
-    set leaf_delay [expr {[get_property [get_pins [$leaf getName]/Y] arrival_max_rise] -
-      [get_property [get_pins [$leaf getName]/A] arrival_max_rise]}]
-    if {$parent_driver eq "NULL" || ![string match {BUF*} [[[$parent_driver getInst] getMaster] getName]] ||
-        abs($arrival - $leaf_delay - $port_mean) >= abs($arrival - $port_mean)} {
-      puts [format "hold round: port register %s at %.1f ps (mean %.1f ps) left where it is" [$inst getName] \
-        $arrival $port_mean]
+    if {$name eq $own_net} {
       continue
     }
-    set best [$parent getName]
-    lassign [[$parent_driver getInst] getLocation] parent_x parent_y
-    set best_distance [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
+    set distance ""
+    foreach member $members {
+      lassign [[lindex $member 0] getLocation] member_x member_y
+      set member_distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+      if {$distance eq "" || $member_distance < $distance} {
+        set distance $member_distance
+      }
+    }
+    if {$distance < $port_move_reach} {
+      set leaf_mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+      set offset [expr {$leaf_mean - $port_mean + $port_wire_delay * [ord::dbu_to_microns $distance]}]
+      lappend candidates [list $offset $name 0 $distance]
+    }
+  }
+
+  # up to three tree buffers above the register; a new buffer is taken to be as slow as its own leaf buffer
+  set leaf [$driver getInst]
+  set leaf_delay [expr {[get_property [get_pins [$leaf getName]/Y] arrival_max_rise] -
+    [get_property [get_pins [$leaf getName]/A] arrival_max_rise]}]
+  set buffer $leaf
+  for {set level 0} {$level < 3} {incr level} {
+    set above [[$buffer findITerm A] getNet]
+    if {$above eq "NULL" || [$above getFirstOutput] eq "NULL" || ![is_tree_buffer [[$above getFirstOutput] getInst]]} {
+      break
+    }
+    set above_arrival [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+    set distance [nearest_pin_distance $above $x $y]
+    set wire [expr {$port_wire_delay * [ord::dbu_to_microns $distance]}]
+    lappend candidates [list [expr {$above_arrival + $wire - $port_mean}] [$above getName] 0 $distance]
+    lappend candidates [list [expr {$above_arrival + $wire + $leaf_delay - $port_mean}] [$above getName] 1 $distance]
+    set buffer [[$above getFirstOutput] getInst]
+  }
+
+  set best ""
+  foreach candidate $candidates {
+    if {$best eq "" || abs([lindex $candidate 0]) < abs([lindex $best 0])} {
+      set best $candidate
+    }
+  }
+  if {$best eq "" || abs([lindex $best 0]) >= abs($arrival - $port_mean)} {
+    puts [format "hold round: port register %s at %.1f ps (mean %.1f ps) left where it is" [$inst getName] \
+      $arrival $port_mean]
+    continue
+  }
+  lassign $best offset name new_buffer distance
+  set target [$block findNet $name]
+
+  # registers that take a new buffer on the same net share it
+  if {$new_buffer} {
+    if {![dict exists $port_buffers $name]} {
+      set index [dict size $port_buffers]
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] port_clock_buffer_$index]
+      set net [odb::dbNet_create $block port_clock_net_$index]
+      $net setSigType CLOCK
+      [$cell findITerm A] connect $target
+      [$cell findITerm Y] connect $net
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      dict set port_buffers $name $net
+    }
+    set target [dict get $port_buffers $name]
   }
   set clock_pin [$inst findITerm CLK]
   set old_net [$clock_pin getNet]
   $clock_pin disconnect
-  $clock_pin connect [$block findNet $best]
+  $clock_pin connect $target
   incr port_moves
-  puts [format "hold round: port register %s at %.1f ps (mean %.1f ps) from %s to %s, %.1f um away" [$inst getName] \
-    $arrival $port_mean [$old_net getName] $best [ord::dbu_to_microns $best_distance]]
+  puts [format "hold round: port register %s at %.1f ps (mean %.1f ps) from %s to %s%s, %.1f um away, %.1f ps\
+    from the mean expected" [$inst getName] $arrival $port_mean [$old_net getName] [$target getName] \
+    [expr {$new_buffer ? " (new buffer on $name)" : ""}] [ord::dbu_to_microns $distance] $offset]
 }
 unset_case_analysis [get_ports [ports_matching {scan_en test_mode}]]
-puts "hold round: $port_moves of [llength $port_registers] port registers moved to a leaf near their mean"
+puts "hold round: $port_moves of [llength $port_registers] port registers moved nearer their mean,\
+  [dict size $port_buffers] new tree buffers"
 
 # The top's own edits of the hold round, sourced before its hold cells. The top's ECO stage repairs nothing (see
 # eco.tcl), and in r20 the routed wires of three survivor links left u_refine's surv3_data inputs with up to 384 ps of
@@ -123,3 +184,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10 -skip_buffe
 # than estimated: in r22 u_det_port/g_entry[2].entry[14] was mended to 5 ps on the estimate and read -8.4 ps after
 # the route. The round therefore aims at 15 ps here.
 set hold_round_target 15.0
+
+# Paths into and out of the partitions aim higher, since flat timing of r23 found hold at FF 14 ps short at
+# u_screen0's tile link and u_screen1's configuration inputs where the top with the partitions' timing models met it.
+set hold_round_pin_target 20.0
