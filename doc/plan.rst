@@ -239,42 +239,35 @@ fakeram7_64x256    33.25 x 46.8     1,556.1
 fakeram_256x64     16.72 x 42.0     702.2
 ================== ================ =========
 
-================== ============ ============ ============ ============== ================
-block              macros (um2) cells (um2)  core (um2)   outline (um)   utilization
-================== ============ ============ ============ ============== ================
-kfd_screen         11,539       about 2,600  26,860       170 x 158      52.6%
-kfd_refine         8,730        about 2,300  20,880       90 x 232       52.8%
-================== ============ ============ ============ ============== ================
-
-The cell areas are estimates from the cell counts and are replaced at the first synthesis. The first synthesis gave 34,307 cells for kfd_screen and 35,871 for kfd_refine, and at 53% the outlines became 189.2 x 176.0 um and 110.1 x 280.3 um. The die then grows with them to 512.406 x 406.620 um (1.26:1), the outline frozen with the RTL, and every region of the table below keeps its place and scales with it. The macros are about four fifths of a partition's cell and macro area, so at 53% the logic fills a fifth or less of the area between the macros. The macro pin fields and their hold buffers need that room.
+The cell areas of the plan's first estimate (about 2,600 um2 for kfd_screen and 2,300 um2 for kfd_refine) gave outlines of about 170 x 158 um and 90 x 232 um. The first synthesis gave 34,307 cells for kfd_screen and 35,871 for kfd_refine, and at 53% the outlines are 189.162 x 176.040 um and 110.052 x 280.260 um, frozen with the RTL. The macros are about four fifths of a partition's cell and macro area, so at 53% the logic fills a fifth or less of the area between the macros. The macro pin fields and their hold buffers need that room.
 
 kfd_screen
 ~~~~~~~~~~
 
-A lane's five macros cannot stack in one 158 um column, because two tile copies alone are 168 um tall. The engine therefore has five macro columns. Four of them each hold a tile copy over a leaf memory (84 + 42 = 126 um) and line the two lane channels with their pins facing in. The two node memories stack in a fifth column (2 x 46.8 = 93.6 um) that faces the shared channel, about 40 to 70 um from their lanes' logic. The columns take 4 x 16.72 + 33.25 = 100.1 um of the 170 um width, which leaves about 23 um for each of the three channels. Every link and clock pin is on the east edge.
+A lane's five macros are 298.8 um tall stacked, so the engine has five macro columns. Four of them each hold a tile copy over a leaf memory (84 + 42 = 126 um, y from 25.15 to 151.25 um) and line the two lane channels with their pins facing in. The two node memories stack in a fifth column (2 x 46.8 = 93.6 um) beside lane 0's inner column, facing the shared channel, about 40 to 70 um from their lanes' logic. The columns take 4 x 16.72 + 33.25 = 100.1 um of the 189.16 um width and leave 28.9 to 29.0 um for each of the three channels. Every link and clock pin is on the east edge.
 
 kfd_refine
 ~~~~~~~~~~
 
-Two macro columns stand around one channel. One holds the two window buffer memories and one node memory, the other holds the second node memory and the four leaf memories, each 214.8 um tall in a 232 um outline. The survivor links enter the strip above the columns from both sides. The detection records leave at the foot of the east edge, beside the result port in the south-east strip, and the scan chains at the foot of the west edge, beside the test pins in the south-west strip, so that neither runs along the channels beside the partition.
+Two macro columns stand around one channel 41.4 um wide. The west column holds the two window buffer memories and one node memory, the east column the second node memory and the four leaf memories, each 215.3 um tall from the foot of the 280.26 um outline. The survivor links enter the strip above the columns from both sides. The detection records leave at the foot of the east edge, beside the result port in the south-east strip, and the scan chains at the foot of the west edge, beside the test pins in the south-west strip, so that neither runs along the channels beside the partition.
 
 Die
 ~~~
 
-The die is 454 x 370 um (1.23:1). The centre column is as wide as kfd_refine, and the channels between partitions are 12 um wide and hold only buffers, so the width is 170 + 12 + 90 + 12 + 170 = 454 um. Two engines and a 12 um channel stand on a 42 um south row, so the height is 42 + 158 + 12 + 158 = 370 um.
+The die is 512.406 x 406.620 um (1.26:1). The centre column is as wide as kfd_refine, and the channels between partitions are drawn 11.5 um wide and hold only buffers, so the width is 189.162 + 11.5 + 110.052 + 11.5 + 189.162 um and 1 um to spare, rounded up to the site grid. Two engines and an 11.5 um channel stand on a 42 um south row, so the height is 42 + 176.04 + 11.5 + 176.04 um and 1 um to spare, rounded up to the row grid. The spare micron lets the partitions move onto the routing tracks, which keeps every channel within 12 um.
 
-=========================== ================ ================ ===========
-region                      x (um)           y (um)           orientation
-=========================== ================ ================ ===========
-u_screen0                   0 to 170         212 to 370       R0
-u_screen2                   0 to 170         42 to 200        R0
-u_screen1                   284 to 454       212 to 370       MY
-u_screen3                   284 to 454       42 to 200        MY
-u_refine                    182 to 272       0 to 232         R0
-top region                  182 to 272       244 to 370
-south-west strip            0 to 170         0 to 42
-south-east strip            284 to 454       0 to 42
-=========================== ================ ================ ===========
+=========================== ================== ================== ===========
+region                      x (um)             y (um)             orientation
+=========================== ================== ================== ===========
+u_screen0                   0 to 189.16        229.54 to 405.58   R0
+u_screen2                   0 to 189.16        42.00 to 218.04    R0
+u_screen1                   322.21 to 511.38   229.54 to 405.58   MY
+u_screen3                   322.21 to 511.38   42.00 to 218.04    MY
+u_refine                    200.66 to 310.71   0 to 280.26        R0
+top region                  200.66 to 310.71   291.76 to 406.62
+south-west strip            0 to 189.16        0 to 42.00
+south-east strip            322.21 to 512.41   0 to 42.00
+=========================== ================== ================== ===========
 
 With the east pair mirrored, every engine's link and clock pins face the centre column. The top region holds the staging buffer, fetch, dealer and registers under the AXI pins, which stay within its 90 um of the north edge. ``kfd_det_port`` sits in the south-east strip beside the ``det_`` pins on the east edge. The DETECTIONS and EVICTIONS counters stand in the top region beside the registers, and the result port sends them one pulse a record, registered at both ends, so that only two wires cross the die. The reset and test logic sits in the south-west strip, beside its pins on the south edge under the south-west engine.
 
@@ -355,17 +348,18 @@ Clock trees
 
 Each level builds its own tree with OpenROAD's tree builder, from LVT buffers (BUFx8 to BUFx16f) in leaves of up to
 24 registers within 40 um, with the clock wires estimated on M5 (19 ohm/um) rather than at the platform's 51 ohm/um.
-Clock gates stay in the tree and each gets a subtree for its registers. Each gate is first moved to the middle of its
-registers, because a gate left where placement put it drove a line of link registers along the partition edge
-through a chain of buffers, with arrivals spread over 260 ps. The SRAM clock pins are taken off the net before the
+Each clock gate is copied once for every group of its registers (up to 24 within 40 um), and each copy stands in the
+middle of its group and drives it directly, so that a gated register is one gate below the tree as a free-running
+register is one leaf buffer below it. A gate left as one cell for each enable got a subtree of its own, and the
+builder balanced the free-running registers against the deepest of them with about 66 delay buffers at the root. The SRAM clock pins are taken off the net before the
 tree is built, because the builder otherwise puts them on a tree of their own that reached them about 150 ps before
 the registers. Each then gets a leaf buffer of its own, fed from the net that feeds the nearest register leaf on the
 same ungated net, so that it is clocked with those registers and its long clock wire stays off their leaf.
 
-The tree builder balances the registers against the clock gates' subtrees with a chain of delay buffers at the
-root, and the mean insertion delay is about 480 to 500 ps at SS in both partitions. An output register at that mean
-leaves its link output about 160 ps at SS for clock-to-output and the path to the pin, less than SDFHx1, an inverter
-and the port buffer take. The registers behind every output except the scan outputs are therefore clocked about
+The mean insertion delay at SS is about 300 ps in both partitions (the measured figures are in the integration
+notes, section Insertion delay). With 5% derate on each end, an output register at that mean leaves its link output
+about 175 ps at SS for clock-to-output and the path to the pin, about what SDFHx1 (120 ps from clock to output at
+SS), an inverter and the port buffer take. The registers behind every output except the scan outputs are therefore clocked about
 60 ps before the mean: each of their leaves gets a leaf buffer of its own on the higher tree net, within 80 um, whose
 arrival comes closest to that target, and registers behind a clock gate move with the gate, whose clock pin goes
 onto such a net. They stay balanced among themselves within the port skew limit. Input registers stay where the tree
