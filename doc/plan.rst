@@ -254,19 +254,19 @@ Two macro columns stand around one channel 41.4 um wide. The west column holds t
 Die
 ~~~
 
-The die is 512.406 x 406.620 um (1.26:1). The centre column is as wide as kfd_refine, and the channels between partitions are drawn 11.5 um wide and hold only buffers, so the width is 189.162 + 11.5 + 110.052 + 11.5 + 189.162 um and 1 um to spare, rounded up to the site grid. Two engines and an 11.5 um channel stand on a 42 um south row, so the height is 42 + 176.04 + 11.5 + 176.04 um and 1 um to spare, rounded up to the row grid. The spare micron lets the partitions move onto the routing tracks, which keeps every channel within 12 um.
+The die is 512.406 x 406.620 um (1.26:1). The centre column is as wide as kfd_refine, and the channels between partitions are drawn 11.5 um wide and hold only buffers, so the width is 189.162 + 11.5 + 110.052 + 11.5 + 189.162 um and 1 um to spare, rounded up to the site grid. Two engines and an 11.5 um channel stand on a 42 um south row, so the height is 42 + 176.04 + 11.5 + 176.04 um and 1 um to spare, rounded up to the row grid. The spare micron lets the partitions move onto the routing tracks, and the channels come out 11.47 to 11.54 um wide. The positions below are those of the built floorplan.
 
 =========================== ================== ================== ===========
 region                      x (um)             y (um)             orientation
 =========================== ================== ================== ===========
-u_screen0                   0 to 189.16        229.54 to 405.58   R0
-u_screen2                   0 to 189.16        42.00 to 218.04    R0
-u_screen1                   322.21 to 511.38   229.54 to 405.58   MY
-u_screen3                   322.21 to 511.38   42.00 to 218.04    MY
-u_refine                    200.66 to 310.71   0 to 280.26        R0
-top region                  200.66 to 310.71   291.76 to 406.62
-south-west strip            0 to 189.16        0 to 42.00
-south-east strip            322.21 to 512.41   0 to 42.00
+u_screen0                   0 to 189.16        229.63 to 405.67   R0
+u_screen2                   0 to 189.16        42.05 to 218.09    R0
+u_screen1                   322.21 to 511.38   229.63 to 405.67   MY
+u_screen3                   322.21 to 511.38   42.05 to 218.09    MY
+u_refine                    200.69 to 310.74   0 to 280.26        R0
+top region                  200.69 to 310.74   291.76 to 406.62
+south-west strip            0 to 189.16        0 to 42.05
+south-east strip            322.21 to 512.41   0 to 42.05
 =========================== ================== ================== ===========
 
 With the east pair mirrored, every engine's link and clock pins face the centre column. The top region holds the staging buffer, fetch, dealer and registers under the AXI pins, which stay within its 90 um of the north edge. ``kfd_det_port`` sits in the south-east strip beside the ``det_`` pins on the east edge. The DETECTIONS and EVICTIONS counters stand in the top region beside the registers, and the result port sends them one pulse a record, registered at both ends, so that only two wires cross the die. The reset and test logic sits in the south-west strip, beside its pins on the south edge under the south-west engine.
