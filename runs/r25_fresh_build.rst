@@ -1,0 +1,80 @@
+Every level built again from the committed files
+================================================
+
+The build folder of the earlier runs was gone, so every level was built from its RTL by ``make`` at the commits
+named below, each partition on its own thread count (kfd_screen and the top 8, kfd_refine 6), two levels side by
+side. The RTL is unchanged since the freeze. The flow changed only at the top (the hold round's port registers and
+partition pins, below) and in two places that leave the partitions' databases as they were: a hook before and after
+the detailed route, and a pin target in the hold round that only the top sets. Sign-off ran with ``--record`` on
+each database.
+
+Partitions
+----------
+
+kfd_screen came out as in r21_hold_round, with the same sign-off figures, and the clamp ECO's list of changed
+instances was written again with the same content. The clamp ECO's setup reads +9.5 ps against +8.4 ps in r21, and
+its ECO route touched 402 nets against 631.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off
+     - setup / hold (ps)
+     - port skew at SS (ps)
+     - IR, VDD / VSS
+   * - kfd_screen
+     - PASS, 28 passed
+     - +9.3 / +6.0
+     - 27.0
+     - 0.57% / 0.44%
+   * - kfd_screen, clamp ECO
+     - PASS, 29 passed
+     - +9.5 / +6.4
+     - 26.9
+     - 0.57% / 0.45%
+   * - kfd_refine
+     - FAIL, 26 passed (slack, clocks)
+     - -14.5 / -0.58
+     - 46.9
+     - 0.42% / 0.40%
+
+kfd_refine does not reproduce r23. Its r23 database had come through routes of earlier commits, and this build
+from the RTL gives other placements and routes: detailed route 3,588 s, ECO route 2,027 s, hold round route
+2,110 s, each with no violation left. Its hold round found no output register under its 10 ps setup margin, while
+sign-off finds 14 of the 136 det_data outputs short::
+
+    fail output_setup/func/SS: -0.014519 ns (at least 0), det_data[74]$_DFF_P_/QN to det_data[74]; 14 of 136 endpoints miss
+    fail hold/func/FF: -0.00058 ns (at least 0), u_merge.u_divider.busy$_SDFFE_PN0P_/QN to u_merge.g_entry[11].value[180]$_DFF_P_/SI; 3 of 29310 endpoints miss
+    fail slew/func/TT 70.74 ps (at most 60), det_data[74]$_DFF_P_/CLK; 18 of 13281 pins over
+
+The det_data registers stand behind one clock gate, u_det_gate (ICGx5, 15 loads), and the flow's sizing has made
+them SDFHx4. At SS that gate's output has 86 ps of slew and clocks det_data[74] at 375.9 ps, 25 ps after the
+register that the output delays refer to, and the path then runs through two placement buffers in series
+(place4276, place1974) before the port buffer. The late, slow gate is the cause of both the slew and most of the
+setup miss; the fix belongs in the tree stage (the gate onto an earlier net, or split) and needs kfd_refine built
+again from its tree stage, and the top after it. The hold misses are 0.58 ps or less on three scan inputs in the
+merge table.
+
+Top
+---
+
+The top was built from its floorplan on kfd_refine's views of this build. Global route: setup -10.9 ps, hold
+-14.1 ps.
+
+A first detailed route had strips 0.1 um wide on M3 and M5 beside the east and west edges of every block (28 strips,
+the two staging SRAMs included), against the markers that r20 to r23 left where M6 wire ends meet a partition's
+edge. It stayed at 45 violations from its 5th to its 8th pass (24 shorts on M3 to M6, 9 end-of-line keep-outs on M6)
+and was stopped; the strips were taken out (57711ca). The route without them went 7,861, 1,255, 947, 87, 26, 22,
+then down to 5.
+
+The ECO stage copies the routed database, and the hold round, finish and sign-off follow; their figures are added
+here once they exist.
+
+Not run or not finished
+-----------------------
+
+- The merge capacity (r24_merge_capacity) needs no layout here: the RTL is unchanged.
+- A trial of flat timing on the placed databases (``scripts/flat_timing.sh --placed``) stopped before timing on 15
+  unannotated nets of the placed top (its scan_out wire buffers), so the placed mode is not a working trial path at
+  this commit.

@@ -4,7 +4,7 @@ Kirkenes-FD is the face detection and landmark alignment subsystem of the camera
 
 ![kfd_top after routing](runs/kfd_top_route.png)
 
-The design is not signed off as a whole: kfd_screen and the clamp ECO's kfd_screen say SIGNOFF PASS (runs/r21_hold_round), kfd_refine says SIGNOFF PASS (runs/r23_leaf_balance, database of fc0e341), and the top says SIGNOFF FAIL on the r23 database (2f8fef0): port skew 47.4 ps at SS against 47.15 ps on 2 of 298 port registers, and 4 router markers at partition edges (listed). Its setup, hold, electrical, IR, DRC and LVS checks pass. Flat timing misses hold at FF by up to 13.9 ps on 35 endpoints. The RTL, its testbench (100% of lines, 99.8% of branches, mutants passed at every level), the constraints and the Tcl flow from synthesis to GDS are in place. The results, and what is still open, are listed below; figures in the table that name r20 to r22 are older than r23.
+The design is not signed off as a whole. Every level was built again from the RTL in run r25_fresh_build: kfd_screen and the clamp ECO's kfd_screen say SIGNOFF PASS, kfd_refine says SIGNOFF FAIL (output setup -14.5 ps on 14 det_data outputs, hold -0.58 ps on 3 endpoints, clock-pin slew 70.7 ps on the det_data registers), and the top is built on those views with its sign-off still to come. The merge table is shared by the tiles in flight, so a job whose tiles open more than 16 clusters at once can lose or split faces (doc/design_review.rst, D1, no fix within the outline and cell limit). The RTL, its testbench (100% of lines, 99.8% of branches, mutants passed at every level), the constraints and the Tcl flow from synthesis to GDS are in place. The results, and what is still open, are listed below.
 
 ## Targets and results
 
@@ -20,13 +20,13 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 | channels between partitions | at most 12 um | 11.47 to 11.54 um | r07_integration_round, 457faab |
 | keep-out | 40 x 40 um at the south-west corner, no cells or metal | empty, power included | r07_integration_round, 457faab |
 | placed setup at SS, ideal clocks | within 47 ps of the period | kfd_screen -9.2 ps, kfd_refine -11.1 ps; kfd_top -9.2 ps in round o, and -370 ps in the rebuilt top, all on the east engines' scan inputs, which now cross above u_refine | r08_placement_closure, 137d3fd (partitions) and 0cd493e (top); r11_top_route, 300026e |
-| setup at SS after routing, extracted | no negative slack | sign-off runs: kfd_screen met at every corner, +9.3 ps (r21, SIGNOFF PASS), and the clamp ECO's kfd_screen +8.4 ps (r21, SIGNOFF PASS); kfd_refine +10.4 ps inside and -24 ps on one det_data output, det_data[58] (r22, sized rounds; -37.1 ps in r21); kfd_top -235.1 ps in its r20 sign-off; its r22 build on kfd_refine's r21 views, not signed off, reads -4.0 ps in the flow after its hold round (r21: -38.3 ps); flat, all four contexts (r20 top and kfd_refine with the r21 kfd_screen): engines met (+15.7 to +19.6 ps), u_refine -36.3 ps, top -235.1 ps | r21_hold_round: kfd_screen a86cf34, clamp ECO 68742b8; r22_sizing_rounds: kfd_refine bec0c5d, top 3494b39 (flow only); r20_budget_split, 1146f37 |
-| hold at SS, TT and FF | no negative slack | kfd_screen met, +6.0 ps at FF (r21; -3.9 ps in r20), clamp ECO +6.4 ps; kfd_refine met, +0.18 ps at FF (r22; -0.14 ps in r21); kfd_top -13.0 ps at SS in its r20 sign-off, -8.4 ps at FF in the r22 flow after its hold round (u_det_port's det_data registers into its entries' scan inputs); flat at FF (r20 top and kfd_refine, r21 kfd_screen): -14.1 ps at u_screen0's tile link, -6.7 ps at u_screen1, -7.8 ps at the top, -5.8 ps in u_refine | r21_hold_round: a86cf34, 68742b8; r22_sizing_rounds: bec0c5d, 3494b39 (flow only) |
-| clock insertion delay | partitions reached early by their own insertion delay; aimed at 350 ps or less in a partition | sign-off mean arrival: kfd_screen 285.3 ps at SS, 219.6 at TT, 185.6 at FF, port registers within 27.0 / 24.9 / 24.9 ps (limit 47), clock-pin slew 51.5 ps at TT (r21); kfd_refine 318.0 ps at SS, port registers within 40.6 / 33.4 / 29.0 ps, clock-pin slew 45.6 ps (r22); kfd_top's port registers spread 135.1 / 119.7 / 110.0 ps in its r20 sign-off; since r22 its tree stage balances them at the mean of all of clk's registers, 468.3 to 498.9 ps at SS against 481.8 ps on its own placement estimate, not yet measured by sign-off | r21_hold_round: a86cf34; r22_sizing_rounds: bec0c5d, 3df42b7; r20_budget_split, 1146f37 |
-| routing | no overflow, no DRC | no global-route overflow at any level; router markers left: kfd_screen 0 (also after the clamp ECO), kfd_refine 0 (r22, its sized rounds routed in 1,478 s and 1,642 s), kfd_top 2 in its r20 sign-off and 3 in its r22 build, all where top wires meet a partition's east edge; routing blockages along those edges, tried in r22, made 11 and are not kept | r21_hold_round; r22_sizing_rounds, bec0c5d, 3494b39; r20_budget_split |
+| setup at SS after routing, extracted | no negative slack | sign-off runs: kfd_screen +9.3 ps and the clamp ECO's kfd_screen +9.5 ps (both SIGNOFF PASS); kfd_refine -14.5 ps on 14 of its 136 det_data outputs (+11.7 ps inside); kfd_top not yet signed off on this build | r25_fresh_build: kfd_screen and clamp ECO 893e627, kfd_refine d74c2db; kfd_top r23_leaf_balance (+11.0 ps on the flow, 2f8fef0) until then |
+| hold at SS, TT and FF | no negative slack | kfd_screen +6.0 ps at FF (+27.8 at SS), clamp ECO +6.4 ps; kfd_refine -0.58 ps at FF on 3 scan inputs of the merge table (+10.0 ps at SS); kfd_top not yet signed off on this build; flat timing, every context: not yet run on this build (r23: -13.9 ps at FF on 35 endpoints) | r25_fresh_build |
+| clock insertion delay | partitions reached early by their own insertion delay; aimed at 350 ps or less in a partition | sign-off mean arrival at the port registers: kfd_screen 285.3 ps at SS, 219.6 at TT, 185.6 at FF, port skew 27.0 ps (limit 47.15), clock-pin slew 51.5 ps at TT; kfd_refine 324.4 / 250.2 / 211.0 ps, port skew 46.9 ps, clock-pin slew 70.7 ps at TT on the det_data registers (limit 60, 18 pins over); kfd_top not yet signed off on this build (all in doc/integration.rst, Insertion delay) | r25_fresh_build |
+| routing | no overflow, no DRC | no global-route overflow at any level; router markers left: kfd_screen 0 (also after the clamp ECO), kfd_refine 0; kfd_top 3 after its detailed route (M6 at u_screen2's east edge); M3 and M5 strips beside the partitions' edges made 45 and were taken out | r25_fresh_build |
 | SLVT share | at most 32% of cells per block | 0% in synthesis and repair (RVT and LVT only) | r07_integration_round, 457faab |
-| static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | kfd_screen 0.57% (VDD) and 0.44% (VSS) at 86.9 mW (r21; the clamp ECO 0.57% / 0.45%); kfd_refine 0.41% and 0.40% at 71.9 mW (r22); kfd_top 0.88% (VDD) and 1.18% (VSS) with each partition copy at its own run's power, fed by bumps on 16 um pads over its M9 straps (r20) | r21_hold_round: a86cf34, 68742b8; r22_sizing_rounds, bec0c5d; r20_budget_split, 1146f37 |
-| DRC, LVS | clean | kfd_screen and the clamp ECO's kfd_screen pass both (r21), kfd_refine (r22); kfd_top passes both (DRC in 427 of 2,132 windows, r20) | r21_hold_round: a86cf34, 68742b8; r22_sizing_rounds, bec0c5d; r20_budget_split, 1146f37 |
+| static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | kfd_screen 0.57% (VDD) and 0.44% (VSS) at 86.9 mW, the clamp ECO 0.57% / 0.45%; kfd_refine 0.42% / 0.40% at 71.9 mW; kfd_top not yet measured on this build (r23: 0.99% / 1.02%) | r25_fresh_build |
+| DRC, LVS | clean | kfd_screen, the clamp ECO's kfd_screen and kfd_refine pass both; kfd_top not yet checked on this build (r23: both pass) | r25_fresh_build |
 | testbench | twelve self-checking runs | all pass; run time summed 38.7 to 47.2 s under the sign-off command at a load of 15 to 17, over the 40 s aimed at (the bench check itself 98 to 116 s, was 187 to 195 s) | r16_bench_time, c96af83 |
 | coverage | 90% of lines and branches | kfd_top 100% and 99.8%, kfd_screen 100% and 99.4%, kfd_refine 100% and 100% | signoff run s8, 1f6ec31 |
 | mutants | 26 of 30 and 14 of 20 caught | kfd_top 30 and 20, kfd_screen 26 and 20, kfd_refine 28 and 16 | signoff run s8, 1f6ec31 |
@@ -45,8 +45,9 @@ The RTL is frozen from commit f9ccf0c on. Later RTL changes need a reason from a
 
 - Every level goes from detailed routing through an ECO stage and a hold round to finish (runs/r17_eco_stage, runs/r21_hold_round): the ECO stage repairs design, setup and hold on the extracted routed database, and the hold round then puts delay cells only at the endpoints that still miss hold on that route's own extraction, after a level's own edits of the round (`flow/LEVEL/hold_round.tcl`).
 - kfd_screen says SIGNOFF PASS (runs/r21_hold_round, database of 1eef80a, record a86cf34). The clamp ECO on it says SIGNOFF PASS with pins, pin order, outline and placement unchanged (database of 3943127, record 68742b8): 304 cells added, 225 removed, 631 nets routed again. Loop stage 3 keeps 24.4 ps in lane 0 of the frozen design (under the 30 ps of the ECO provision) and 50.9 ps or more after the clamp, in every context.
-- kfd_refine (r23): SIGNOFF PASS, 28 passed (recorded in 401cc11 on fc0e341). Output setup +6.5 ps at SS, setup inside +10.4 ps, hold +0.18 ps at FF, port registers within 40.6 / 33.4 / 29.0 ps, IR 0.41% / 0.40%, 0 router markers. The hold round gives an output register that sizing leaves under the setup margin the strongest scan flop (det_data[58], -24 ps in r22).
-- Top (r23, database of 2f8fef0): SIGNOFF FAIL, 27 passed. Setup +11.0 ps at SS, hold +0.12 ps at FF, electrical passes, IR 0.99% (VDD) and 1.02% (VSS), DRC, LVS and levels pass. Open: port skew (u_det_port's taken and taken_evicted 47.4 / 51.6 / 52.7 ps from the mean at SS / TT / FF, limit 47.15 ps; 71 ps before the hold round moved them), 4 router markers where M6 wire ends meet the blockage of u_screen2 and u_refine (a probe with M3 and M5 blockages beside the edges is the next attempt), and flat hold at FF (-13.9 ps, 35 endpoints). The top on the clamp ECO's views (`make eco-top`, `signoff/kfd_top_eco.toml`) says SIGNOFF FAIL on the same two checks; `make handoff` builds. The tree stage moves the late tail of clk's leaves onto the parent of a neighbour near the mean (runs/r23_leaf_balance).
+- kfd_refine (r25): SIGNOFF FAIL, 26 passed. The det_data registers stand behind one clock gate (u_det_gate, ICGx5, 15 SDFHx4 loads), which clocks them 25 ps after the output delays' reference at SS with 86 ps of slew; 14 outputs miss setup by up to 14.5 ps and 18 clock pins exceed the 60 ps slew limit at TT. Hold misses by 0.58 ps on three scan inputs of the merge table. The fix belongs in the tree stage, and kfd_refine and then the top must be built again from there. Its r23 database (SIGNOFF PASS) had come through routes of earlier commits and is not reproduced by a build from the RTL.
+- Top (r25): built on kfd_refine's r25 views; the detailed route left 3 markers at u_screen2's east edge (M6). The hold round now moves port registers far from the port registers' mean to the tree net nearest it, a new buffer on a net above their leaf included, and holds paths at partition pins to 20 ps (the flat hold misses of r23). Its sign-off, the top on the clamp ECO's views and flat timing (now with hold at SS as well as FF) are still to run on this build.
+- Merge capacity (doc/design_review.rst, D1; runs/r24_merge_capacity): keeping eight clusters for each of the eight tiles in flight needs 64 entries; 32 entries already synthesize to 48,968 cells against kfd_refine's limit of 38,000. No testbench case runs such a job.
 - Link ports. The partitions' link inputs keep 30% of the period and the outputs 25% (70% and 75% outside); the survivor link's hold share is 40 ps at its output end, the other links' 20 ps at each end (doc/plan.rst, Links between partitions). Flat timing of r20 shows every link with at least 68 ps of setup, and hold at FF missing at u_screen0's tile link (-14.1 ps) and at a few configuration and tile inputs by up to 8.8 ps.
 - The bench check builds in half the time (runs/r16_bench_time), but its runs still sum to 39 to 47 s under load, over the 40 s aimed at; what remains would need a case to check less.
 
