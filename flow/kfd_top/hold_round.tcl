@@ -3,8 +3,10 @@
 # registers are within the tolerance, a net above their own leaf buffer, or a new buffer on such a net. The tree stage
 # balances port registers on placement estimates, and only clock gates that are late get a branch of their own: in
 # r23 u_det_port's taken and taken_evicted, on a free-running leaf at the end of a split branch in the south strip,
-# were clocked 71 ps after the mean at sign-off (limit 47 ps).
-set port_move_tolerance 15.0
+# were clocked 71 ps after the mean at sign-off (limit 47 ps). Every candidate stays within reach: with a tolerance of
+# 15 ps and no reach on the nets above, r25's round moved 143 of 302 port registers, one of them onto a new buffer on
+# a trunk net 298 um away.
+set port_move_tolerance 25.0
 set port_move_reach [ord::microns_to_dbu 100.0]
 set_case_analysis 0 [get_ports [ports_matching {scan_en test_mode}]]
 set port_excluded [ports_matching {scan_en test_mode scan_in* scan_out*}]
@@ -122,6 +124,9 @@ foreach item $port_registers {
     }
     set above_arrival [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
     set distance [nearest_pin_distance $above $x $y]
+    if {$distance >= $port_move_reach} {
+      break
+    }
     set wire [expr {$port_wire_delay * [ord::dbu_to_microns $distance]}]
     lappend candidates [list [expr {$above_arrival + $wire - $port_mean}] [$above getName] 0 $distance]
     lappend candidates [list [expr {$above_arrival + $wire + $leaf_delay - $port_mean}] [$above getName] 1 $distance]
