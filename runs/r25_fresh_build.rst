@@ -68,8 +68,38 @@ edge. It stayed at 45 violations from its 5th to its 8th pass (24 shorts on M3 t
 and was stopped; the strips were taken out (57711ca). The route without them went 7,861, 1,255, 947, 87, 26, 22,
 then down to 5.
 
-The ECO stage copies the routed database, and the hold round, finish and sign-off follow; their figures are added
-here once they exist.
+The route left 3 markers on 2 nets at u_screen2's east edge (2,812 s). The ECO stage copies the routed database.
+
+The first hold round, with port registers moved once more than 15 ps from their mean and no reach on the tree nets
+above their leaves, moved 143 of 302 port registers, u_det_port's det_valid onto a new buffer on a trunk net 298 um
+away, and was stopped before its route. With 25 ps and every candidate within 100 um (97e528a) it moved 62 of 302
+(41 onto nets above their leaves, 3 new buffers), and the pin target of 20 ps put 283 delay cells on 241 paths at
+partition pins. Its route took 1,991 s and left 1 marker (net529 at u_screen2's east edge, M6 short). The flow then
+read +17.9 ps of setup and -2.1 ps of hold on its estimate.
+
+Sign-off of the top (SIGNOFF FAIL)::
+
+    fail slew/func/SS: 3 pins over; worst u_det_port/det_data[93]$_DFF_P_/SI 0.3326 ns (at most 0.32)
+    fail hold/func/FF: -0.005435 ns, u_core_reset.reset_copy[2]$_DFF_P_/QN to u_fetch.m_axi_rready$_SDFF_PN0_/D; 4 of 9963 endpoints miss
+    fail hold/shift/FF: -0.004492 ns, u_det_port/det_data[38]$_DFF_P_/QN to u_det_port/g_entry[2].entry[22]$_DFF_P_/SI; 3 of 9954 endpoints miss
+    fail port_skew/func/SS/clk: 0.072858 ns (at most 0.04715), u_fetch.address[12]$_DFF_P_/CLK at 0.4499, mean 0.3771; 112 of 298 port registers over
+    fail port_skew/func/TT/clk: 0.054746 ns, u_det_port/taken_evicted$_SDFF_PN0_/CLK at 0.351, mean 0.2962; 18 of 298 port registers over
+    fail port_skew/func/FF/clk: 0.052329 ns, u_det_port/taken_evicted$_SDFF_PN0_/CLK at 0.3039, mean 0.2516; 2 of 298 port registers over
+
+The port registers' spread is worse than r23's (2 of 298 over at SS). The flow's own extraction put their mean at
+440.2 ps at SS, sign-off at 377.1 ps, and u_fetch.address[12], which the round did not move, reads 72.9 ps after
+sign-off's mean. The moves put registers from up to 40 um away onto port balance nets, which makes those nets'
+own registers later, and the flow's estimate of each move counts only the moved register. The round's moves at
+their present rule therefore do not serve: the next round should judge the port registers on sign-off's arrivals
+or leave them, and the gap of about 60 ps between the flow's and sign-off's arrivals at the top needs its own
+diagnosis. taken and taken_evicted sat 22.7 ps after the flow's mean and were moved onto clock_split_net_7 beside
+them, and still read 54.7 ps after the mean at TT.
+
+Flat timing (``make flat-timing``, ``runs/r25_flat_timing.txt``), now with hold at SS: setup met (+10.9 ps, u_screen2);
+hold at SS met in every context (+1.7 ps worst, at the top); hold at FF -9.6 ps worst on 40 endpoints (u_screen2's
+configuration inputs -9.6 ps, the tile links of u_screen0 to u_screen2 -3.1 to -5.8 ps, the top -5.4 ps), against
+-13.9 ps on 35 in r23, with the pin target's delay cells in place. Loop stage 3 of lane 0 keeps 24.4 ps at SS in all
+four contexts (under the plan's 30 ps), as in r23.
 
 Not run or not finished
 -----------------------
