@@ -99,7 +99,7 @@ Flat timing (``make flat-timing``, ``runs/r25_flat_timing.txt``), now with hold 
 hold at SS met in every context (+1.7 ps worst, at the top); hold at FF -9.6 ps worst on 40 endpoints (u_screen2's
 configuration inputs -9.6 ps, the tile links of u_screen0 to u_screen2 -3.1 to -5.8 ps, the top -5.4 ps), against
 -13.9 ps on 35 in r23, with the pin target's delay cells in place. Loop stage 3 of lane 0 keeps 24.4 ps at SS in all
-four contexts (under the plan's 30 ps), as in r23.
+four contexts (under the plan's 30 ps), as in r23, and 45.8 ps or more with the clamp ECO's kfd_screen (``runs/r25_flat_timing_eco.txt``: hold at FF -9.5 ps on 37).
 
 Not run or not finished
 -----------------------

@@ -4,7 +4,7 @@ Kirkenes-FD is the face detection and landmark alignment subsystem of the camera
 
 ![kfd_top after routing](runs/kfd_top_route.png)
 
-The design is not signed off as a whole. Every level was built again from the RTL in run r25_fresh_build: kfd_screen and the clamp ECO's kfd_screen say SIGNOFF PASS, kfd_refine says SIGNOFF FAIL (output setup -14.5 ps on 14 det_data outputs, hold -0.58 ps on 3 endpoints, clock-pin slew 70.7 ps on the det_data registers), and the top is built on those views with its sign-off still to come. The merge table is shared by the tiles in flight, so a job whose tiles open more than 16 clusters at once can lose or split faces (doc/design_review.rst, D1, no fix within the outline and cell limit). The RTL, its testbench (100% of lines, 99.8% of branches, mutants passed at every level), the constraints and the Tcl flow from synthesis to GDS are in place. The results, and what is still open, are listed below.
+The design is not signed off as a whole. Every level was built again from the RTL in run r25_fresh_build: kfd_screen and the clamp ECO's kfd_screen say SIGNOFF PASS, kfd_refine says SIGNOFF FAIL (output setup -14.5 ps on 14 det_data outputs, hold -0.58 ps on 3 endpoints, clock-pin slew 70.7 ps on the det_data registers), and the top, built on those views, says SIGNOFF FAIL (port skew, hold at FF by 5.4 ps, slew on 3 pins, 1 router marker). The merge table is shared by the tiles in flight, so a job whose tiles open more than 16 clusters at once can lose or split faces (doc/design_review.rst, D1, no fix within the outline and cell limit). The RTL, its testbench (100% of lines, 99.8% of branches, mutants passed at every level), the constraints and the Tcl flow from synthesis to GDS are in place. The results, and what is still open, are listed below.
 
 ## Targets and results
 
@@ -20,10 +20,10 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 | channels between partitions | at most 12 um | 11.47 to 11.54 um | r07_integration_round, 457faab |
 | keep-out | 40 x 40 um at the south-west corner, no cells or metal | empty, power included | r07_integration_round, 457faab |
 | placed setup at SS, ideal clocks | within 47 ps of the period | kfd_screen -9.2 ps, kfd_refine -11.1 ps; kfd_top -9.2 ps in round o, and -370 ps in the rebuilt top, all on the east engines' scan inputs, which now cross above u_refine | r08_placement_closure, 137d3fd (partitions) and 0cd493e (top); r11_top_route, 300026e |
-| setup at SS after routing, extracted | no negative slack | sign-off runs: kfd_screen +9.3 ps and the clamp ECO's kfd_screen +9.5 ps (both SIGNOFF PASS); kfd_refine -14.5 ps on 14 of its 136 det_data outputs (+11.7 ps inside); kfd_top not yet signed off on this build | r25_fresh_build: kfd_screen and clamp ECO 893e627, kfd_refine d74c2db; kfd_top r23_leaf_balance (+11.0 ps on the flow, 2f8fef0) until then |
-| hold at SS, TT and FF | no negative slack | kfd_screen +6.0 ps at FF (+27.8 at SS), clamp ECO +6.4 ps; kfd_refine -0.58 ps at FF on 3 scan inputs of the merge table (+10.0 ps at SS); kfd_top not yet signed off on this build; flat timing, every context: not yet run on this build (r23: -13.9 ps at FF on 35 endpoints) | r25_fresh_build |
-| clock insertion delay | partitions reached early by their own insertion delay; aimed at 350 ps or less in a partition | sign-off mean arrival at the port registers: kfd_screen 285.3 ps at SS, 219.6 at TT, 185.6 at FF, port skew 27.0 ps (limit 47.15), clock-pin slew 51.5 ps at TT; kfd_refine 324.4 / 250.2 / 211.0 ps, port skew 46.9 ps, clock-pin slew 70.7 ps at TT on the det_data registers (limit 60, 18 pins over); kfd_top not yet signed off on this build (all in doc/integration.rst, Insertion delay) | r25_fresh_build |
-| routing | no overflow, no DRC | no global-route overflow at any level; router markers left: kfd_screen 0 (also after the clamp ECO), kfd_refine 0; kfd_top 3 after its detailed route (M6 at u_screen2's east edge); M3 and M5 strips beside the partitions' edges made 45 and were taken out | r25_fresh_build |
+| setup at SS after routing, extracted | no negative slack | sign-off runs: kfd_screen +9.3 ps and the clamp ECO's kfd_screen +9.5 ps (both SIGNOFF PASS); kfd_refine -14.5 ps on 14 of its 136 det_data outputs (+11.7 ps inside); kfd_top met at every corner (SIGNOFF FAIL on other checks); flat, all four contexts: +10.9 ps (+11.6 ps with the clamp ECO's kfd_screen) | r25_fresh_build: kfd_screen and clamp ECO 893e627, kfd_refine d74c2db, kfd_top and flat timing bc7ef37 |
+| hold at SS, TT and FF | no negative slack | kfd_screen +6.0 ps at FF (+27.8 at SS), clamp ECO +6.4 ps; kfd_refine -0.58 ps at FF on 3 scan inputs of the merge table (+10.0 ps at SS); kfd_top -5.4 ps at FF on 4 endpoints (u_core_reset's copy into u_fetch.m_axi_rready) and -4.5 ps in shift; flat timing, every context: met at SS (+1.7 ps), -9.6 ps at FF on 40 endpoints (u_screen2's configuration inputs, tile links; -13.9 ps on 35 in r23) | r25_fresh_build |
+| clock insertion delay | partitions reached early by their own insertion delay; aimed at 350 ps or less in a partition | sign-off mean arrival at the port registers: kfd_screen 285.3 ps at SS, 219.6 at TT, 185.6 at FF, port skew 27.0 ps (limit 47.15), clock-pin slew 51.5 ps at TT; kfd_refine 324.4 / 250.2 / 211.0 ps, port skew 46.9 ps, clock-pin slew 70.7 ps at TT on the det_data registers (limit 60, 18 pins over); kfd_top's port registers 72.9 / 54.7 / 52.3 ps from their mean (377.1 ps at SS), 112 of 298 over at SS after its hold round moved 62 of them (r23: 47.4 ps, 2 over) (all in doc/integration.rst, Insertion delay) | r25_fresh_build |
+| routing | no overflow, no DRC | no global-route overflow at any level; router markers left: kfd_screen 0 (also after the clamp ECO), kfd_refine 0; kfd_top 3 after its detailed route and 1 after its hold round (M6 at u_screen2's east edge); M3 and M5 strips beside the partitions' edges made 45 and were taken out | r25_fresh_build |
 | SLVT share | at most 32% of cells per block | 0% in synthesis and repair (RVT and LVT only) | r07_integration_round, 457faab |
 | static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | kfd_screen 0.57% (VDD) and 0.44% (VSS) at 86.9 mW, the clamp ECO 0.57% / 0.45%; kfd_refine 0.42% / 0.40% at 71.9 mW; kfd_top not yet measured on this build (r23: 0.99% / 1.02%) | r25_fresh_build |
 | DRC, LVS | clean | kfd_screen, the clamp ECO's kfd_screen and kfd_refine pass both; kfd_top not yet checked on this build (r23: both pass) | r25_fresh_build |
@@ -44,11 +44,11 @@ The RTL is frozen from commit f9ccf0c on. Later RTL changes need a reason from a
 ## Open work
 
 - Every level goes from detailed routing through an ECO stage and a hold round to finish (runs/r17_eco_stage, runs/r21_hold_round): the ECO stage repairs design, setup and hold on the extracted routed database, and the hold round then puts delay cells only at the endpoints that still miss hold on that route's own extraction, after a level's own edits of the round (`flow/LEVEL/hold_round.tcl`).
-- kfd_screen says SIGNOFF PASS (runs/r21_hold_round, database of 1eef80a, record a86cf34). The clamp ECO on it says SIGNOFF PASS with pins, pin order, outline and placement unchanged (database of 3943127, record 68742b8): 304 cells added, 225 removed, 631 nets routed again. Loop stage 3 keeps 24.4 ps in lane 0 of the frozen design (under the 30 ps of the ECO provision) and 50.9 ps or more after the clamp, in every context.
+- kfd_screen says SIGNOFF PASS on the r25 build from the RTL (record 893e627), with the figures of r21, and the clamp ECO on it says SIGNOFF PASS with pins, pin order, outline and placement unchanged: 304 cells added, 225 removed, 402 nets routed again (eco/kfd_screen_clamp_instances.txt). Loop stage 3 keeps 24.4 ps in lane 0 of the frozen design (under the 30 ps of the ECO provision) and 45.8 ps or more after the clamp, in every context.
 - kfd_refine (r25): SIGNOFF FAIL, 26 passed. The det_data registers stand behind one clock gate (u_det_gate, ICGx5, 15 SDFHx4 loads), which clocks them 25 ps after the output delays' reference at SS with 86 ps of slew; 14 outputs miss setup by up to 14.5 ps and 18 clock pins exceed the 60 ps slew limit at TT. Hold misses by 0.58 ps on three scan inputs of the merge table. The fix belongs in the tree stage, and kfd_refine and then the top must be built again from there. Its r23 database (SIGNOFF PASS) had come through routes of earlier commits and is not reproduced by a build from the RTL.
-- Top (r25): built on kfd_refine's r25 views; the detailed route left 3 markers at u_screen2's east edge (M6). The hold round now moves port registers far from the port registers' mean to the tree net nearest it, a new buffer on a net above their leaf included, and holds paths at partition pins to 20 ps (the flat hold misses of r23). Its sign-off, the top on the clamp ECO's views and flat timing (now with hold at SS as well as FF) are still to run on this build.
+- Top (r25): built on kfd_refine's r25 views; the detailed route left 3 markers at u_screen2's east edge (M6). The hold round now moves port registers far from the port registers' mean to the tree net nearest it, a new buffer on a net above their leaf included, and holds paths at partition pins to 20 ps (the flat hold misses of r23). Its sign-off says SIGNOFF FAIL: port skew 72.9 ps at SS with 112 of 298 port registers over (the round's moves, judged on the flow's arrivals, whose mean is 63 ps later than sign-off's, made it worse), hold -5.4 ps at FF on 4 endpoints, slew 332.6 ps on 3 pins of u_det_port, 1 router marker (runs/r25_fresh_build). Flat timing now checks hold at SS too: met at SS, -9.6 ps at FF on 40 endpoints.
 - Merge capacity (doc/design_review.rst, D1; runs/r24_merge_capacity): keeping eight clusters for each of the eight tiles in flight needs 64 entries; 32 entries already synthesize to 48,968 cells against kfd_refine's limit of 38,000. No testbench case runs such a job.
-- Link ports. The partitions' link inputs keep 30% of the period and the outputs 25% (70% and 75% outside); the survivor link's hold share is 40 ps at its output end, the other links' 20 ps at each end (doc/plan.rst, Links between partitions). Flat timing of r20 shows every link with at least 68 ps of setup, and hold at FF missing at u_screen0's tile link (-14.1 ps) and at a few configuration and tile inputs by up to 8.8 ps.
+- Link ports. The partitions' link inputs keep 30% of the period and the outputs 25% (70% and 75% outside); the survivor link's hold share is 40 ps at its output end, the other links' 20 ps at each end (doc/plan.rst, Links between partitions). Flat timing of r25 shows every link with at least 66 ps of setup, hold at SS met, and hold at FF missing at u_screen2's configuration inputs (-9.6 ps) and the tile links of u_screen0 to u_screen2 (-3.1 to -5.8 ps).
 - The bench check builds in half the time (runs/r16_bench_time), but its runs still sum to 39 to 47 s under load, over the 40 s aimed at; what remains would need a case to check less.
 
 ## Running
