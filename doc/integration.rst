@@ -44,7 +44,7 @@ The two clocks are related, and every path between them is timed as a synchronou
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The port budgets count from the mean clock arrival at the block's registers, so the chip's clock tree must reach the ``clk`` and ``lite_clk`` pins early by the block's insertion delay. The block treats its own partitions the same way. The top's tree reaches each partition's clock pin early by the insertion delay that the partition's timing view gives, and delay cells at the earlier of the two clock ports bring the mean arrivals of clk and lite_clk at their registers within 15 ps of each other.
+The port budgets count from the mean clock arrival at the block's registers, so the chip's clock tree must reach the ``clk`` and ``lite_clk`` pins early by the block's insertion delay. The block treats its own partitions the same way. The top's tree reaches each partition's clock pin early by the insertion delay that the partition's timing view gives, and delay cells at the earlier of the two clock ports bring the mean arrivals of clk and lite_clk at their registers together on the flow's own estimate. At sign-off they are 68.2 ps apart at SS (lite_clk later), 19.9 ps at TT and 6.2 ps at FF, inside the 40 ps of inter-clock uncertainty only at TT and FF; that gap is open.
 
 The table gives the mean clock arrival at the registers on port paths, routed and extracted, from the clock pin of the level.
 
@@ -71,6 +71,16 @@ The table gives the mean clock arrival at the registers on port paths, routed an
      - 324.4 ps
      - 250.2 ps
      - 211.0 ps
+   * - kfd_top, clk
+     - 298
+     - 377.1 ps
+     - 296.2 ps
+     - 251.6 ps
+   * - kfd_top, lite_clk
+     - all of lite_clk's
+     - 445.3 ps
+     - 316.1 ps
+     - 245.4 ps
 
 
 Resets
@@ -145,6 +155,10 @@ The block's analysis feeds each rail from bumps on a 50 um grid (VDD bumps from 
      - 1.0%
      - 0.42%, 0.40%
      - 71.9 mW
+   * - kfd_top
+     - 2.0%
+     - 1.07%, 1.09%
+     - 442.1 mW (the top's own logic and the 50 SRAMs' 435.5 mW as its sign-off counts them)
 
 These figures are estimates. The memories' power is what their Liberty and the specification's 3 or 5 mW per macro give (210 mW for the 50 SRAMs), and the activity comes from the testbench's workload run without cell delays. The top's figure is its own logic and staging buffer, with each partition copy counted at its own run's power in the drop.
 

@@ -86,6 +86,10 @@ Sign-off of the top (SIGNOFF FAIL)::
     fail port_skew/func/TT/clk: 0.054746 ns, u_det_port/taken_evicted$_SDFF_PN0_/CLK at 0.351, mean 0.2962; 18 of 298 port registers over
     fail port_skew/func/FF/clk: 0.052329 ns, u_det_port/taken_evicted$_SDFF_PN0_/CLK at 0.3039, mean 0.2516; 2 of 298 port registers over
 
+Setup is met (+16.7 ps at SS), IR drop 1.07% (VDD) and 1.09% (VSS), DRC (427 of 2,132 windows, 3,787 s), LVS,
+bench, gate simulation and mutants pass; routing is open on the one marker, and levels fails because kfd_refine's
+sign-off fails. clk's and lite_clk's mean arrivals are 68.2 ps apart at SS (377.1 and 445.3 ps).
+
 The port registers' spread is worse than r23's (2 of 298 over at SS). The flow's own extraction put their mean at
 440.2 ps at SS, sign-off at 377.1 ps, and u_fetch.address[12], which the round did not move, reads 72.9 ps after
 sign-off's mean. The moves put registers from up to 40 um away onto port balance nets, which makes those nets'

@@ -39,19 +39,19 @@ kfd_screen_eco,synth_cells,34361
 kfd_screen_eco,timed_endpoints,40252
 kfd_screen_eco,wire_length_um,392802
 kfd_top,bench_tile_cycles,882
-kfd_top,cell_area_um2,3346.18
+kfd_top,cell_area_um2,3334.14
 kfd_top,core_area_um2,208355
 kfd_top,die_area_um2,208355
-kfd_top,excepted_endpoints,2546
+kfd_top,excepted_endpoints,2542
 kfd_top,exceptions,10
-kfd_top,hold_slack_ns,0.000124
+kfd_top,hold_slack_ns,-0.005435
 kfd_top,max_delays_ns,10.943
 kfd_top,period_ns,0.943
-kfd_top,power_mw,441.881
-kfd_top,setup_slack_ns,0.011023
+kfd_top,power_mw,442.128
+kfd_top,setup_slack_ns,0.016691
 kfd_top,synth_cells,14887
-kfd_top,timed_endpoints,20347
-kfd_top,wire_length_um,368467
+kfd_top,timed_endpoints,20343
+kfd_top,wire_length_um,367435
 kfd_top_eco,bench_tile_cycles,848
 kfd_top_eco,cell_area_um2,3346.18
 kfd_top_eco,core_area_um2,208355

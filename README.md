@@ -20,13 +20,13 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 | channels between partitions | at most 12 um | 11.47 to 11.54 um | r07_integration_round, 457faab |
 | keep-out | 40 x 40 um at the south-west corner, no cells or metal | empty, power included | r07_integration_round, 457faab |
 | placed setup at SS, ideal clocks | within 47 ps of the period | kfd_screen -9.2 ps, kfd_refine -11.1 ps; kfd_top -9.2 ps in round o, and -370 ps in the rebuilt top, all on the east engines' scan inputs, which now cross above u_refine | r08_placement_closure, 137d3fd (partitions) and 0cd493e (top); r11_top_route, 300026e |
-| setup at SS after routing, extracted | no negative slack | sign-off runs: kfd_screen +9.3 ps and the clamp ECO's kfd_screen +9.5 ps (both SIGNOFF PASS); kfd_refine -14.5 ps on 14 of its 136 det_data outputs (+11.7 ps inside); kfd_top met at every corner (SIGNOFF FAIL on other checks); flat, all four contexts: +10.9 ps (+11.6 ps with the clamp ECO's kfd_screen) | r25_fresh_build: kfd_screen and clamp ECO 893e627, kfd_refine d74c2db, kfd_top and flat timing bc7ef37 |
+| setup at SS after routing, extracted | no negative slack | sign-off runs: kfd_screen +9.3 ps and the clamp ECO's kfd_screen +9.5 ps (both SIGNOFF PASS); kfd_refine -14.5 ps on 14 of its 136 det_data outputs (+11.7 ps inside); kfd_top +16.7 ps (SIGNOFF FAIL on other checks); flat, all four contexts: +10.9 ps (+11.6 ps with the clamp ECO's kfd_screen) | r25_fresh_build: kfd_screen and clamp ECO 893e627, kfd_refine d74c2db, kfd_top and flat timing bc7ef37 |
 | hold at SS, TT and FF | no negative slack | kfd_screen +6.0 ps at FF (+27.8 at SS), clamp ECO +6.4 ps; kfd_refine -0.58 ps at FF on 3 scan inputs of the merge table (+10.0 ps at SS); kfd_top -5.4 ps at FF on 4 endpoints (u_core_reset's copy into u_fetch.m_axi_rready) and -4.5 ps in shift; flat timing, every context: met at SS (+1.7 ps), -9.6 ps at FF on 40 endpoints (u_screen2's configuration inputs, tile links; -13.9 ps on 35 in r23) | r25_fresh_build |
 | clock insertion delay | partitions reached early by their own insertion delay; aimed at 350 ps or less in a partition | sign-off mean arrival at the port registers: kfd_screen 285.3 ps at SS, 219.6 at TT, 185.6 at FF, port skew 27.0 ps (limit 47.15), clock-pin slew 51.5 ps at TT; kfd_refine 324.4 / 250.2 / 211.0 ps, port skew 46.9 ps, clock-pin slew 70.7 ps at TT on the det_data registers (limit 60, 18 pins over); kfd_top's port registers 72.9 / 54.7 / 52.3 ps from their mean (377.1 ps at SS), 112 of 298 over at SS after its hold round moved 62 of them (r23: 47.4 ps, 2 over) (all in doc/integration.rst, Insertion delay) | r25_fresh_build |
 | routing | no overflow, no DRC | no global-route overflow at any level; router markers left: kfd_screen 0 (also after the clamp ECO), kfd_refine 0; kfd_top 3 after its detailed route and 1 after its hold round (M6 at u_screen2's east edge); M3 and M5 strips beside the partitions' edges made 45 and were taken out | r25_fresh_build |
 | SLVT share | at most 32% of cells per block | 0% in synthesis and repair (RVT and LVT only) | r07_integration_round, 457faab |
-| static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | kfd_screen 0.57% (VDD) and 0.44% (VSS) at 86.9 mW, the clamp ECO 0.57% / 0.45%; kfd_refine 0.42% / 0.40% at 71.9 mW; kfd_top not yet measured on this build (r23: 0.99% / 1.02%) | r25_fresh_build |
-| DRC, LVS | clean | kfd_screen, the clamp ECO's kfd_screen and kfd_refine pass both; kfd_top not yet checked on this build (r23: both pass) | r25_fresh_build |
+| static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | kfd_screen 0.57% (VDD) and 0.44% (VSS) at 86.9 mW, the clamp ECO 0.57% / 0.45%; kfd_refine 0.42% / 0.40% at 71.9 mW; kfd_top 1.07% / 1.09% with each partition copy at its own run's power | r25_fresh_build |
+| DRC, LVS | clean | kfd_screen, the clamp ECO's kfd_screen and kfd_refine pass both; kfd_top passes both (DRC in 427 of 2,132 windows) | r25_fresh_build |
 | testbench | twelve self-checking runs | all pass; run time summed 38.7 to 47.2 s under the sign-off command at a load of 15 to 17, over the 40 s aimed at (the bench check itself 98 to 116 s, was 187 to 195 s) | r16_bench_time, c96af83 |
 | coverage | 90% of lines and branches | kfd_top 100% and 99.8%, kfd_screen 100% and 99.4%, kfd_refine 100% and 100% | signoff run s8, 1f6ec31 |
 | mutants | 26 of 30 and 14 of 20 caught | kfd_top 30 and 20, kfd_screen 26 and 20, kfd_refine 28 and 16 | signoff run s8, 1f6ec31 |
