@@ -522,6 +522,36 @@ global-route row gives the flow's figures after that stage's repair, on global-r
      - 
      - 17,100
      - r24_merge_capacity
+   * - ag
+     - kfd_screen
+     - hold round, routed (fresh build; sign-off figures)
+     - +9.3
+     - 
+     - +6.0
+     - 0
+     - 0
+     - 
+     - r25_fresh_build
+   * - ah
+     - kfd_refine
+     - hold round, routed (fresh build; sign-off figures)
+     - -14.5
+     - 
+     - -0.6
+     - 0
+     - 0
+     - 
+     - r25_fresh_build
+   * - ai
+     - kfd_top
+     - hold round, routed (fresh build; sign-off figures)
+     - +16.7
+     - 
+     - -5.4
+     - 0
+     - 1
+     - 
+     - r25_fresh_build
 
 The routed rows before u were timed on an extraction that the timer never took (r17_eco_stage), so their WNS and
 hold carry no wire delay; sign-off's figures for those databases are in their records. Rows u to w read the SPEF
