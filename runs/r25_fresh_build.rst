@@ -99,6 +99,10 @@ or leave them, and the gap of about 60 ps between the flow's and sign-off's arri
 diagnosis. taken and taken_evicted sat 22.7 ps after the flow's mean and were moved onto clock_split_net_7 beside
 them, and still read 54.7 ps after the mean at TT.
 
+The top on the clamp ECO's views (``make eco-top``, ``signoff/kfd_top_eco.toml``) says SIGNOFF FAIL on the same
+checks (24 passed; slack, clocks, electrical and levels failed, routing open on the same marker); its DRC, LVS and IR
+drop pass.
+
 Flat timing (``make flat-timing``, ``runs/r25_flat_timing.txt``), now with hold at SS: setup met (+10.9 ps, u_screen2);
 hold at SS met in every context (+1.7 ps worst, at the top); hold at FF -9.6 ps worst on 40 endpoints (u_screen2's
 configuration inputs -9.6 ps, the tile links of u_screen0 to u_screen2 -3.1 to -5.8 ps, the top -5.4 ps), against

@@ -53,16 +53,16 @@ kfd_top,synth_cells,14887
 kfd_top,timed_endpoints,20343
 kfd_top,wire_length_um,367435
 kfd_top_eco,bench_tile_cycles,848
-kfd_top_eco,cell_area_um2,3346.18
+kfd_top_eco,cell_area_um2,3334.14
 kfd_top_eco,core_area_um2,208355
 kfd_top_eco,die_area_um2,208355
-kfd_top_eco,excepted_endpoints,2546
+kfd_top_eco,excepted_endpoints,2542
 kfd_top_eco,exceptions,10
-kfd_top_eco,hold_slack_ns,0.000124
+kfd_top_eco,hold_slack_ns,-0.005435
 kfd_top_eco,max_delays_ns,10.943
 kfd_top_eco,period_ns,0.943
-kfd_top_eco,power_mw,441.766
-kfd_top_eco,setup_slack_ns,0.011023
+kfd_top_eco,power_mw,442.014
+kfd_top_eco,setup_slack_ns,0.016691
 kfd_top_eco,synth_cells,14887
-kfd_top_eco,timed_endpoints,20347
-kfd_top_eco,wire_length_um,368467
+kfd_top_eco,timed_endpoints,20343
+kfd_top_eco,wire_length_um,367435
