@@ -52,6 +52,14 @@ ALWAYS_RIGHT = Node(Probe(5, 0, 0), Probe(5, 0, 0), 0)
 ALWAYS_LEFT = Node(Probe(5, 0, 0), Probe(5, 0, 0), 1)
 MARK_NODE = Node(Probe(5, 0, 0), Probe(5, 1, 0), 150)
 
+# shared merge table case
+SHARE_TILES = 24
+SHARE_LEVEL = 3
+SHARE_MIN_COUNT = 3
+SHARE_FACE_SPACING = 20
+SHARE_CENTRES = ((8, 8), (32, 8), (8, 32), (32, 32))
+SHARE_THRESHOLD = -100000
+
 
 # images
 
@@ -451,6 +459,26 @@ def marker_models(min_count):
     return screen, refine
 
 
+def share_models(rng):
+    # the origin probe against the pixel to its right is the only test, so a window survives exactly when it is
+    # marked. Every survivor then passes the late stages, whose random trees only shape its score and landmarks.
+    mark = Node(Probe(7, 0, 0), Probe(7, 1, 0), 128)
+    right = Node(Probe(7, 0, 0), Probe(7, 0, 0), -256)
+    screen = Model({0: (mark,) + (right,) * 6}, {3: plain_leaf(-4000), 7: plain_leaf(4000)}, [Stage(0, 1, 0)], SHAPE)
+
+    trees = {}
+    leaves = {}
+    for tree in range(6):
+        trees[tree] = tuple(Node(random_probe(rng), random_probe(rng), rng.randint(-60, 60))
+                            for _ in range(kfd.NODES_PER_TREE))
+        for leaf in range(kfd.LEAVES_PER_TREE):
+            leaves[kfd.LEAVES_PER_TREE * tree + leaf] = Leaf(rng.randint(-100, 100), random_offsets(rng))
+    stages = [Stage(0, 3, SHARE_THRESHOLD), Stage(3, 3, SHARE_THRESHOLD)]
+    near = Model(trees, leaves, stages, SHAPE, 2, SHARE_MIN_COUNT)
+    far = Model(trees, leaves, stages, SHAPE, 4, SHARE_MIN_COUNT)
+    return screen, near, far
+
+
 def mark_test(threshold):
     return Node(Probe(5, 2, 0), Probe(5, 1, 0), threshold)
 
@@ -752,6 +780,7 @@ class Job:
     first: int = 0
     count: int = None
     threshold_first: bool = False
+    alone: bool = False
 
     def tiles(self, case):
         return case.tiles[self.first:self.first + (len(case.tiles) if self.count is None else self.count)]
@@ -802,6 +831,47 @@ def marker_tile(rng, origins):
         image[y, x] = 255
         image[y, x + 1] = 0
     return image
+
+
+def face_windows(rng, centre):
+    # Each of the four coarse origins around the centre takes two of its even neighbours on the far side. Every
+    # window then lies within 2 pixels of its own coarse origin alone, so the four clusters of three do not depend
+    # on the order in which the windows merge.
+    cx, cy = centre
+    windows = []
+    for sx in (-2, 2):
+        for sy in (-2, 2):
+            x = cx + sx
+            y = cy + sy
+            windows += [(x, y)] + rng.sample([(x + sx, y), (x, y + sy), (x + sx, y + sy)], 2)
+    return windows
+
+
+def face_pair(rng):
+    # centres lie between coarse origins, far enough in for the face to stay within the origins 0 to 40
+    centres = range(6, 35, kfd.COARSE_STEP)
+    while True:
+        first, second = [(rng.choice(centres), rng.choice(centres)) for _ in range(2)]
+        if max(abs(first[0] - second[0]), abs(first[1] - second[1])) >= SHARE_FACE_SPACING:
+            return first, second
+
+
+def share_case(rng):
+    screen, near, far = share_models(rng)
+    tiles = []
+    for _ in range(SHARE_TILES):
+        tiles.append(marker_tile(rng, [origin for centre in face_pair(rng) for origin in face_windows(rng, centre)]))
+    for _ in range(SHARE_TILES):
+        origins = []
+        for x, y in SHARE_CENTRES:
+            around = [(x + dx, y + dy) for dy in (-2, 0, 2) for dx in (-2, 0, 2) if dx or dy]
+            origins += [(x, y)] + rng.sample(around, 3)
+        tiles.append(marker_tile(rng, origins))
+    jobs = [Job(screen, near, SHARE_LEVEL, count=SHARE_TILES, alone=True),
+            Job(screen, far, SHARE_LEVEL, first=SHARE_TILES, count=SHARE_TILES, alone=True)]
+    checks = [(0, "records", tile, 8) for tile in range(SHARE_TILES)]
+    checks += [(1, "records", tile, len(SHARE_CENTRES)) for tile in range(SHARE_TILES)]
+    return Case("merge_share", tiles, jobs, checks)
 
 
 def build_cases(training):
@@ -877,6 +947,8 @@ def build_cases(training):
         tiles = [face_tile(rng, positions) for positions in faces]
         checks = [(0, "records", tile, len(positions)) for tile, positions in enumerate(faces)]
         cases.append(Case(name, tiles, [Job(*standard, level)], checks))
+
+    cases.append(share_case(random.Random(SEED + 13)))
     return cases
 
 
@@ -942,6 +1014,23 @@ def check_order(case, job, result):
         if records_by_tile(other.records, job.masked) != expected or other.evictions != result.evictions \
                 or other.drops != result.drops:
             raise RuntimeError(f"{case.name}: the records depend on the order of late survivors")
+
+
+def run_alone(case, job, rule):
+    # the tiles in flight open more clusters together than the merge table holds, so the expected records are
+    # those of each tile merged alone, and the checks of the order hold for each tile rather than for the job
+    screened = []
+    late = {}
+    records = []
+    for index, tile in enumerate(job.tiles(case)):
+        result = kfd.refine_job([kfd.screen_tile(tile, index, job.level, job.screen, rule)], job.refine)
+        if result.evictions or result.drops:
+            raise RuntimeError(f"{case.name}: tile {index} evicts or drops when it is merged alone")
+        check_order(case, job, result)
+        screened.extend(result.screened)
+        late.update(result.late)
+        records.extend(result.records)
+    return kfd.JobResult(screened, late, records, 0, 0)
 
 
 def marked_outcome(screen, refine, value):
@@ -1127,9 +1216,12 @@ def main():
     for case in cases:
         results = []
         for number, job in enumerate(case.jobs):
-            result = kfd.run_job(job.tiles(case), job.level, job.screen, job.refine,
-                                 screen_rule=arguments.screen_rule)
-            check_order(case, job, result)
+            if job.alone:
+                result = run_alone(case, job, arguments.screen_rule)
+            else:
+                result = kfd.run_job(job.tiles(case), job.level, job.screen, job.refine,
+                                     screen_rule=arguments.screen_rule)
+                check_order(case, job, result)
             results.append(result)
             words = job_words(case, job, result, job_writes(job, "screen"), job_writes(job, "refine"))
             print(f"{case.name:12} {number:3} {words[1]:5} {words[10]:4} {words[11]:5} {words[12]:6} "

@@ -200,9 +200,8 @@ module kfd_tb;
       $display("BENCH FAIL watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles);
       $finish;
     end
-    if (errors + memory_errors + lite_errors + sink_errors > 20) begin
-      $display("BENCH FAIL run %s stopped after %0d errors", test_name,
-               errors + memory_errors + lite_errors + sink_errors);
+    if (error_total() > 20) begin
+      $display("BENCH FAIL run %s stopped after %0d errors", test_name, error_total());
       $finish;
     end
   end
@@ -224,10 +223,14 @@ module kfd_tb;
       fail(message);
   endtask
 
+  function automatic int error_total();
+    return errors + memory_errors + lite_errors + sink_errors;
+  endfunction
+
   task automatic finish_run();
     int total;
     repeat (20) @(posedge clk);
-    total = errors + memory_errors + lite_errors + sink_errors;
+    total = error_total();
     $display("run %s ended at cycle %0d with %0d lite accesses and %0d records", test_name, cycle,
              u_lite.accesses, u_sink.received_count);
     if (total == 0)
@@ -347,6 +350,7 @@ module kfd_tb;
   // jobs
   int job_tiles = 0;
   int job_expected = 0;
+  int job_errors_before = 0;
   logic [31:0] counters_before [4];
   longint tile_start [MAX_TILES];
   logic irq_quiet = 1'b0;
@@ -383,6 +387,7 @@ module kfd_tb;
     foreach (tile_start[i])
       tile_start[i] = 0;
     read_counters(counters_before);
+    job_errors_before = error_total();
   endtask
 
   task automatic start_job(input int job, input bit hold);
@@ -415,13 +420,15 @@ module kfd_tb;
   task automatic check_job(input int job, input bit mask_evicted);
     logic [31:0] counters [4];
     int mismatches;
+
+    // the counters are read first, because a job with many wrong records reaches the error limit during the compare
+    read_counters(counters);
     u_sink.compare(1'b0, 0, job_tiles - 1, mask_evicted, mismatches);
     u_sink.check_rules();
     check(u_sink.received_count == job_expected,
           $sformatf("%0d records, expected %0d", u_sink.received_count, job_expected));
     check(u_memory.missing_bursts() == 0,
           $sformatf("%0d bursts of the job never requested", u_memory.missing_bursts()));
-    read_counters(counters);
     check(counters[0] - counters_before[0] == 32'(job_tiles),
           $sformatf("TILES_DONE rose by %0d, expected %0d", counters[0] - counters_before[0], job_tiles));
     check(counters[1] - counters_before[1] == 32'(job_expected),
@@ -433,8 +440,9 @@ module kfd_tb;
           $sformatf("EVICTIONS rose by %0d, expected %0d", counters[2] - counters_before[2], job_word(job, 8)));
     check(counters[3] - counters_before[3] == 32'(job_word(job, 9)),
           $sformatf("MERGE_DROPS rose by %0d, expected %0d", counters[3] - counters_before[3], job_word(job, 9)));
-    $display("job %0d of %s: %0d tiles, %0d records, %0d evicted, done at cycle %0d", job, case_dir, job_tiles,
-             u_sink.received_count, u_sink.evicted_count(), cycle);
+    $display("job %0d of %s: %0d tiles, %0d records of %0d, %0d evicted, %0d mismatched, %0d errors, done at cycle %0d",
+             job, case_dir, job_tiles, u_sink.received_count, job_expected, u_sink.evicted_count(), mismatches,
+             error_total() - job_errors_before, cycle);
   endtask
 
   task automatic run_job(input int job, input longint limit);
@@ -497,7 +505,7 @@ module kfd_tb;
   end
 
   // plain cases
-  task automatic run_plain(input string name, input longint limit);
+  task automatic run_case(input string name, input longint limit);
     watchdog_cycles = limit;
     power_up();
     open_case(name);
@@ -508,6 +516,13 @@ module kfd_tb;
       wait_done(limit);
       check_job(job, name == "evict");
     end
+  endtask
+
+  // merge_share runs after evict, in the same run, because the sign-off command takes at most twelve runs
+  task automatic run_plain(input string name, input longint limit);
+    run_case(name, limit);
+    if (name == "evict")
+      run_case("merge_share", limit);
   endtask
 
   // sustained workload
