@@ -4,7 +4,7 @@ Kirkenes-FD is the face detection and landmark alignment subsystem of the camera
 
 ![kfd_top after routing](runs/kfd_top_route.png)
 
-The design is not signed off as a whole. Every level was built again from the RTL in run r25_fresh_build: kfd_screen and the clamp ECO's kfd_screen say SIGNOFF PASS, kfd_refine says SIGNOFF FAIL (output setup -14.5 ps on 14 det_data outputs, hold -0.58 ps on 3 endpoints, clock-pin slew 70.7 ps on the det_data registers), and the top, built on those views, says SIGNOFF FAIL (port skew, hold at FF by 5.4 ps, slew on 3 pins, 1 router marker). The merge table is shared by the tiles in flight, so a job whose tiles open more than 16 clusters at once can lose or split faces (doc/design_review.rst, D1, no fix within the outline and cell limit). The RTL, its testbench (100% of lines, 99.8% of branches, mutants passed at every level), the constraints and the Tcl flow from synthesis to GDS are in place. The results, and what is still open, are listed below.
+The design is not signed off as a whole. Every level was built again from the RTL in run r25_fresh_build: kfd_screen and the clamp ECO's kfd_screen say SIGNOFF PASS, kfd_refine says SIGNOFF FAIL (output setup -14.5 ps on 14 det_data outputs, hold -0.58 ps on 3 endpoints, clock-pin slew 70.7 ps on the det_data registers), and the top, built on those views, says SIGNOFF FAIL (port skew, hold at FF by 5.4 ps, slew on 3 pins, 1 router marker). The merge table is shared by the tiles in flight, so a job whose tiles open more than 16 clusters at once can lose or split faces (doc/design_review.rst, D1). No mend fits the outline, the cell limit and the tile_cycles bound (runs/r26_merge_sharing), and the testbench's evict run now fails on a case of such jobs, so the bench, gate simulation, coverage and mutant checks fail at every level until it is mended. The RTL, its testbench, the constraints and the Tcl flow from synthesis to GDS are in place. The results, and what is still open, are listed below.
 
 ## Targets and results
 
@@ -27,9 +27,9 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 | SLVT share | at most 32% of cells per block | 0% in synthesis and repair (RVT and LVT only) | r07_integration_round, 457faab |
 | static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | kfd_screen 0.57% (VDD) and 0.44% (VSS) at 86.9 mW, the clamp ECO 0.57% / 0.45%; kfd_refine 0.42% / 0.40% at 71.9 mW; kfd_top 1.07% / 1.09% with each partition copy at its own run's power | r25_fresh_build |
 | DRC, LVS | clean | kfd_screen, the clamp ECO's kfd_screen and kfd_refine pass both; kfd_top passes both (DRC in 427 of 2,132 windows) | r25_fresh_build |
-| testbench | twelve self-checking runs | all pass; run time summed 38.7 to 47.2 s under the sign-off command at a load of 15 to 17, over the 40 s aimed at (the bench check itself 98 to 116 s, was 187 to 195 s) | r16_bench_time, c96af83 |
-| coverage | 90% of lines and branches | kfd_top 100% and 99.8%, kfd_screen 100% and 99.4%, kfd_refine 100% and 100% | signoff run s8, 1f6ec31 |
-| mutants | 26 of 30 and 14 of 20 caught | kfd_top 30 and 20, kfd_screen 26 and 20, kfd_refine 28 and 16 | signoff run s8, 1f6ec31 |
+| testbench | twelve self-checking runs | eleven pass; the evict run fails on its merge_share case, 0 of 192 records in job 0 (D1, listed in signoff/pending); runs summed 50 to 54 s under the sign-off command at a load of about 12 | r26_merge_sharing, b8b679f |
+| coverage | 90% of lines and branches | kfd_top 100% and 99.8%, kfd_screen 100% and 99.4%, kfd_refine 100% and 100%; not measurable while the evict run fails | signoff run s8, 1f6ec31; r26_merge_sharing |
+| mutants | 26 of 30 and 14 of 20 caught | kfd_top 30 and 20, kfd_screen 26 and 20, kfd_refine 28 and 16; not measurable while the evict run fails | signoff run s8, 1f6ec31; r26_merge_sharing |
 | tile_cycles | at most the larger of 400 and 300 per early survivor (960 for the workload case) | 882 over the 40 tiles of the workload case; 848 on the clamp ECO's RTL with its cases, also in the clamp ECO's sign-off (r21) | bench run on the RTL freeze commit; r14_clamp_case, e39098a; r21_hold_round, 68742b8 |
 
 ## RTL freeze
@@ -47,9 +47,9 @@ The RTL is frozen from commit f9ccf0c on. Later RTL changes need a reason from a
 - kfd_screen says SIGNOFF PASS on the r25 build from the RTL (record 893e627), with the figures of r21, and the clamp ECO on it says SIGNOFF PASS with pins, pin order, outline and placement unchanged: 304 cells added, 225 removed, 402 nets routed again (eco/kfd_screen_clamp_instances.txt). Loop stage 3 keeps 24.4 ps in lane 0 of the frozen design (under the 30 ps of the ECO provision) and 45.8 ps or more after the clamp, in every context.
 - kfd_refine (r25): SIGNOFF FAIL, 26 passed. The det_data registers stand behind one clock gate (u_det_gate, ICGx5, 15 SDFHx4 loads), which clocks them 25 ps after the output delays' reference at SS with 86 ps of slew; 14 outputs miss setup by up to 14.5 ps and 18 clock pins exceed the 60 ps slew limit at TT. Hold misses by 0.58 ps on three scan inputs of the merge table. The fix belongs in the tree stage, and kfd_refine and then the top must be built again from there. Its r23 database (SIGNOFF PASS) had come through routes of earlier commits and is not reproduced by a build from the RTL.
 - Top (r25): built on kfd_refine's r25 views; the detailed route left 3 markers at u_screen2's east edge (M6). The hold round now moves port registers far from the port registers' mean to the tree net nearest it, a new buffer on a net above their leaf included, and holds paths at partition pins to 20 ps (the flat hold misses of r23). Its sign-off says SIGNOFF FAIL: port skew 72.9 ps at SS with 112 of 298 port registers over (the round's moves, judged on the flow's arrivals, whose mean is 63 ps later than sign-off's, made it worse), hold -5.4 ps at FF on 4 endpoints, slew 332.6 ps on 3 pins of u_det_port, 1 router marker (runs/r25_fresh_build). The top on the clamp ECO's views (`make eco-top`, `signoff/kfd_top_eco.toml`) says SIGNOFF FAIL on the same checks, and `make handoff` builds its 27 files from r25. Flat timing now checks hold at SS too: met at SS, -9.6 ps at FF on 40 endpoints.
-- Merge capacity (doc/design_review.rst, D1; runs/r24_merge_capacity): keeping eight clusters for each of the eight tiles in flight needs 64 entries; 32 entries already synthesize to 48,968 cells against kfd_refine's limit of 38,000. No testbench case runs such a job.
+- Merge capacity (doc/design_review.rst, D1; runs/r24_merge_capacity, runs/r26_merge_sharing): keeping eight clusters for each of the eight tiles in flight needs 64 entries; 32 entries already synthesize to 48,968 cells against kfd_refine's limit of 38,000. Holding survivors back at the links deadlocks unless whole engines wait, and the two lanes of one engine give 1,331 cycles a tile on the workload case against the bound of 960 (four lanes give 886). The evict run's merge_share case (48 tiles in two jobs) fails: 0 of job 0's 192 records, 59 of job 1's 96 on a copy with job 1 alone.
 - Link ports. The partitions' link inputs keep 30% of the period and the outputs 25% (70% and 75% outside); the survivor link's hold share is 40 ps at its output end, the other links' 20 ps at each end (doc/plan.rst, Links between partitions). Flat timing of r25 shows every link with at least 66 ps of setup, hold at SS met, and hold at FF missing at u_screen2's configuration inputs (-9.6 ps) and the tile links of u_screen0 to u_screen2 (-3.1 to -5.8 ps).
-- The bench check builds in half the time (runs/r16_bench_time), but its runs still sum to 39 to 47 s under load, over the 40 s aimed at; what remains would need a case to check less.
+- The bench check builds in half the time (runs/r16_bench_time), but its runs sum to 50 to 54 s under load with the merge_share case in the evict run (39 to 47 s before it, r26_merge_sharing), over the 40 s aimed at; what remains would need a case to check less.
 
 ## Running
 
