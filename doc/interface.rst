@@ -251,7 +251,7 @@ bits            field        meaning
 [69+12j:64+12j] landmark x   mean landmark j x, unsigned 5.1 fixed point (j = 0 to 4)
 [75+12j:70+12j] landmark y   mean landmark j y, unsigned 5.1 fixed point
 [126:124]       reserved     zero
-[127]           evicted      1 when the record was sent from a full table before its tile ended
+[127]           evicted      1 when the record was sent from its tile's full table before the tile ended
 =============== ============ ======================================================================
 
 A merge entry counts its members exactly. Only the count field saturates, and the means divide by the exact count *n*. The mean origin is floor(4 x sum / *n*) over the members' integer origins. The mean landmark coordinate is floor(*s* / (2 x *n*)), where *s* is the sum of that coordinate over the members in quarter pixels. Origins are in the coordinates of the record's own tile and landmarks in those of the window, with no offset for the tile's place in the image.
@@ -428,8 +428,10 @@ Where requests meet
      - served round-robin by whole records. The order between engines is free, and the order on one link is kept.
    * - a late survivor that matches more than one merge entry
      - it joins the lowest-index matching entry
-   * - the merge table is full when a new cluster starts
-     - the oldest entry is evicted first (see Merge and eviction)
+   * - a tile's eight merge entries are full when a new cluster of the tile starts
+     - the tile's oldest entry is evicted first (see Merge and eviction)
+   * - a survivor header of a tile that kfd_refine does not hold, while it holds eight tiles
+     - the header waits at kfd_refine's input until one of the eight tiles closes (see Merge and eviction)
    * - detection records of different tiles
      - order free
    * - detection records of one tile at its close
@@ -448,9 +450,9 @@ Where requests meet
 Merge and eviction
 ~~~~~~~~~~~~~~~~~~
 
-``kfd_refine`` merges one late survivor at a time, in the order the late lane retires them. A late survivor joins the lowest-index valid entry of the same tile and level whose anchor (the origin of its first member) lies within MERGE_DIST pixels in both x and y. Otherwise it takes the lowest free entry and becomes its anchor. If no entry is free, the oldest entry (the earliest allocated) is evicted first. It is sent with the evicted bit if its count is at least MIN_COUNT, and otherwise dropped with a ``merge_drop`` pulse. A tile closes when its tile-end record has arrived and every window of the tile that ``kfd_refine`` accepted has retired. Its entries with at least MIN_COUNT members are then sent in entry-index order, and all its entries are freed.
+``kfd_refine`` holds up to eight tiles, each from the survivor header that brings its first window to its close, and each tile it holds has eight merge entries of its own. It merges one late survivor at a time, in the order the late lane retires them. A late survivor joins the lowest-index valid entry of its tile and level whose anchor (the origin of its first member) lies within MERGE_DIST pixels in both x and y. Otherwise it takes the tile's lowest free entry and becomes its anchor. If all eight are valid, the tile's oldest entry (the earliest allocated) is evicted first. It is sent with the evicted bit if its count is at least MIN_COUNT, and otherwise dropped with a ``merge_drop`` pulse. A tile closes when its tile-end record has arrived and every window of the tile that ``kfd_refine`` accepted has retired. Its entries with at least MIN_COUNT members are then sent in entry-index order, and the tile and its entries are freed.
 
-The 16 entries are shared by every tile in flight. Each of the eight lanes works on a tile of its own, and a tile's coarse survivors open clusters thousands of cycles before its fine survivors arrive, so up to eight tiles hold entries at once. When they open more than 16 clusters together, a new cluster evicts the oldest entry, which may be a cluster of another tile still waiting for its fine members. A job can then report fewer records than its tiles give one at a time, and a face can lose its record or be split into two. A tile run alone is merged without eviction as long as it opens at most 16 clusters.
+A survivor header of a ninth tile waits at the input of ``kfd_refine``, and its link waits behind it, until a held tile closes. The wait always ends. A lane sends its tile-end record before the records of its next tile, so every held tile whose tile-end record has not arrived belongs to another lane than the waiting header, and at most seven of the eight are still open. At least one has its tile-end record and closes once its windows retire, which needs no link. Tiles in flight never share entries, so a job reports for each tile the records that the tile gives alone. Eviction happens only within a tile that opens more than eight clusters.
 
 Because the anchor is the first member, the clusters can depend on the order in which late survivors arrive. They do not when, within each tile and level, the late survivors fall into groups such that every two members of a group lie within MERGE_DIST of each other in both axes and every two windows of different groups lie more than MERGE_DIST apart in at least one axis. The set of records of each tile is then fixed, apart from evictions, and a testbench can compare records of one tile as a set.
 

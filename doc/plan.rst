@@ -71,7 +71,7 @@ Fine origins at image positions 44k - 2 lie in no tile and are never tested, and
 Merge
 ~~~~~
 
-The refinement engine merges late survivors of the same tile and level into clusters in a 16-entry table. A cluster is anchored at the origin of its first member and takes members within MERGE_DIST pixels of the anchor in both axes. When a tile has closed, its clusters with at least MIN_COUNT members go out as detection records, each with its member count, highest score, mean origin and mean landmarks. When a new cluster finds the table full, the oldest entry is sent early (with the evicted bit) if it has MIN_COUNT members and is dropped otherwise, so the merge never stops the survivor links. The table is shared by the tiles in flight, up to eight at once, and the eviction can take a cluster of another tile (design review, D1). The rules and the record are specified exactly in the interface document.
+The refinement engine merges late survivors of the same tile and level into clusters. It holds up to eight tiles, each from the header of its first accepted window to its close and each with eight cluster entries of its own, and the header of a ninth tile waits at the survivor input until a held tile closes. A cluster is anchored at the origin of its first member and takes members within MERGE_DIST pixels of the anchor in both axes. When a tile has closed, its clusters with at least MIN_COUNT members go out as detection records, each with its member count, highest score, mean origin and mean landmarks. When a tile opens a ninth cluster, its own oldest entry is sent early (with the evicted bit) if it has MIN_COUNT members and is dropped otherwise. Eight entries cover a tile of two faces, whose coarse windows open up to eight clusters that wait thousands of cycles for their fine members (design review, D1). Tiles never share entries, so a tile's records do not depend on the tiles in flight beside it. The rules and the record are specified exactly in the interface document.
 
 
 Top level
@@ -147,14 +147,18 @@ Refinement engine
 unit            function
 =============== ===========================================================================================
 kfd_surv_rx     four survivor inputs with skid buffers, served round-robin by whole records
-kfd_window_buf  two fakeram_256x128, each holding seven windows of 36 words (252 words), one copy per probe
-kfd_late_lane   the same seven-stage loop over 128 late trees, with the clamp, and up to seven windows
-                resident. The eighth issue slot writes arriving windows into the window buffer.
-kfd_merge       16-entry merge table, per-tile count of accepted and unretired windows, flush and eviction
+kfd_window_buf  two fakeram_256x128, each holding five windows of 36 words (words 0 to 179), one copy per
+                probe, and a word of each of the 64 merge clusters' sums (words 180 + 8t + e, for entry e of
+                held tile t)
+kfd_late_lane   the same seven-stage loop over 128 late trees, with the clamp, and up to five windows
+                resident. Cycles without a buffer read write arriving windows into the window buffer.
+kfd_merge       eight held tiles of eight clusters each, with anchors, member counts and the per-tile count of
+                accepted and unretired windows in registers and the cluster sums in the window buffer; close
+                and eviction
 kfd_det_tx      the detection record link to the top
 =============== ===========================================================================================
 
-A survivor keeps the score and landmarks from its header and continues with the late stage table. An arriving window is written one word into each buffer copy in each eighth slot, so a window takes 288 cycles to load.
+A survivor keeps the score and landmarks from its header and continues with the late stage table. The screening lane sends a window's beats one every eighth cycle, and each is written into both buffer copies in a cycle without a buffer read, so a window takes 288 cycles to load. Five windows resident keep up with that intake: the workload case gives the same tile_cycles with five as with seven (runs/r26_merge_sharing). The issue slots that hold no window leave the buffer free in at least three cycles of eight, and the merge reads and writes a cluster's sums (best score, origin sums and landmark sums, 200 bits over the two copies) in cycles that the beats leave free.
 
 ``kfd_refine`` counts the windows of each tile that it has accepted and not yet retired. A tile closes when its tile-end record has arrived and that count is zero, because the tile-end record can arrive while the tile's last survivors are still in the late stages.
 
@@ -168,7 +172,7 @@ The bound comes from three rates:
 
 - Fetch and deal. A tile is 256 beats, the R channel carries at most one beat a cycle, and the dealer loads one tile at a time at one beat a cycle. So tile_cycles is at least 256. Eight outstanding bursts (128 beats) keep the R channel busy while the time from a request to its first beat stays under 128 - 16 = 112 cycles (about 105 ns).
 - Screening. With about 131 windows a tile (121 coarse and about 10 fine) and t node tests per window on average, a lane spends about 256 + 131t cycles on a tile. Eight lanes keep up with one tile every 256 cycles while t stays below about 13 (four trees).
-- Refinement intake. Each survivor takes 288 cycles of the late lane's eighth slot, so s survivors a tile need 288s cycles a tile. At 1% (s about 1.3) this is about 375 cycles.
+- Refinement intake. Each survivor takes 288 cycles to arrive, so s survivors a tile need 288s cycles a tile. At 1% (s about 1.3) this is about 375 cycles.
 
 Refinement intake therefore sets the rate once s is above about 1, and 300 cycles a survivor leaves about 4% for the header, the start of each window's late stages, the link and the merge. The screening lanes send a survivor's 36 pixel beats in that survivor's own issue slots, one every 8 cycles, and kfd_refine takes whole records one at a time, so a faster window buffer alone would not raise the rate.
 

@@ -997,15 +997,13 @@ def records_by_tile(records, masked):
 
 def check_order(case, job, result):
     if not job.masked:
-        total = 0
         for tile, points in late_points(result).items():
             groups = clusters(points, job.refine.merge_dist)
-            total += len(groups)
             for group in groups:
                 if max(max(abs(a[0] - b[0]), abs(a[1] - b[1])) for a in group for b in group) > job.refine.merge_dist:
                     raise RuntimeError(f"{case.name}: cluster {group} of tile {tile} is wider than MERGE_DIST")
-        if total > kfd.MERGE_ENTRIES:
-            raise RuntimeError(f"{case.name}: {total} clusters can fill the merge table")
+            if len(groups) > kfd.MERGE_CLUSTERS:
+                raise RuntimeError(f"{case.name}: tile {tile} has {len(groups)} clusters, more than its table holds")
 
     rng = random.Random(SEED)
     expected = records_by_tile(result.records, job.masked)

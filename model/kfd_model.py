@@ -24,7 +24,7 @@ LEAF_SCORE_BITS = 14
 OFFSET_BITS = 5
 THRESHOLD_BITS = 9
 NODE_BITS = 35
-MERGE_ENTRIES = 16
+MERGE_CLUSTERS = 8
 COUNT_MAX = 63
 
 # node fields
@@ -535,14 +535,18 @@ class MergeTable:
     def __init__(self, merge_dist, min_count):
         self.merge_dist = merge_dist
         self.min_count = min_count
-        self.entries = [None] * MERGE_ENTRIES
+        self.tiles = {}
         self.serial = 0
         self.evictions = 0
         self.drops = 0
 
+    def clusters(self, tile, level):
+        return self.tiles.get((tile, level), [None] * MERGE_CLUSTERS)
+
     def add(self, tile, level, x, y, score, landmarks):
-        for entry in self.entries:
-            if entry is None or entry.tile != tile or entry.level != level:
+        entries = self.tiles.setdefault((tile, level), [None] * MERGE_CLUSTERS)
+        for entry in entries:
+            if entry is None:
                 continue
             ax, ay = entry.anchor
             if abs(x - ax) <= self.merge_dist and abs(y - ay) <= self.merge_dist:
@@ -550,10 +554,10 @@ class MergeTable:
                 return []
 
         records = []
-        if None not in self.entries:
-            oldest = min(range(MERGE_ENTRIES), key=lambda index: self.entries[index].serial)
-            victim = self.entries[oldest]
-            self.entries[oldest] = None
+        if None not in entries:
+            oldest = min(range(MERGE_CLUSTERS), key=lambda index: entries[index].serial)
+            victim = entries[oldest]
+            entries[oldest] = None
             if victim.count >= self.min_count:
                 records.append(detection_record(victim, True))
                 self.evictions += 1
@@ -563,17 +567,14 @@ class MergeTable:
         entry = Entry(tile, level, (x, y), self.serial)
         self.serial += 1
         entry.join(x, y, score, landmarks)
-        self.entries[self.entries.index(None)] = entry
+        entries[entries.index(None)] = entry
         return records
 
     def close(self, tile, level):
         records = []
-        for index, entry in enumerate(self.entries):
-            if entry is None or entry.tile != tile or entry.level != level:
-                continue
-            if entry.count >= self.min_count:
+        for entry in self.tiles.pop((tile, level), []):
+            if entry is not None and entry.count >= self.min_count:
                 records.append(detection_record(entry, False))
-            self.entries[index] = None
         return records
 
 

@@ -243,8 +243,8 @@ def test_merge_follows_the_anchor():
     table.add(0, 1, 10, 10, 5, SHAPE)
     table.add(0, 1, 12, 12, 9, SHAPE)
     table.add(0, 1, 13, 10, 1, SHAPE)
-    assert [entry.count for entry in table.entries[:2]] == [2, 1]
-    assert table.entries[1].anchor == (13, 10)
+    assert [entry.count for entry in table.clusters(0, 1)[:2]] == [2, 1]
+    assert table.clusters(0, 1)[1].anchor == (13, 10)
 
 
 def test_merge_takes_lowest_matching_entry():
@@ -252,7 +252,7 @@ def test_merge_takes_lowest_matching_entry():
     table.add(0, 1, 10, 10, 0, SHAPE)
     table.add(0, 1, 14, 10, 0, SHAPE)
     table.add(0, 1, 12, 10, 0, SHAPE)
-    assert [entry.count for entry in table.entries[:2]] == [2, 1]
+    assert [entry.count for entry in table.clusters(0, 1)[:2]] == [2, 1]
 
 
 def test_merge_keeps_tiles_and_levels_apart():
@@ -260,26 +260,31 @@ def test_merge_keeps_tiles_and_levels_apart():
     table.add(0, 1, 10, 10, 0, SHAPE)
     table.add(1, 1, 10, 10, 0, SHAPE)
     table.add(0, 2, 10, 10, 0, SHAPE)
-    assert [entry.count for entry in table.entries[:3]] == [1, 1, 1]
-    assert [entry.tile for entry in table.entries[:3]] == [0, 1, 0]
+    for tile, level in ((0, 1), (1, 1), (0, 2)):
+        clusters = table.clusters(tile, level)
+        assert clusters[0].count == 1 and clusters[0].tile == tile and clusters[0].level == level
+        assert clusters[1:] == [None] * (kfd.MERGE_CLUSTERS - 1)
 
 
-def test_eviction_of_the_oldest():
+def test_eviction_of_the_oldest_of_the_tile():
     table = kfd.MergeTable(0, 2)
     table.add(0, 1, 0, 0, 3, SHAPE)
     table.add(0, 1, 0, 0, 4, SHAPE)
-    for index in range(1, 16):
+    for index in range(1, kfd.MERGE_CLUSTERS):
         assert table.add(0, 1, 2 * index, 0, 0, SHAPE) == []
+    for index in range(kfd.MERGE_CLUSTERS + 4):
+        assert table.add(1, 1, 2 * index, 0, 0, SHAPE) == []
     records = table.add(0, 1, 0, 40, 0, SHAPE)
     assert len(records) == 1
     fields = kfd.decode_record(records[0])
     assert fields["evicted"] and fields["count"] == 2 and fields["score"] == 4
-    assert table.entries[0].anchor == (0, 40)
+    assert table.clusters(0, 1)[0].anchor == (0, 40)
     assert table.evictions == 1
+    assert table.drops == 4
 
     assert table.add(0, 1, 2, 40, 0, SHAPE) == []
-    assert table.drops == 1
-    assert table.entries[1].anchor == (2, 40)
+    assert table.drops == 5
+    assert table.clusters(0, 1)[1].anchor == (2, 40)
 
 
 def test_close_sends_in_entry_order():
@@ -289,7 +294,8 @@ def test_close_sends_in_entry_order():
     table.add(1, 1, 10, 0, 0, SHAPE)
     records = table.close(0, 1)
     assert [kfd.decode_record(record)["x"] for record in records] == [10.0, 20.0]
-    assert table.entries[:4] == [None, None, None, table.entries[3]]
+    assert table.clusters(0, 1) == [None] * kfd.MERGE_CLUSTERS
+    assert table.clusters(1, 1)[0].anchor == (10, 0)
 
 
 def test_record_means_floor():

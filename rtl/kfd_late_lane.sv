@@ -58,7 +58,7 @@ module kfd_late_lane
   localparam int SUMS_BITS = LANDMARKS * 2 * SUM_BITS;
   localparam int WORD_BITS = NODES_PER_TREE * NODE_BITS;
   localparam int INFO_BITS = 16 + 4 + 6 + 6;
-  localparam int WINDOW_SLOTS = SLOTS - 1;
+  localparam int WINDOW_SLOTS = LATE_WINDOWS;
 
   // window information: origin y, origin x, level, tile
   localparam int INFO_TILE_LSB = 0;
@@ -104,8 +104,8 @@ module kfd_late_lane
   window_t leaf_state;
   window_t issue_state;
 
-  // a buffer write takes any stage 3 cycle without a read, at least the one of slot 7,
-  // which never holds a window
+  // a buffer write takes any stage 3 cycle without a read, at least those of the
+  // slots from LATE_WINDOWS to 7, which never hold a window
   assign write_cycle = !ring[2].active;
 
   // arriving windows

@@ -1,9 +1,9 @@
 module kfd_merge
   import kfd_pkg::*;
 #(
-  parameter int MERGE_ENTRIES = 16,
-  parameter int WINDOW_LIMIT = 8,
-  parameter int EVENT_DEPTH = 4
+  parameter int TILES = MERGE_TILES,
+  parameter int CLUSTERS = MERGE_CLUSTERS,
+  parameter int WINDOW_LIMIT = 8
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
@@ -18,7 +18,11 @@ module kfd_merge
   input  logic [15:0]                        event_tile,
   input  logic [3:0]                         event_level,
   output logic                               header_room,
-  output logic                               event_room,
+
+  // tile of the header waiting at kfd_surv_rx
+  input  logic [15:0]                        head_tile,
+  input  logic [3:0]                         head_level,
+  output logic                               tile_room,
 
   // window outcomes from the late lane
   input  logic                               late_valid,
@@ -32,6 +36,14 @@ module kfd_merge
   input  logic [15:0]                        retire_tile,
   input  logic [3:0]                         retire_level,
 
+  // cluster sums in the window buffer, read data in the cycle after the grant
+  output logic                               sums_request,
+  output logic                               sums_write,
+  output logic [7:0]                         sums_address,
+  output logic [2*DATA_BITS-1:0]             sums_write_data,
+  input  logic                               sums_grant,
+  input  logic [2*DATA_BITS-1:0]             sums_read_data,
+
   // detection records
   output logic                               record_valid,
   input  logic                               record_ready,
@@ -41,26 +53,16 @@ module kfd_merge
   output logic                               idle
 );
 
-  localparam int TILE_ENTRIES = WINDOW_LIMIT;
   localparam int WINDOW_BITS = $clog2(WINDOW_LIMIT) + 1;
-  localparam int EVENT_COUNT_BITS = $clog2(EVENT_DEPTH) + 1;
-  localparam int OUTCOME_COUNT_BITS = $clog2(WINDOW_LIMIT) + 1;
+  localparam int TILE_INDEX_BITS = $clog2(TILES);
+  localparam int CLUSTER_INDEX_BITS = $clog2(CLUSTERS);
 
   typedef struct packed {
-    logic [5:0]                   anchor_x;
-    logic [5:0]                   anchor_y;
-    logic [7:0]                   count;
-    logic [SCORE_BITS-1:0]        score;
-    logic [13:0]                  sum_x;
-    logic [13:0]                  sum_y;
     logic [2*LANDMARKS-1:0][14:0] sum_landmark;
-  } content_t;
-
-  typedef struct packed {
-    logic [15:0] tile;
-    logic [3:0]  level;
-    content_t    content;
-  } cluster_t;
+    logic [13:0]                  sum_y;
+    logic [13:0]                  sum_x;
+    logic [SCORE_BITS-1:0]        score;
+  } sums_t;
 
   typedef struct packed {
     logic [15:0]                            tile;
@@ -76,76 +78,62 @@ module kfd_merge
     window_t window;
   } outcome_t;
 
-  typedef enum logic [1:0] {
-    KIND_ACCEPT,
-    KIND_TILE_END,
-    KIND_RETIRE,
-    KIND_LATE
-  } kind_t;
-
   typedef enum logic [3:0] {
     STATE_IDLE,
-    STATE_TILE,
+    STATE_FIND,
+    STATE_LOAD,
     STATE_MATCH,
     STATE_SELECT,
-    STATE_EVICT,
-    STATE_WRITE,
-    STATE_CLOSE,
     STATE_READ,
-    STATE_STORE
+    STATE_CAPTURE,
+    STATE_EVICT,
+    STATE_UPDATE,
+    STATE_WRITE,
+    STATE_CLOSE_LOAD,
+    STATE_CLOSE_TEST,
+    STATE_CLOSE_READ,
+    STATE_CLOSE_CAPTURE,
+    STATE_CLOSE_SEND,
+    STATE_CLOSE_FREE
   } state_t;
 
-  function automatic logic [MERGE_ENTRIES-1:0] lowest_entry(input logic [MERGE_ENTRIES-1:0] vector);
-    lowest_entry = vector & (~vector + 1'b1);
-  endfunction
-
-  function automatic logic [TILE_ENTRIES-1:0] lowest_tile(input logic [TILE_ENTRIES-1:0] vector);
+  function automatic logic [TILES-1:0] lowest_tile(input logic [TILES-1:0] vector);
     lowest_tile = vector & (~vector + 1'b1);
   endfunction
 
-  state_t                        state;
-  kind_t                         event_kind;
-  window_t                       current;
-  logic                          event_head_valid;
-  logic [20:0]                   event_head;
-  logic [EVENT_COUNT_BITS-1:0]   event_count;
-  logic                          outcome_push;
-  outcome_t                      outcome_in;
-  logic                          outcome_head_valid;
-  outcome_t                      outcome_head;
-  logic [OUTCOME_COUNT_BITS-1:0] outcome_count;
-  logic                          take_event;
-  logic                          take_outcome;
-  logic [WINDOW_BITS-1:0]        outstanding;
-  logic                          retiring;
+  function automatic logic [CLUSTERS-1:0] lowest_cluster(input logic [CLUSTERS-1:0] vector);
+    lowest_cluster = vector & (~vector + 1'b1);
+  endfunction
 
-  // event queues, where an event arriving now still takes room because a
-  // record's first beat can be handed over in the same cycle
-  assign event_room = event_count + EVENT_COUNT_BITS'(accept_valid || tile_end_valid) < EVENT_COUNT_BITS'(EVENT_DEPTH);
-  assign take_event = state == STATE_IDLE && event_head_valid;
-  assign take_outcome = state == STATE_IDLE && !event_head_valid && outcome_head_valid;
+  function automatic logic [TILE_INDEX_BITS-1:0] tile_index(input logic [TILES-1:0] onehot);
+    tile_index = '0;
+    for (int t = 0; t < TILES; t++) begin
+      if (onehot[t])
+        tile_index = tile_index | TILE_INDEX_BITS'(t);
+    end
+  endfunction
 
-  kfd_fifo #(
-    .WIDTH (21),
-    .DEPTH (EVENT_DEPTH)
-  ) u_events (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .push       (accept_valid || tile_end_valid),
-    .push_data  ({tile_end_valid, event_level, event_tile}),
-    .pop        (take_event),
-    .head_valid (event_head_valid),
-    .head_data  (event_head),
-    .count      (event_count)
-  );
+  function automatic logic [CLUSTER_INDEX_BITS-1:0] cluster_index(input logic [CLUSTERS-1:0] onehot);
+    cluster_index = '0;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (onehot[c])
+        cluster_index = cluster_index | CLUSTER_INDEX_BITS'(c);
+    end
+  endfunction
 
-  // every window handed to the late lane gives exactly one late survivor or
-  // retire, so holding headers at WINDOW_LIMIT outstanding windows keeps this
-  // queue from overflowing when det_ back-pressure stops the merge. A close
-  // takes at most about 180 cycles and each of the late lane's seven window
-  // places gives at most one late survivor per 384 cycles, so without
-  // back-pressure the queue gains at most seven entries while one runs.
+  state_t                   state;
+  logic                     current_late;
+  window_t                  current;
+  logic                     outcome_push;
+  outcome_t                 outcome_in;
+  logic                     outcome_head_valid;
+  outcome_t                 outcome_head;
+  logic [WINDOW_BITS-1:0]   outcome_count;
+  logic                     take_outcome;
+  logic [WINDOW_BITS-1:0]   outstanding;
+  logic                     retiring;
+
+  // window outcomes, in the order the late lane gives them
   assign outcome_push = late_valid || retire_valid;
   assign outcome_in.late = late_valid;
   assign outcome_in.window.tile = late_valid ? late_tile : retire_tile;
@@ -170,8 +158,15 @@ module kfd_merge
     .count      (outcome_count)
   );
 
-  // windows handed over and not yet retired
-  assign retiring = state == STATE_TILE && (event_kind == KIND_RETIRE || event_kind == KIND_LATE);
+  always_ff @(posedge clk) begin
+    if (take_outcome) begin
+      current_late <= outcome_head.late;
+      current <= outcome_head.window;
+    end
+  end
+
+  // windows handed over and not yet retired; every window gives one outcome,
+  // so holding headers at WINDOW_LIMIT keeps the outcome queue from overflowing
   assign header_room = outstanding + WINDOW_BITS'(accept_valid) < WINDOW_BITS'(WINDOW_LIMIT);
 
   always_ff @(posedge clk) begin
@@ -183,186 +178,228 @@ module kfd_merge
       outstanding <= outstanding - 1'b1;
   end
 
-  // current event
-  always_ff @(posedge clk) begin
-    if (take_event) begin
-      if (event_head[20])
-        event_kind <= KIND_TILE_END;
-      else
-        event_kind <= KIND_ACCEPT;
-      current.tile <= event_head[15:0];
-      current.level <= event_head[19:16];
-    end
-    else if (take_outcome) begin
-      if (outcome_head.late)
-        event_kind <= KIND_LATE;
-      else
-        event_kind <= KIND_RETIRE;
-      current <= outcome_head.window;
-    end
-  end
+  // tiles, each from its first accepted window to its close
+  logic [TILES-1:0]                    tile_valid;
+  logic [TILES-1:0]                    tile_event_hit;
+  logic [TILES-1:0]                    tile_head_hit;
+  logic [TILES-1:0]                    tile_current_hit;
+  logic [TILES-1:0]                    tile_closable;
+  logic [TILES-1:0]                    tile_free;
+  logic [TILES-1:0]                    tile_select;
+  logic [TILES-1:0][15:0]              tile_id;
+  logic [TILES-1:0][3:0]               tile_level;
+  logic [TILES-1:0][CLUSTERS-1:0]      cluster_valid;
+  logic [TILES-1:0][CLUSTERS-1:0][5:0] anchor_x;
+  logic [TILES-1:0][CLUSTERS-1:0][5:0] anchor_y;
+  logic [TILES-1:0][CLUSTERS-1:0][7:0] member_count;
+  logic [TILES-1:0][CLUSTERS-1:0]      victim;
+  logic [CLUSTERS-1:0]                 cluster_select;
+  logic                                allocate;
+  logic                                evict;
+  logic                                stored;
+  logic                                freeing;
 
-  // tile table, one entry per tile with windows handed over and not retired
-  logic [TILE_ENTRIES-1:0]                    tile_valid;
-  logic [TILE_ENTRIES-1:0]                    tile_hit;
-  logic [TILE_ENTRIES-1:0]                    tile_last;
-  logic [TILE_ENTRIES-1:0]                    tile_free;
-  logic                                       tile_found;
-  logic                                       tile_closes;
-
-  assign tile_found = |tile_hit;
   assign tile_free = lowest_tile(~tile_valid);
+  assign tile_room = (tile_head_hit != '0) || (tile_valid != '1);
 
-  for (genvar t = 0; t < TILE_ENTRIES; t++) begin : g_tile
+  for (genvar t = 0; t < TILES; t++) begin : g_tile
     logic                   valid;
     logic [15:0]            id;
     logic [3:0]             level;
     logic [WINDOW_BITS-1:0] count;
     logic                   ended;
+    logic                   arrive;
+    logic                   leave;
+    logic [CLUSTERS-1:0]    oldest;
 
     assign tile_valid[t] = valid;
-    assign tile_hit[t] = valid && id == current.tile && level == current.level;
-    assign tile_last[t] = tile_hit[t] && count == WINDOW_BITS'(1) && ended;
+    assign tile_id[t] = id;
+    assign tile_level[t] = level;
+    assign tile_event_hit[t] = valid && id == event_tile && level == event_level;
+    assign tile_head_hit[t] = valid && id == head_tile && level == head_level;
+    assign tile_current_hit[t] = valid && id == current.tile && level == current.level;
+    assign tile_closable[t] = valid && ended && count == '0;
+    assign victim[t] = oldest;
+
+    assign arrive = accept_valid && (tile_event_hit[t] || (tile_event_hit == '0 && tile_free[t]));
+    assign leave = (state == STATE_FIND && !current_late && tile_current_hit[t]) || (stored && tile_select[t]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         valid <= 1'b0;
       end
-      else if (state == STATE_TILE) begin
-        case (event_kind)
-          KIND_ACCEPT: begin
-            if (tile_hit[t]) begin
-              count <= count + 1'b1;
-            end
-            else if (!tile_found && tile_free[t]) begin
-              valid <= 1'b1;
-              id <= current.tile;
-              level <= current.level;
-              count <= WINDOW_BITS'(1);
-              ended <= 1'b0;
-            end
+      else begin
+        if (arrive && !tile_event_hit[t]) begin
+          valid <= 1'b1;
+          id <= event_tile;
+          level <= event_level;
+          ended <= 1'b0;
+          oldest <= CLUSTERS'(1);
+        end
+        else if (freeing && tile_select[t]) begin
+          valid <= 1'b0;
+        end
+
+        if (tile_end_valid && tile_event_hit[t])
+          ended <= 1'b1;
+
+        if (arrive && !tile_event_hit[t])
+          count <= WINDOW_BITS'(1);
+        else if (arrive && !leave)
+          count <= count + 1'b1;
+        else if (leave && !arrive)
+          count <= count - 1'b1;
+
+        // clusters are taken in index order and freed only at the close, so the oldest is the next in turn
+        if (stored && evict && tile_select[t])
+          oldest <= {oldest[CLUSTERS-2:0], oldest[CLUSTERS-1]};
+      end
+    end
+
+    for (genvar c = 0; c < CLUSTERS; c++) begin : g_cluster
+      logic update;
+
+      assign update = stored && tile_select[t] && cluster_select[c];
+
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          cluster_valid[t][c] <= 1'b0;
+        else if (update)
+          cluster_valid[t][c] <= 1'b1;
+        else if (freeing && tile_select[t])
+          cluster_valid[t][c] <= 1'b0;
+      end
+
+      always_ff @(posedge clk) begin
+        if (update) begin
+          if (allocate) begin
+            anchor_x[t][c] <= current.x;
+            anchor_y[t][c] <= current.y;
+            member_count[t][c] <= 8'd1;
           end
-          KIND_TILE_END: begin
-            if (tile_hit[t])
-              ended <= 1'b1;
+          else begin
+            member_count[t][c] <= member_count[t][c] + 1'b1;
           end
-          default: begin
-            if (tile_hit[t]) begin
-              count <= count - 1'b1;
-              if (count == WINDOW_BITS'(1))
-                valid <= 1'b0;
-            end
-          end
-        endcase
+        end
       end
     end
   end
 
-  // a tile closes at its tile end once no window of it is left, or at its
-  // last retire after the tile end
-  assign tile_closes = event_kind == KIND_TILE_END ? !tile_found : |tile_last;
+  // clusters of the selected tile, copied a cycle after the selection, because
+  // the tile multiplexer and the anchor distance together do not fit in one cycle
+  logic [CLUSTERS-1:0]                 picked_valid;
+  logic [CLUSTERS-1:0][5:0]            picked_anchor_x;
+  logic [CLUSTERS-1:0][5:0]            picked_anchor_y;
+  logic [CLUSTERS-1:0][7:0]            picked_count;
+  logic [CLUSTERS-1:0]                 picked_victim;
+  logic [15:0]                         picked_tile;
+  logic [3:0]                          picked_level;
+  logic                                select_clk;
+  logic [CLUSTERS-1:0]                 select_valid;
+  logic [CLUSTERS-1:0][5:0]            select_anchor_x;
+  logic [CLUSTERS-1:0][5:0]            select_anchor_y;
+  logic [CLUSTERS-1:0][7:0]            select_count;
+  logic [CLUSTERS-1:0]                 select_victim;
+  logic [15:0]                         select_tile;
+  logic [3:0]                          select_level;
+  logic [CLUSTERS-1:0]                 match;
+  logic [CLUSTERS-1:0]                 match_q;
+  logic [CLUSTERS-1:0]                 free_q;
+  logic [7:0]                          cluster_count;
+  logic                                cluster_enough;
 
-  // merge table
-  cluster_t [MERGE_ENTRIES-1:0]            entries;
-  logic [MERGE_ENTRIES-1:0]                entry_valid;
-  logic [MERGE_ENTRIES-1:0]                entry_write;
-  logic [MERGE_ENTRIES-1:0][MERGE_ENTRIES-1:0] older;
-  logic [MERGE_ENTRIES-1:0]                match;
-  logic [MERGE_ENTRIES-1:0]                match_q;
-  logic [MERGE_ENTRIES-1:0]                same_tile;
-  logic [MERGE_ENTRIES-1:0]                same_tile_q;
-  logic [MERGE_ENTRIES-1:0]                enough;
-  logic [MERGE_ENTRIES-1:0]                enough_q;
-  logic [MERGE_ENTRIES-1:0]                no_older;
-  logic [MERGE_ENTRIES-1:0]                read_select;
-  logic                                    allocate;
-  cluster_t                                read_entry;
-  logic                                    held_clk;
-  content_t                                held_entry;
-  logic                                    write_clk;
-  content_t                                merged_entry;
-  content_t                                write_entry;
-  logic                                    member;
-  logic                                    sendable;
-  logic                                    divider_ready;
-  logic                                    divider_start;
-  logic                                    close_wait;
+  always_comb begin
+    picked_valid = '0;
+    picked_anchor_x = '0;
+    picked_anchor_y = '0;
+    picked_count = '0;
+    picked_victim = '0;
+    picked_tile = '0;
+    picked_level = '0;
+    for (int t = 0; t < TILES; t++) begin
+      if (tile_select[t]) begin
+        picked_valid = picked_valid | cluster_valid[t];
+        picked_anchor_x = picked_anchor_x | anchor_x[t];
+        picked_anchor_y = picked_anchor_y | anchor_y[t];
+        picked_count = picked_count | member_count[t];
+        picked_victim = picked_victim | victim[t];
+        picked_tile = picked_tile | tile_id[t];
+        picked_level = picked_level | tile_level[t];
+      end
+    end
+  end
 
-  // the entry is read through a one-hot select, to keep the select fanout low
-  kfd_onehot_mux #(
-    .WIDTH ($bits(cluster_t)),
-    .SLOTS (MERGE_ENTRIES)
-  ) u_read (
-    .select (read_select),
-    .inputs (entries),
-    .result (read_entry)
+  kfd_clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    (state == STATE_LOAD || state == STATE_CLOSE_LOAD || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (select_clk)
   );
 
-  // anchor search, and per entry the registered tile match and count test
-  // that a close or an eviction uses
-  for (genvar i = 0; i < MERGE_ENTRIES; i++) begin : g_match
+  always_ff @(posedge select_clk) begin
+    select_valid <= picked_valid;
+    select_anchor_x <= picked_anchor_x;
+    select_anchor_y <= picked_anchor_y;
+    select_count <= picked_count;
+    select_victim <= picked_victim;
+    select_tile <= picked_tile;
+    select_level <= picked_level;
+  end
+
+  for (genvar c = 0; c < CLUSTERS; c++) begin : g_match
     logic [5:0] distance_x;
     logic [5:0] distance_y;
 
-    assign same_tile[i] = entry_valid[i] && entries[i].tile == current.tile && entries[i].level == current.level;
-
-    assign distance_x = current.x >= entries[i].content.anchor_x ? current.x - entries[i].content.anchor_x : entries[i].content.anchor_x - current.x;
-    assign distance_y = current.y >= entries[i].content.anchor_y ? current.y - entries[i].content.anchor_y : entries[i].content.anchor_y - current.y;
-    assign match[i] = same_tile[i]
+    assign distance_x = current.x >= select_anchor_x[c] ? current.x - select_anchor_x[c] : select_anchor_x[c] - current.x;
+    assign distance_y = current.y >= select_anchor_y[c] ? current.y - select_anchor_y[c] : select_anchor_y[c] - current.y;
+    assign match[c] = select_valid[c]
                    && distance_x <= {2'b00, merge_dist}
                    && distance_y <= {2'b00, merge_dist};
-    assign enough[i] = entries[i].content.count >= {2'b00, min_count};
   end
 
   always_ff @(posedge clk) begin
-    if (state == STATE_MATCH)
+    if (state == STATE_MATCH) begin
       match_q <= match;
-    same_tile_q <= same_tile;
-    enough_q <= enough;
-  end
-
-  // older[i][j] is set when entry j was allocated before entry i
-  for (genvar i = 0; i < MERGE_ENTRIES; i++) begin : g_age_row
-    logic [MERGE_ENTRIES-2:0] older_other;
-
-    for (genvar k = 0; k < MERGE_ENTRIES - 1; k++) begin : g_age_column
-      localparam int COLUMN = k < i ? k : k + 1;
-
-      always_ff @(posedge clk) begin
-        if (state == STATE_STORE && allocate && read_select[i])
-          older_other[k] <= entry_valid[COLUMN];
-        else if (state == STATE_STORE && allocate && read_select[COLUMN])
-          older_other[k] <= 1'b0;
-      end
-
-      assign older[i][COLUMN] = older_other[k];
+      free_q <= ~select_valid;
     end
-
-    assign older[i][i] = 1'b0;
-    assign no_older[i] = (older[i] & entry_valid) == '0;
   end
 
-  // the entry to accumulate into is held for a cycle, because the read and
-  // the sums together do not fit in one cycle
+  kfd_onehot_mux #(
+    .WIDTH (8),
+    .SLOTS (CLUSTERS)
+  ) u_count (
+    .select (cluster_select),
+    .inputs (select_count),
+    .result (cluster_count)
+  );
+
+  assign cluster_enough = (cluster_select & select_valid) != '0 && cluster_count >= {2'b00, min_count};
+
+  // sums of the cluster in hand, held for a cycle after the read because the
+  // memory output and the additions together do not fit in one cycle
+  logic  held_clk;
+  sums_t held_sums;
+  sums_t merged_sums;
+  logic  write_clk;
+  sums_t write_sums;
+
   kfd_clock_gate u_held_gate (
     .clk       (clk),
-    .enable    (state == STATE_READ || !rst_n),
+    .enable    (state == STATE_CAPTURE || state == STATE_CLOSE_CAPTURE || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (held_clk)
   );
 
   always_ff @(posedge held_clk)
-    held_entry <= read_entry.content;
+    held_sums <= sums_t'(sums_read_data[$bits(sums_t)-1:0]);
 
-  // entry update
-  // the allocation select comes after the sums, so that its wide fanout does not delay the carries
   logic [2*LANDMARKS-1:0][14:0] landmark_sum;
 
   for (genvar coordinate = 0; coordinate < 2 * LANDMARKS; coordinate++) begin : g_landmark_sum
     logic [14:0] added;
 
     kfd_prefix_add #(.WIDTH(15)) u_add (
-      .a   (held_entry.sum_landmark[coordinate]),
+      .a   (held_sums.sum_landmark[coordinate]),
       .b   (15'(current.landmarks[coordinate])),
       .sum (added)
     );
@@ -371,126 +408,149 @@ module kfd_merge
   end
 
   always_comb begin
-    merged_entry.anchor_x = allocate ? current.x : held_entry.anchor_x;
-    merged_entry.anchor_y = allocate ? current.y : held_entry.anchor_y;
-    merged_entry.count = allocate ? 8'd1 : held_entry.count + 1'b1;
-    merged_entry.score = allocate || $signed(current.score) > $signed(held_entry.score) ? current.score : held_entry.score;
-    merged_entry.sum_x = allocate ? 14'(current.x) : held_entry.sum_x + 14'(current.x);
-    merged_entry.sum_y = allocate ? 14'(current.y) : held_entry.sum_y + 14'(current.y);
-    merged_entry.sum_landmark = landmark_sum;
+    merged_sums.score = allocate || $signed(current.score) > $signed(held_sums.score) ? current.score : held_sums.score;
+    merged_sums.sum_x = allocate ? 14'(current.x) : held_sums.sum_x + 14'(current.x);
+    merged_sums.sum_y = allocate ? 14'(current.y) : held_sums.sum_y + 14'(current.y);
+    merged_sums.sum_landmark = landmark_sum;
   end
 
-  // the updated entry is registered and written to its entry in the next
-  // cycle, because the sums and the fanout to every entry do not fit in one
   kfd_clock_gate u_write_gate (
     .clk       (clk),
-    .enable    (state == STATE_WRITE || !rst_n),
+    .enable    (state == STATE_UPDATE || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (write_clk)
   );
 
   always_ff @(posedge write_clk)
-    write_entry <= merged_entry;
+    write_sums <= merged_sums;
 
-  for (genvar i = 0; i < MERGE_ENTRIES; i++) begin : g_entry
-    logic     entry_clk;
-    cluster_t value;
+  // window buffer access
+  logic [TILE_INDEX_BITS-1:0]    select_index;
+  logic [CLUSTER_INDEX_BITS-1:0] cluster_number;
 
-    assign entry_write[i] = state == STATE_STORE && read_select[i];
+  assign select_index = tile_index(tile_select);
+  assign cluster_number = cluster_index(cluster_select);
+  assign sums_request = state == STATE_READ || state == STATE_WRITE || state == STATE_CLOSE_READ;
+  assign sums_write = state == STATE_WRITE;
+  assign sums_address = 8'(CLUSTER_BASE) + 8'({select_index, cluster_number});
+  assign sums_write_data = (2 * DATA_BITS)'(write_sums);
 
-    kfd_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (entry_write[i] || !rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
+  // sending, dropping and retiring
+  logic divider_ready;
+  logic divider_start;
 
-    always_ff @(posedge entry_clk) begin
-      value.tile <= current.tile;
-      value.level <= current.level;
-      value.content <= write_entry;
-    end
-
-    assign entries[i] = value;
-  end
-
-  // sending and freeing
-  assign member = (same_tile_q & read_select) != '0;
-  assign sendable = (enough_q & read_select) != '0;
-  assign close_wait = member && sendable && !divider_ready;
-  assign divider_start = divider_ready && sendable && ((state == STATE_EVICT) || (state == STATE_CLOSE && member));
-  assign merge_drop = state == STATE_EVICT && !sendable;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      entry_valid <= '0;
-    else if (state == STATE_STORE)
-      entry_valid <= entry_valid | read_select;
-    else if (state == STATE_CLOSE && member && !close_wait)
-      entry_valid <= entry_valid & ~read_select;
-  end
+  assign divider_start = divider_ready && cluster_enough && (state == STATE_EVICT || state == STATE_CLOSE_SEND);
+  assign merge_drop = state == STATE_EVICT && !cluster_enough;
+  assign stored = state == STATE_WRITE && sums_grant;
+  assign freeing = state == STATE_CLOSE_FREE;
+  assign retiring = (state == STATE_FIND && !current_late) || stored;
+  assign take_outcome = state == STATE_IDLE && tile_closable == '0 && outcome_head_valid;
 
   // sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
-      read_select <= MERGE_ENTRIES'(1);
+      tile_select <= '0;
+      cluster_select <= '0;
       allocate <= 1'b0;
+      evict <= 1'b0;
     end
     else begin
       case (state)
         STATE_IDLE: begin
-          if (take_outcome && outcome_head.late)
-            state <= STATE_MATCH;
-          else if (take_event || take_outcome)
-            state <= STATE_TILE;
+          if (tile_closable != '0) begin
+            tile_select <= lowest_tile(tile_closable);
+            cluster_select <= CLUSTERS'(1);
+            state <= STATE_CLOSE_LOAD;
+          end
+          else if (take_outcome) begin
+            state <= STATE_FIND;
+          end
         end
-        STATE_TILE: begin
-          read_select <= MERGE_ENTRIES'(1);
-          if (event_kind != KIND_ACCEPT && tile_closes)
-            state <= STATE_CLOSE;
+        STATE_FIND: begin
+          tile_select <= tile_current_hit;
+          if (current_late)
+            state <= STATE_LOAD;
           else
             state <= STATE_IDLE;
+        end
+        STATE_LOAD: begin
+          state <= STATE_MATCH;
         end
         STATE_MATCH: begin
           state <= STATE_SELECT;
         end
         STATE_SELECT: begin
-          if (|match_q) begin
-            read_select <= lowest_entry(match_q);
+          evict <= 1'b0;
+          if (match_q != '0) begin
+            cluster_select <= lowest_cluster(match_q);
             allocate <= 1'b0;
             state <= STATE_READ;
           end
-          else if (!(&entry_valid)) begin
-            read_select <= lowest_entry(~entry_valid);
+          else if (free_q != '0) begin
+            cluster_select <= lowest_cluster(free_q);
             allocate <= 1'b1;
-            state <= STATE_WRITE;
+            state <= STATE_UPDATE;
           end
           else begin
-            read_select <= lowest_entry(no_older);
+            cluster_select <= select_victim;
             allocate <= 1'b1;
-            state <= STATE_EVICT;
+            evict <= 1'b1;
+            state <= STATE_READ;
           end
         end
-        STATE_EVICT: begin
-          if (divider_ready || !sendable)
-            state <= STATE_WRITE;
-        end
         STATE_READ: begin
+          if (sums_grant)
+            state <= STATE_CAPTURE;
+        end
+        STATE_CAPTURE: begin
+          if (evict)
+            state <= STATE_EVICT;
+          else
+            state <= STATE_UPDATE;
+        end
+        STATE_EVICT: begin
+          if (divider_ready || !cluster_enough)
+            state <= STATE_UPDATE;
+        end
+        STATE_UPDATE: begin
           state <= STATE_WRITE;
         end
         STATE_WRITE: begin
-          state <= STATE_STORE;
+          if (sums_grant)
+            state <= STATE_IDLE;
         end
-        STATE_STORE: begin
-          state <= STATE_TILE;
+        STATE_CLOSE_LOAD: begin
+          state <= STATE_CLOSE_TEST;
+        end
+        STATE_CLOSE_TEST: begin
+          if (cluster_enough)
+            state <= STATE_CLOSE_READ;
+          else if (cluster_select[CLUSTERS-1])
+            state <= STATE_CLOSE_FREE;
+          else
+            cluster_select <= {cluster_select[CLUSTERS-2:0], 1'b0};
+        end
+        STATE_CLOSE_READ: begin
+          if (sums_grant)
+            state <= STATE_CLOSE_CAPTURE;
+        end
+        STATE_CLOSE_CAPTURE: begin
+          state <= STATE_CLOSE_SEND;
+        end
+        STATE_CLOSE_SEND: begin
+          if (divider_ready) begin
+            if (cluster_select[CLUSTERS-1]) begin
+              state <= STATE_CLOSE_FREE;
+            end
+            else begin
+              cluster_select <= {cluster_select[CLUSTERS-2:0], 1'b0};
+              state <= STATE_CLOSE_TEST;
+            end
+          end
         end
         default: begin
-          if (!close_wait) begin
-            read_select <= {read_select[MERGE_ENTRIES-2:0], read_select[MERGE_ENTRIES-1]};
-            if (read_select[MERGE_ENTRIES-1])
-              state <= STATE_IDLE;
-          end
+          state <= STATE_IDLE;
         end
       endcase
     end
@@ -503,13 +563,13 @@ module kfd_merge
     .scan_en              (scan_en),
     .start                (divider_start),
     .ready                (divider_ready),
-    .cluster_tile         (read_entry.tile),
-    .cluster_level        (read_entry.level),
-    .cluster_count        (read_entry.content.count),
-    .cluster_score        (read_entry.content.score),
-    .cluster_sum_x        (read_entry.content.sum_x),
-    .cluster_sum_y        (read_entry.content.sum_y),
-    .cluster_sum_landmark (read_entry.content.sum_landmark),
+    .cluster_tile         (select_tile),
+    .cluster_level        (select_level),
+    .cluster_count        (cluster_count),
+    .cluster_score        (held_sums.score),
+    .cluster_sum_x        (held_sums.sum_x),
+    .cluster_sum_y        (held_sums.sum_y),
+    .cluster_sum_landmark (held_sums.sum_landmark),
     .cluster_evicted      (state == STATE_EVICT),
     .record_valid         (record_valid),
     .record_ready         (record_ready),
@@ -517,10 +577,8 @@ module kfd_merge
   );
 
   assign idle = state == STATE_IDLE
-             && !event_head_valid
              && !outcome_head_valid
              && outstanding == '0
-             && entry_valid == '0
              && tile_valid == '0
              && divider_ready;
 
@@ -535,8 +593,8 @@ module kfd_merge
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(late_valid && retire_valid));
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(accept_valid && tile_end_valid));
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(accept_valid && !retiring && outstanding == WINDOW_BITS'(WINDOW_LIMIT)));
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(state == STATE_TILE && event_kind == KIND_ACCEPT && !tile_found) || !(&tile_valid));
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !retiring || tile_found);
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) outcome_count <= OUTCOME_COUNT_BITS'(outstanding));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !accept_valid || tile_event_hit != '0 || tile_valid != '1);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) state != STATE_FIND || tile_current_hit != '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) outcome_count <= outstanding);
 
 endmodule

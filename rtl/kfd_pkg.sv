@@ -17,6 +17,13 @@ package kfd_pkg;
   localparam int FINE_STEP = 2;
   localparam int COARSE_WINDOWS = 121;
 
+  // refinement engine: windows in the late lane, and merge tiles of eight clusters each, whose sums lie in the
+  // window buffer words above the windows
+  localparam int LATE_WINDOWS = 5;
+  localparam int MERGE_TILES = 8;
+  localparam int MERGE_CLUSTERS = 8;
+  localparam int CLUSTER_BASE = LATE_WINDOWS * WINDOW_BEATS;
+
   // model sizes
   localparam int EARLY_TREES = 64;
   localparam int LATE_TREES = 128;

@@ -48,7 +48,6 @@ module kfd_refine
   logic                                    det_ready_q;
   logic                                    det_launch;
   logic [DATA_BITS-1:0]                    det_launch_data;
-  logic                                    det_clk;
 
   logic                                    record_valid;
   logic                                    record_ready;
@@ -59,7 +58,9 @@ module kfd_refine
   logic [15:0]                             event_tile;
   logic [3:0]                              event_level;
   logic                                    header_room;
-  logic                                    event_room;
+  logic                                    tile_room;
+  logic [15:0]                             head_tile;
+  logic [3:0]                              head_level;
   logic                                    surv_idle;
 
   logic                                    buffer_write_valid;
@@ -70,6 +71,11 @@ module kfd_refine
   logic [7:0]                              buffer_read_address1;
   logic [DATA_BITS-1:0]                    buffer_read_data0;
   logic [DATA_BITS-1:0]                    buffer_read_data1;
+  logic                                    sums_request;
+  logic                                    sums_write;
+  logic [7:0]                              sums_address;
+  logic [2*DATA_BITS-1:0]                  sums_write_data;
+  logic                                    sums_grant;
 
   logic                                    node_write_valid;
   logic [6:0]                              node_write_address;
@@ -135,7 +141,9 @@ module kfd_refine
     .record_kind    (record_kind),
     .record_data    (record_data),
     .header_room    (header_room),
-    .event_room     (event_room),
+    .tile_room      (tile_room),
+    .head_tile      (head_tile),
+    .head_level     (head_level),
     .accept_valid   (accept_valid),
     .tile_end_valid (tile_end_valid),
     .event_tile     (event_tile),
@@ -215,45 +223,58 @@ module kfd_refine
   );
 
   kfd_window_buf u_window_buf (
-    .clk           (clk),
-    .write_valid   (buffer_write_valid),
-    .write_address (buffer_write_address),
-    .write_data    (buffer_write_data),
-    .read_valid    (buffer_read_valid),
-    .read_address0 (buffer_read_address0),
-    .read_address1 (buffer_read_address1),
-    .read_data0    (buffer_read_data0),
-    .read_data1    (buffer_read_data1)
+    .clk             (clk),
+    .write_valid     (buffer_write_valid),
+    .write_address   (buffer_write_address),
+    .write_data      (buffer_write_data),
+    .read_valid      (buffer_read_valid),
+    .read_address0   (buffer_read_address0),
+    .read_address1   (buffer_read_address1),
+    .read_data0      (buffer_read_data0),
+    .read_data1      (buffer_read_data1),
+    .sums_request    (sums_request),
+    .sums_write      (sums_write),
+    .sums_address    (sums_address),
+    .sums_write_data (sums_write_data),
+    .sums_grant      (sums_grant)
   );
 
   // merge and tile accounting
   kfd_merge u_merge (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .merge_dist     (merge_dist),
-    .min_count      (min_count),
-    .accept_valid   (accept_valid),
-    .tile_end_valid (tile_end_valid),
-    .event_tile     (event_tile),
-    .event_level    (event_level),
-    .header_room    (header_room),
-    .event_room     (event_room),
-    .late_valid     (late_valid),
-    .late_tile      (late_tile),
-    .late_level     (late_level),
-    .late_x         (late_x),
-    .late_y         (late_y),
-    .late_score     (late_score),
-    .late_landmarks (late_landmarks),
-    .retire_valid   (retire_valid),
-    .retire_tile    (retire_tile),
-    .retire_level   (retire_level),
-    .record_valid   (det_record_valid),
-    .record_ready   (det_record_ready),
-    .record_data    (det_record_data),
-    .merge_drop     (merge_drop_next),
-    .idle           (merge_idle)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .merge_dist      (merge_dist),
+    .min_count       (min_count),
+    .accept_valid    (accept_valid),
+    .tile_end_valid  (tile_end_valid),
+    .event_tile      (event_tile),
+    .event_level     (event_level),
+    .header_room     (header_room),
+    .head_tile       (head_tile),
+    .head_level      (head_level),
+    .tile_room       (tile_room),
+    .late_valid      (late_valid),
+    .late_tile       (late_tile),
+    .late_level      (late_level),
+    .late_x          (late_x),
+    .late_y          (late_y),
+    .late_score      (late_score),
+    .late_landmarks  (late_landmarks),
+    .retire_valid    (retire_valid),
+    .retire_tile     (retire_tile),
+    .retire_level    (retire_level),
+    .sums_request    (sums_request),
+    .sums_write      (sums_write),
+    .sums_address    (sums_address),
+    .sums_write_data (sums_write_data),
+    .sums_grant      (sums_grant),
+    .sums_read_data  ({buffer_read_data1, buffer_read_data0}),
+    .record_valid    (det_record_valid),
+    .record_ready    (det_record_ready),
+    .record_data     (det_record_data),
+    .merge_drop      (merge_drop_next),
+    .idle            (merge_idle)
   );
 
   // detection link
@@ -276,15 +297,12 @@ module kfd_refine
     merge_drop <= core_rst_n && merge_drop_next;
   end
 
-  kfd_clock_gate u_det_gate (
-    .clk       (clk),
-    .enable    (det_launch || !core_rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (det_clk)
-  );
-
-  always_ff @(posedge det_clk)
-    det_data <= det_launch_data;
+  // the output registers load by enable rather than behind a clock gate, so that they are clocked with the
+  // other port registers
+  always_ff @(posedge clk) begin
+    if (det_launch)
+      det_data <= det_launch_data;
+  end
 
   // idle while no window, cluster, tile count or record is held
   always_ff @(posedge clk) begin

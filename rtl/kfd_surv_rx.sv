@@ -22,7 +22,9 @@ module kfd_surv_rx
 
   // tile accounting events, one cycle after the handover of a record's first beat
   input  logic                             header_room,
-  input  logic                             event_room,
+  input  logic                             tile_room,
+  output logic [15:0]                      head_tile,
+  output logic [3:0]                       head_level,
   output logic                             accept_valid,
   output logic                             tile_end_valid,
   output logic [15:0]                      event_tile,
@@ -86,11 +88,13 @@ module kfd_surv_rx
     .grant_index (grant_index)
   );
 
-  // a record's first beat waits for room in the merge's event queues
+  // a header waits until the merge has room for its window and its tile
   assign first_beat = beat_count == '0;
   assign record_kind = head_kind[current];
   assign record_data = head_data[current];
-  assign room = record_kind == SURV_HEADER ? header_room && event_room : event_room;
+  assign head_tile = record_data[HDR_TILE_LSB +: 16];
+  assign head_level = record_data[HDR_LEVEL_LSB +: 4];
+  assign room = record_kind != SURV_HEADER || (header_room && tile_room);
   assign record_valid = locked && head_valid[current] && (!first_beat || room);
   assign take = record_valid && record_ready;
   assign record_end = record_kind == SURV_TILE_END || beat_count == 6'(WINDOW_BEATS);

@@ -1272,20 +1272,20 @@ module kfd_tb;
     u_sink.hold_low = 1'b0;
     wait_done(60000);
 
-    // one tile in flight and single-window clusters, so exactly the windows beyond 16 are evicted
+    // single-window clusters, so exactly the windows beyond the tile's eight clusters are evicted
     u_sink.compare(1'b0, 0, 0, 1'b1, mismatches);
     u_sink.check_rules();
     check(u_sink.received_count == survivors, $sformatf("%0d records, expected %0d", u_sink.received_count,
           survivors));
-    check(u_sink.evicted_count() == survivors - 16, $sformatf("%0d of %0d records evicted, expected %0d",
-          u_sink.evicted_count(), survivors, survivors - 16));
+    check(u_sink.evicted_count() == survivors - 8, $sformatf("%0d of %0d records evicted, expected %0d",
+          u_sink.evicted_count(), survivors, survivors - 8));
     read_counters(counters);
     check(counters[0] - counters_before[0] == 32'h1, $sformatf("TILES_DONE rose by %0d, expected 1",
           counters[0] - counters_before[0]));
     check(counters[1] - counters_before[1] == 32'(survivors), $sformatf("DETECTIONS rose by %0d, expected %0d",
           counters[1] - counters_before[1], survivors));
-    check(counters[2] - counters_before[2] == 32'(survivors - 16), $sformatf("EVICTIONS rose by %0d, expected %0d",
-          counters[2] - counters_before[2], survivors - 16));
+    check(counters[2] - counters_before[2] == 32'(survivors - 8), $sformatf("EVICTIONS rose by %0d, expected %0d",
+          counters[2] - counters_before[2], survivors - 8));
     check(counters[3] == counters_before[3], $sformatf("MERGE_DROPS rose by %0d, expected 0",
           counters[3] - counters_before[3]));
     $display("probe tree at threshold %0d: %0d records, %0d of them taken before det_ready was held low, at cycle %0d",
