@@ -49,6 +49,8 @@ module kfd_surv_rx
   logic                             room;
   logic                             take;
   logic                             record_end;
+  logic                             tile_room_q;
+  logic                             head_settled;
 
   // skid buffers
   for (genvar link = 0; link < INPUTS; link++) begin : g_link
@@ -88,13 +90,24 @@ module kfd_surv_rx
     .grant_index (grant_index)
   );
 
-  // a header waits until the merge has room for its window and its tile
+  // A header waits until the merge has room for its window and its tile. The
+  // tile test is registered, so it counts only from the second cycle of a link
+  // choice, while the head stays the same. A tile that the merge takes after
+  // one header is counted long before the next, which is 37 beats later.
   assign first_beat = beat_count == '0;
   assign record_kind = head_kind[current];
   assign record_data = head_data[current];
   assign head_tile = record_data[HDR_TILE_LSB +: 16];
   assign head_level = record_data[HDR_LEVEL_LSB +: 4];
-  assign room = record_kind != SURV_HEADER || (header_room && tile_room);
+  assign room = record_kind != SURV_HEADER || (header_room && tile_room_q && head_settled);
+
+  always_ff @(posedge clk) begin
+    tile_room_q <= tile_room;
+    if (!rst_n)
+      head_settled <= 1'b0;
+    else
+      head_settled <= locked && !(take && record_end);
+  end
   assign record_valid = locked && head_valid[current] && (!first_beat || room);
   assign take = record_valid && record_ready;
   assign record_end = record_kind == SURV_TILE_END || beat_count == 6'(WINDOW_BEATS);

@@ -613,8 +613,8 @@ Run records:
 - r24_merge_capacity: the merge table size that tiles in flight would need, and its cost in cells.
 - r25_fresh_build: every level built again from the RTL, kfd_screen and its clamp ECO signed off again, kfd_refine's
   det_data outputs behind a late clock gate, and strips at the partitions' edges tried at the top and dropped.
-- r26_merge_sharing: the testbench case of jobs whose tiles share the merge table, and the holds and table sizes
-  weighed against the limits; no mend fits.
+- r26_merge_sharing: the testbench case of jobs whose tiles shared the merge table, the ways of sharing weighed,
+  and eight held tiles with eight entries each, their sums in the window buffer.
 
 Run times of round l on 8 threads, two levels side by side: synthesis 26 to 32 s a partition and 14 s for the top,
 floorplan 17 s, power grid 68 s (most of it the grid check), placement 6 min a partition, views 14 to 18 s a corner,

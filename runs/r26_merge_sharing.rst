@@ -1,9 +1,10 @@
-Merge sharing between the tiles in flight
-=========================================
+Merge entries of each tile
+==========================
 
-The 16-entry merge table of ``kfd_refine`` is shared by the tiles of all eight lanes (design review, D1). This
-record gives the testbench case that now shows the loss, and the ways of sharing the table that were weighed
-against the specification's limits. None of them fits, so the RTL is unchanged.
+The 16-entry merge table of ``kfd_refine`` was shared by the tiles of all eight lanes, so a job whose tiles opened
+more than 16 clusters at once lost or split faces (design review, D1). This record gives the testbench case that
+shows the loss, the ways of sharing the merge that were weighed, and the change made: eight held tiles with eight
+entries each, their sums in the window buffer.
 
 The testbench case
 ------------------
@@ -12,95 +13,128 @@ The evict run takes a second case, ``merge_share``, after its own (``tests/cases
 jobs holds 24 tiles at level 3 in one START, and its expected records are the reference model's records of each
 tile merged alone. Job 0 has two faces a tile, each four clusters of three windows with MERGE_DIST 2, so a tile
 opens eight clusters. Job 1 has four faces a tile at (8, 8), (32, 8), (8, 32) and (32, 32), each one cluster of
-four windows with MERGE_DIST 4. Every tile run alone on the RTL gives the model's records.
+four windows with MERGE_DIST 4. Every tile run alone on the earlier RTL gave the model's records.
 
-Sign-off's bench check on commit b8b679f, which added the case (``signoff run signoff/kfd_top.toml --only
-lock,design,bench``)::
+Sign-off's bench check on b8b679f, the commit that added the case to the earlier RTL (``signoff run
+signoff/kfd_top.toml --only lock,design,bench``)::
 
     FAIL  bench        15 of 16 items passed, 89 s
             fail run/test=evict: BENCH FAIL evict at cycle 180117: DONE with 0 of 192 records sent, after: job 0 of
             tests/cases/evict: 1 tiles, 20 records of 20, 4 evicted, 0 mismatched, 0 errors, done at cycle 7315
 
-The run stops at its twentieth error while it compares job 0, so job 1 does not run there. Its figures below come
-from a copy of the case that holds job 1 alone, on the same RTL.
+The run stopped at its twentieth error while it compared job 0. Job 1's figures come from a copy of the case that
+held job 1 alone, on the same RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - job
      - records expected
-     - records received
+     - earlier RTL (b8b679f)
      - faces with no record
-     - EVICTIONS
-     - MERGE_DROPS
+     - EVICTIONS, MERGE_DROPS
+     - this RTL
    * - 0 (MERGE_DIST 2, eight clusters a tile)
      - 192
      - 0
      - 48 of 48
-     - +0
-     - +388
+     - +0, +388
+     - 192, no eviction or drop
    * - 1 (MERGE_DIST 4, four clusters a tile)
      - 96
      - 59, 29 of them evicted, each with a count of 3 where its face has 4
      - 37 of 96
-     - +29
-     - +147
+     - +29, +147
+     - 96, no eviction or drop
 
 The faces of job 0 are not the ones of D1. There every even origin within 3 pixels of a face's centre is marked,
 so some fine window lies within MERGE_DIST of two coarse anchors and joins whichever entry has the lower index.
 The records of such a tile then depend on the order in which its late survivors arrive, which the interface leaves
-free (Merge and eviction). Seven such tiles run one job each on the RTL: five gave records other than the model's,
-each equal to the model's for another order of the tile's coarse survivors. In job 0 each window lies within 2
-pixels of its own coarse origin alone, so a tile's records do not depend on the order. With the faces of D1 the
-same job gave 71 records (53 evicted) where the model expects 96 merged alone, and MERGE_DROPS rose by 232.
+free (Merge and eviction). Seven such tiles run one job each on the earlier RTL: five gave records other than the
+model's, each equal to the model's for another order of the tile's coarse survivors. In job 0 each window lies
+within 2 pixels of its own coarse origin alone, so a tile's records do not depend on the order. With the faces of
+D1 the same job gave 71 records (53 evicted) on the earlier RTL where the model expects 96 merged alone, and
+MERGE_DROPS rose by 232.
 
-Holding survivors back
-----------------------
+Ways of sharing that were weighed
+---------------------------------
 
-The survivor links' ready lets ``kfd_refine`` hold a record at its inputs, so tiles could be made to wait for
-entries. Both lanes of an engine share one link, and ``kfd_surv_tx`` sends whole records, taking the lanes in turn.
+Eight clusters for each of eight tiles take 64 entries, and 32 entries of the earlier table synthesized to 48,968
+cells against kfd_refine's limit of 38,000 (runs/r24_merge_capacity). The survivor links' ready lets
+``kfd_refine`` hold a header back, so fewer tiles could hold entries, but both lanes of an engine share one link
+and ``kfd_surv_tx`` sends whole records, taking the lanes in turn. With entries for only two tiles, tiles A (lane 0
+of ``u_screen0``) and C (lane 0 of ``u_screen1``) can hold them while lane 1 of each engine starts tiles B and D,
+whose first headers reach ``kfd_refine`` ahead of the records still due from A and C. B and D wait for entries
+that A and C free only at their close, which needs their tile-end records, queued behind B and D. Holding whole
+engines instead is free of that deadlock but feeds the merge from two lanes.
 
-A hold per tile can deadlock. Tiles A (lane 0 of ``u_screen0``) and C (lane 0 of ``u_screen1``) hold the entries.
-Lane 1 of each engine starts a tile, B and D, whose first survivor headers reach ``kfd_refine`` ahead of the
-survivors and tile-end records still due from A and C. B and D wait for entries that A and C free only at their
-close, which needs those tile-end records, queued behind B and D on the same links.
-
-A hold per engine is free of that deadlock only while the engine that holds entries keeps them as long as either of
-its lanes has a tile open. A lane's next tile can start before the other lane's tile ends, so the entries then pass
-to another engine only when both of its lanes happen to be between tiles. The merge is then fed by the two lanes of
-one engine, and 16 entries hold exactly those two tiles at eight clusters each.
-
-What the lanes give
--------------------
-
-The workload case was run on a copy of the RTL in which the dealer's choice of a free lane slot was masked to some
-lanes (two lines of ``kfd_dealer``, not kept), at 943 ps:
+The workload case was run on copies of the RTL in which the dealer's choice of a free lane slot was masked to some
+lanes, or the late lane's choice of a free window place to some places (two lines each, not kept), at 943 ps:
 
 .. list-table::
    :header-rows: 1
 
-   * - lanes dealt tiles
+   * - copy
      - tile_cycles
-   * - 8 (as built)
+   * - as built: 8 lanes, 7 window places
      - 882
-   * - 4 (both lanes of ``u_screen0`` and ``u_screen1``)
+   * - 4 lanes (both lanes of ``u_screen0`` and ``u_screen1``)
      - 886
-   * - 2 (both lanes of ``u_screen0``)
+   * - 2 lanes (both lanes of ``u_screen0``)
      - 1,331
+   * - 6 window places
+     - 882
+   * - 5 window places
+     - 882
 
-The specification's bound for the workload case is 960. The workload is bound by the late lane, so four lanes
-give what eight give, but two do not. A hold that keeps the bound must let four tiles hold eight clusters each, 32
-entries, and 32 entries synthesize to 48,968 cells against kfd_refine's limit of 38,000 (runs/r24_merge_capacity).
-The window buffer memories have 4 of their 256 words free each, and the late lane's seven windows take the rest.
-Giving one window place to clusters was not run. It would free 72 words, about 36 entries, but take a seventh of
-the late lane's windows in flight on a workload that the late lane already bounds.
+Two lanes miss the bound of 960, so the merge must hold the tiles of all eight lanes. The late lane's window
+places do not set the rate: a screening lane sends a window's beats one every eighth cycle, so a window takes 288
+cycles to arrive whatever the number of places, and the allpass run took the same 132,595 cycles with six places
+as with seven. Five places leave 76 words of each window buffer memory free, room for the sums of 64 clusters.
 
-Outcome
--------
+The change
+----------
 
-No mend fits the limits. The 16-entry table keeps eight clusters for two tiles at most, and only a hold per engine
-keeps two tiles without deadlock. The workload dealt to one engine's two lanes takes 1,331 cycles a tile against
-960. Four tiles meet the bound but need
-32 entries, 48,968 cells against 38,000. The RTL and the interface are unchanged. The ``merge_share`` case stays in
-the evict run as a listed miss (signoff/pending), so the bench, gate simulation and mutant checks fail at every
-level until the merge is mended.
+``kfd_merge`` holds up to eight tiles, each from the header of its first accepted window to its close, with
+eight entries of its own. An entry's anchor, member count and valid bit are registers. Its sums (best score,
+origin sums and ten landmark sums, 200 bits) lie in the window buffer, one word in each copy at 180 + 8t + e,
+read and written in cycles without a window read or beat write. The selected tile's anchors, counts and oldest
+entry are copied into registers a cycle after the tile is picked. Without that copy, the first placement of the
+change missed setup by 290 ps before repair on the paths from the tile multiplexer through the anchor distance
+(``u_merge.match_q``) or the count test (``merge_drop``), and repair left 0.4 ps, so that run was stopped at its
+clock tree and started again.
+
+The second placement missed setup on two kinds of path after repair::
+
+    -183.0 ps  merge_drop$_DFF_P_ to the output merge_drop, through four wire buffers
+     -17.4 ps  u_surv_rx.current[0] to u_surv_rx.g_link[0].u_buffer.count[2], through the tile test of the header
+
+The merge_drop register had become the last flop of a scan chain, and the port register move put it at the pin of
+scan_out, at the foot of the west edge, 233 um below its own pin. kfd_refine's move now leaves the scan ports out, as the top's
+does, since a scan output has half of the 10 ns shift period. The header's tile test is now registered in
+``kfd_surv_rx`` and counts from the second cycle of a link choice, so a header waits a cycle longer. That run was
+stopped at its clock tree as well. A late survivor joins the lowest-index matching
+entry of its tile, or takes the tile's lowest free entry, or evicts the tile's oldest. A header of a ninth tile
+waits in ``kfd_surv_rx``. A lane sends its tile-end record before its next tile's records, so of the eight held
+tiles at most seven can still wait for a tile-end record, and one closes once its windows retire, with no link
+needed. The late lane holds five windows. The reference model keeps a table of eight entries for each tile.
+
+The det_data output registers of ``kfd_refine`` now load by enable on the ungated clock. In r25 they stood behind
+one clock gate (ICGx5 driving 15 SDFHx4), which clocked them 25 ps after the output delays' reference, so 14
+outputs missed setup by up to 14.5 ps and 18 clock pins exceeded the slew limit (runs/r25_fresh_build).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - earlier RTL
+     - this RTL
+   * - kfd_refine cells after synthesis
+     - 35,871
+     - 32,689
+   * - workload tile_cycles
+     - 882
+     - 885
+   * - evict case (one tile, 20 single-window clusters)
+     - 4 evicted
+     - 12 evicted (20 less the tile's eight)

@@ -4,7 +4,7 @@ Kirkenes-FD is the face detection and landmark alignment subsystem of the camera
 
 ![kfd_top after routing](runs/kfd_top_route.png)
 
-The design is not signed off as a whole. Every level was built again from the RTL in run r25_fresh_build: kfd_screen and the clamp ECO's kfd_screen say SIGNOFF PASS, kfd_refine says SIGNOFF FAIL (output setup -14.5 ps on 14 det_data outputs, hold -0.58 ps on 3 endpoints, clock-pin slew 70.7 ps on the det_data registers), and the top, built on those views, says SIGNOFF FAIL (port skew, hold at FF by 5.4 ps, slew on 3 pins, 1 router marker). The merge table is shared by the tiles in flight, so a job whose tiles open more than 16 clusters at once can lose or split faces (doc/design_review.rst, D1). No mend fits the outline, the cell limit and the tile_cycles bound (runs/r26_merge_sharing), and the testbench's evict run now fails on a case of such jobs, so the bench, gate simulation, coverage and mutant checks fail at every level until it is mended. The RTL, its testbench, the constraints and the Tcl flow from synthesis to GDS are in place. The results, and what is still open, are listed below.
+The design is not signed off as a whole. Every level was built again from the RTL in run r25_fresh_build: kfd_screen and the clamp ECO's kfd_screen say SIGNOFF PASS, kfd_refine says SIGNOFF FAIL (output setup -14.5 ps on 14 det_data outputs, hold -0.58 ps on 3 endpoints, clock-pin slew 70.7 ps on the det_data registers), and the top, built on those views, says SIGNOFF FAIL (port skew, hold at FF by 5.4 ps, slew on 3 pins, 1 router marker). Since r25 the merge gives each tile that kfd_refine holds eight entries of its own (doc/design_review.rst, D1; runs/r26_merge_sharing), so a job reports for each tile the records it gives alone, and the det_data registers of kfd_refine load by enable instead of behind a late clock gate. kfd_refine and then the top are being laid out again on that RTL, and the last finished layout of every level is r25, made from the RTL of commit f44fb73. The RTL, its testbench, the constraints and the Tcl flow from synthesis to GDS are in place. The results, and what is still open, are listed below.
 
 ## Targets and results
 
