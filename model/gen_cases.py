@@ -476,7 +476,8 @@ def share_models(rng):
     stages = [Stage(0, 3, SHARE_THRESHOLD), Stage(3, 3, SHARE_THRESHOLD)]
     near = Model(trees, leaves, stages, SHAPE, 2, SHARE_MIN_COUNT)
     far = Model(trees, leaves, stages, SHAPE, 4, SHARE_MIN_COUNT)
-    return screen, near, far
+    single = Model(trees, leaves, stages, SHAPE, 2, 1)
+    return screen, near, far, single
 
 
 def mark_test(threshold):
@@ -781,6 +782,7 @@ class Job:
     count: int = None
     threshold_first: bool = False
     alone: bool = False
+    fixed_order: bool = False
 
     def tiles(self, case):
         return case.tiles[self.first:self.first + (len(case.tiles) if self.count is None else self.count)]
@@ -857,7 +859,7 @@ def face_pair(rng):
 
 
 def share_case(rng):
-    screen, near, far = share_models(rng)
+    screen, near, far, single = share_models(rng)
     tiles = []
     for _ in range(SHARE_TILES):
         tiles.append(marker_tile(rng, [origin for centre in face_pair(rng) for origin in face_windows(rng, centre)]))
@@ -867,10 +869,17 @@ def share_case(rng):
             around = [(x + dx, y + dy) for dy in (-2, 0, 2) for dx in (-2, 0, 2) if dx or dy]
             origins += [(x, y)] + rng.sample(around, 3)
         tiles.append(marker_tile(rng, origins))
+
+    # Fine (22, 10) joins the cluster of coarse (20, 8), and fine (22, 12) then lies within MERGE_DIST of coarse
+    # (24, 12) alone, as long as the first cluster keeps its anchor. Both models give every window the same number
+    # of node tests, so the windows merge in the order they are issued.
+    tiles.append(marker_tile(rng, [(20, 8), (24, 12), (22, 10), (22, 12)]))
     jobs = [Job(screen, near, SHARE_LEVEL, count=SHARE_TILES, alone=True),
-            Job(screen, far, SHARE_LEVEL, first=SHARE_TILES, count=SHARE_TILES, alone=True)]
+            Job(screen, far, SHARE_LEVEL, first=SHARE_TILES, count=SHARE_TILES, alone=True),
+            Job(screen, single, SHARE_LEVEL, first=2 * SHARE_TILES, count=1, alone=True, fixed_order=True)]
     checks = [(0, "records", tile, 8) for tile in range(SHARE_TILES)]
     checks += [(1, "records", tile, len(SHARE_CENTRES)) for tile in range(SHARE_TILES)]
+    checks += [(2, "records", 0, 2)]
     return Case("merge_share", tiles, jobs, checks)
 
 
@@ -1015,8 +1024,7 @@ def check_order(case, job, result):
 
 
 def run_alone(case, job, rule):
-    # the tiles in flight open more clusters together than the merge table holds, so the expected records are
-    # those of each tile merged alone, and the checks of the order hold for each tile rather than for the job
+    # the expected records are those of each tile merged alone, and the checks of the order hold for each tile
     screened = []
     late = {}
     records = []
@@ -1024,7 +1032,8 @@ def run_alone(case, job, rule):
         result = kfd.refine_job([kfd.screen_tile(tile, index, job.level, job.screen, rule)], job.refine)
         if result.evictions or result.drops:
             raise RuntimeError(f"{case.name}: tile {index} evicts or drops when it is merged alone")
-        check_order(case, job, result)
+        if not job.fixed_order:
+            check_order(case, job, result)
         screened.extend(result.screened)
         late.update(result.late)
         records.extend(result.records)

@@ -15,6 +15,12 @@ tile merged alone. Job 0 has two faces a tile, each four clusters of three windo
 opens eight clusters. Job 1 has four faces a tile at (8, 8), (32, 8), (8, 32) and (32, 32), each one cluster of
 four windows with MERGE_DIST 4. Every tile run alone on the earlier RTL gave the model's records.
 
+Sign-off's mutants check at the top on d3ffcb7 passed with one survivor, ``allocate`` stuck at 1 where it selects
+the new anchor's y, which moves a cluster's anchor to each new member. No case depended on the anchor, since every
+case keeps each cluster's members within MERGE_DIST of each other. Job 2 was added: one tile whose fine window
+(22, 12) joins the cluster of coarse (24, 12) only while the cluster of coarse (20, 8) keeps its first anchor. A copy
+of the RTL with that mutation built by hand fails it (count 3 and 1 where 2 and 2 are expected).
+
 Sign-off's bench check on b8b679f, the commit that added the case to the earlier RTL (``signoff run
 signoff/kfd_top.toml --only lock,design,bench``)::
 
