@@ -59,6 +59,7 @@ SHARE_MIN_COUNT = 3
 SHARE_FACE_SPACING = 20
 SHARE_CENTRES = ((8, 8), (32, 8), (8, 32), (32, 32))
 SHARE_THRESHOLD = -100000
+SHARE_LONG_TILES = 16
 
 
 # images
@@ -477,7 +478,15 @@ def share_models(rng):
     near = Model(trees, leaves, stages, SHAPE, 2, SHARE_MIN_COUNT)
     far = Model(trees, leaves, stages, SHAPE, 4, SHARE_MIN_COUNT)
     single = Model(trees, leaves, stages, SHAPE, 2, 1)
-    return screen, near, far, single
+
+    long = Model(trees, leaves, [Stage(0, 6, SHARE_THRESHOLD)] * kfd.STAGES, SHAPE, 2, 1)
+
+    # every window first passes fifteen stages of one tree that always branches right, so a lane takes about
+    # 48 node tests a window and keeps its tile for several thousand cycles
+    pass_leaves = {3: plain_leaf(-4000), 7: plain_leaf(4000), kfd.LEAVES_PER_TREE + 7: plain_leaf(0)}
+    slow_stages = [Stage(1, 1, -100)] * (kfd.STAGES - 1) + [Stage(0, 1, 0)]
+    slow_screen = Model({0: (mark,) + (right,) * 6, 1: (right,) * 7}, pass_leaves, slow_stages, SHAPE)
+    return screen, near, far, single, long, slow_screen
 
 
 def mark_test(threshold):
@@ -859,7 +868,7 @@ def face_pair(rng):
 
 
 def share_case(rng):
-    screen, near, far, single = share_models(rng)
+    screen, near, far, single, long, slow_screen = share_models(rng)
     tiles = []
     for _ in range(SHARE_TILES):
         tiles.append(marker_tile(rng, [origin for centre in face_pair(rng) for origin in face_windows(rng, centre)]))
@@ -870,16 +879,25 @@ def share_case(rng):
             origins += [(x, y)] + rng.sample(around, 3)
         tiles.append(marker_tile(rng, origins))
 
-    # Fine (22, 10) joins the cluster of coarse (20, 8), and fine (22, 12) then lies within MERGE_DIST of coarse
-    # (24, 12) alone, as long as the first cluster keeps its anchor. Both models give every window the same number
-    # of node tests, so the windows merge in the order they are issued.
-    tiles.append(marker_tile(rng, [(20, 8), (24, 12), (22, 10), (22, 12)]))
+    # Fine (22, 10) joins the cluster of coarse (20, 8), and fine (24, 10) and (22, 12) then lie within MERGE_DIST
+    # of coarse (24, 12) alone, as long as the first cluster keeps its anchor in x and in y. Both models give every
+    # window the same number of node tests, so the windows merge in the order they are issued.
+    tiles.append(marker_tile(rng, [(20, 8), (24, 12), (22, 10), (24, 10), (22, 12)]))
+
+    # Two windows a tile, the first and the last coarse origin, each 96 late trees long. The lanes take thousands of
+    # cycles a tile, so each lane's tile is held from its first header until its last window leaves the late lane,
+    # after the header of the lane's next tile has arrived, while the other lanes hold a tile each, and that header
+    # waits for a ninth tile.
+    for _ in range(SHARE_LONG_TILES):
+        tiles.append(marker_tile(rng, [(0, 0), (kfd.ORIGIN_MAX, kfd.ORIGIN_MAX)]))
     jobs = [Job(screen, near, SHARE_LEVEL, count=SHARE_TILES, alone=True),
             Job(screen, far, SHARE_LEVEL, first=SHARE_TILES, count=SHARE_TILES, alone=True),
-            Job(screen, single, SHARE_LEVEL, first=2 * SHARE_TILES, count=1, alone=True, fixed_order=True)]
+            Job(screen, single, SHARE_LEVEL, first=2 * SHARE_TILES, count=1, alone=True, fixed_order=True),
+            Job(slow_screen, long, SHARE_LEVEL, first=2 * SHARE_TILES + 1, count=SHARE_LONG_TILES, alone=True)]
     checks = [(0, "records", tile, 8) for tile in range(SHARE_TILES)]
     checks += [(1, "records", tile, len(SHARE_CENTRES)) for tile in range(SHARE_TILES)]
     checks += [(2, "records", 0, 2)]
+    checks += [(3, "records", tile, 2) for tile in range(SHARE_LONG_TILES)]
     return Case("merge_share", tiles, jobs, checks)
 
 

@@ -12,7 +12,7 @@ kfd_refine,setup_slack_ns,-0.014519
 kfd_refine,synth_cells,35863
 kfd_refine,timed_endpoints,58892
 kfd_refine,wire_length_um,529835
-kfd_screen,bench_tile_cycles,882
+kfd_screen,bench_tile_cycles,885
 kfd_screen,cell_area_um2,6620.95
 kfd_screen,core_area_um2,32515.9
 kfd_screen,die_area_um2,33300.1
@@ -20,7 +20,7 @@ kfd_screen,excepted_endpoints,0
 kfd_screen,exceptions,2
 kfd_screen,hold_slack_ns,0.005968
 kfd_screen,period_ns,0.943
-kfd_screen,power_mw,86.9201
+kfd_screen,power_mw,86.9156
 kfd_screen,setup_slack_ns,0.009261
 kfd_screen,synth_cells,34297
 kfd_screen,timed_endpoints,40252

@@ -15,7 +15,7 @@ module kfd_tb;
   localparam int JOB_WORDS = 14;
   localparam int MAX_JOBS = 8;
   localparam int MAX_WRITES = 16384;
-  localparam int MAX_TILES = 64;
+  localparam int MAX_TILES = 80;
 
   logic clk = 1'b0;
   logic lite_clk = 1'b0;
