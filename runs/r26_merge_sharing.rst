@@ -9,17 +9,30 @@ entries each, their sums in the window buffer.
 The testbench case
 ------------------
 
-The evict run takes a second case, ``merge_share``, after its own (``tests/cases/README.rst``). Each of its two
-jobs holds 24 tiles at level 3 in one START, and its expected records are the reference model's records of each
+The evict run takes a second case, ``merge_share``, after its own (``tests/cases/README.rst``). Each of its first
+two jobs holds 24 tiles at level 3 in one START, and its expected records are the reference model's records of each
 tile merged alone. Job 0 has two faces a tile, each four clusters of three windows with MERGE_DIST 2, so a tile
 opens eight clusters. Job 1 has four faces a tile at (8, 8), (32, 8), (8, 32) and (32, 32), each one cluster of
 four windows with MERGE_DIST 4. Every tile run alone on the earlier RTL gave the model's records.
 
-Sign-off's mutants check at the top on d3ffcb7 passed with one survivor, ``allocate`` stuck at 1 where it selects
-the new anchor's y, which moves a cluster's anchor to each new member. No case depended on the anchor, since every
-case keeps each cluster's members within MERGE_DIST of each other. Job 2 was added: one tile whose fine window
-(22, 12) joins the cluster of coarse (24, 12) only while the cluster of coarse (20, 8) keeps its first anchor. A copy
-of the RTL with that mutation built by hand fails it (count 3 and 1 where 2 and 2 are expected).
+Sign-off's mutants checks on d3ffcb7 passed at the top and at kfd_refine, with survivors that led to two more
+jobs:
+
+- ``allocate`` stuck at 1 where it selects the new anchor's x or y, which moves a cluster's anchor to each new
+  member. No case depended on the anchor, since every case keeps each cluster's members within MERGE_DIST of each
+  other. Job 2 is one tile whose fine windows (24, 10) and (22, 12) join the cluster of coarse (24, 12) only while
+  the cluster of coarse (20, 8) keeps its first anchor. A copy of the RTL with the y mutation built by hand failed
+  the first version of job 2, which lacked (24, 10) (counts 3 and 1 where 2 and 2 were expected). (24, 10) was
+  added for the x mutation, which that version missed; the x mutation was not built by hand.
+- The header's tile test stuck at 1. No case had a ninth tile's header waiting. In job 3 every window first runs
+  fifteen one-tree stages, so a lane keeps its tile for thousands of cycles, and both marked windows of each of
+  16 tiles run 96 late trees, so a lane's tile is still held when its next tile's first header arrives. A copy
+  of ``kfd_surv_rx`` that prints each waiting cycle counted 2,965, and a copy without the tile test fails job 3
+  on an assertion of ``kfd_merge``.
+
+Two survivors of kfd_refine's draw were left without a new case: bit 7 of a cluster's member count stuck at 0,
+which only a cluster of 128 or more windows shows, and the reset term of a configuration staging register's
+clock gate enable (``kfd_cfg_reg``), a module that this change did not touch.
 
 Sign-off's bench check on b8b679f, the commit that added the case to the earlier RTL (``signoff run
 signoff/kfd_top.toml --only lock,design,bench``)::
