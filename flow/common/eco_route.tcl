@@ -6,7 +6,8 @@ set started [clock seconds]
 
 # The router keeps every wire that the edits left and routes the nets without one. A pin beside a moved cell can
 # lose its access point on a net that no edit touched, and the router then stops with DRT-1231, so that net's wire
-# is destroyed too and the route runs again.
+# is destroyed too and the route runs again. In r26 kfd_refine's sized cells stopped three routes in turn, on three
+# different nets.
 set_routing_layers -signal $min_layer-$top_layer -clock $min_clock_layer-$top_layer
 set attempt 1
 
@@ -23,7 +24,7 @@ if {$changed == 0} {
 while {$changed && [catch {tee -variable route_log [list detailed_route -output_drc ${eco_name}_drc.rpt -drc_report_iter_step 5 \
                                           -verbose 1]} message]} {
   set pins [regexp -all -inline -- {Pin (\S+) does not have access point} $route_log]
-  if {[string first DRT-1231 $message] < 0 || [llength $pins] == 0 || $attempt == 3} {
+  if {[string first DRT-1231 $message] < 0 || [llength $pins] == 0 || $attempt == 8} {
     error $message
   }
   foreach {line pin} $pins {

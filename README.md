@@ -27,9 +27,9 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 | SLVT share | at most 32% of cells per block | 0% in synthesis and repair (RVT and LVT only) | r07_integration_round, 457faab |
 | static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | kfd_screen 0.57% (VDD) and 0.44% (VSS) at 86.9 mW, the clamp ECO 0.57% / 0.45%; kfd_refine 0.42% / 0.40% at 71.9 mW; kfd_top 1.07% / 1.09% with each partition copy at its own run's power | r25_fresh_build |
 | DRC, LVS | clean | kfd_screen, the clamp ECO's kfd_screen and kfd_refine pass both; kfd_top passes both (DRC in 427 of 2,132 windows) | r25_fresh_build |
-| testbench | twelve self-checking runs | eleven pass; the evict run fails on its merge_share case, 0 of 192 records in job 0 (D1, listed in signoff/pending); runs summed 50 to 54 s under the sign-off command at a load of about 12 | r26_merge_sharing, b8b679f |
-| coverage | 90% of lines and branches | kfd_top 100% and 99.8%, kfd_screen 100% and 99.4%, kfd_refine 100% and 100%; not measurable while the evict run fails | signoff run s8, 1f6ec31; r26_merge_sharing |
-| mutants | 26 of 30 and 14 of 20 caught | kfd_top 30 and 20, kfd_screen 26 and 20, kfd_refine 28 and 16; not measurable while the evict run fails | signoff run s8, 1f6ec31; r26_merge_sharing |
+| testbench | twelve self-checking runs | all pass, the evict run with its merge_share case (65 tiles in four jobs, each tile's records as when it runs alone; it failed on the earlier merge, 0 of 192 records in job 0 on b8b679f); runs summed 51 to 60 s under the sign-off command at a load of 10 to 12, over the 40 s aimed at | r26_merge_sharing; sign-off of kfd_screen and the top's bench, coverage and mutant checks on d3ffcb7 |
+| coverage | 90% of lines and branches | kfd_top 100% and 99.7%, kfd_screen 100% and 99.4%, kfd_refine 100% and 99.6% | r26_merge_sharing, d3ffcb7 |
+| mutants | 26 of 30 and 14 of 20 caught | kfd_top 30 and 19, kfd_screen 26 and 20, kfd_refine 30 and 16; the survivors' cases were added after (merge_share jobs 2 and 3), two are left | r26_merge_sharing, d3ffcb7 |
 | tile_cycles | at most the larger of 400 and 300 per early survivor (960 for the workload case) | 882 over the 40 tiles of the workload case; 848 on the clamp ECO's RTL with its cases, also in the clamp ECO's sign-off (r21) | bench run on the RTL freeze commit; r14_clamp_case, e39098a; r21_hold_round, 68742b8 |
 
 ## RTL freeze
