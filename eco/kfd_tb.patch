@@ -1,6 +1,6 @@
 --- a/tb/kfd_tb.sv
 +++ b/tb/kfd_tb.sv
-@@ -273,13 +273,16 @@
+@@ -277,13 +277,16 @@
    endfunction
  
    // test cases
@@ -18,7 +18,7 @@
      foreach (job_table[i])
        job_table[i] = '0;
      $readmemh({case_dir, "/job.hex"}, job_table);
-@@ -479,7 +482,11 @@
+@@ -488,7 +491,11 @@
      $display("run %s, clock period %0.3f ns", test_name, period_ns);
      case (test_name)
        "workload": run_workload();
@@ -29,9 +29,9 @@
 +      end
 +      "margins": run_plain("margins", 400000);
        "allpass": run_plain("allpass", 400000);
-       "evict": run_plain("evict", 400000);
-       "late_end": run_plain("late_end", 400000);
-@@ -499,6 +506,10 @@
+       "evict": begin
+         run_plain("evict", 400000);
+@@ -512,6 +519,10 @@
    task automatic run_plain(input string name, input longint limit);
      watchdog_cycles = limit;
      power_up();

@@ -490,7 +490,11 @@ module kfd_tb;
       "workload": run_workload();
       "faces": run_plain("faces", 400000);
       "allpass": run_plain("allpass", 400000);
-      "evict": run_plain("evict", 400000);
+      "evict": begin
+        run_plain("evict", 400000);
+        // merge_share shares this run, because the sign-off command takes at most twelve runs
+        run_plain("merge_share", 400000);
+      end
       "late_end": run_plain("late_end", 400000);
       "core_reset": run_core_reset();
       "lite_reset": run_lite_reset();
@@ -505,7 +509,7 @@ module kfd_tb;
   end
 
   // plain cases
-  task automatic run_case(input string name, input longint limit);
+  task automatic run_plain(input string name, input longint limit);
     watchdog_cycles = limit;
     power_up();
     open_case(name);
@@ -516,13 +520,6 @@ module kfd_tb;
       wait_done(limit);
       check_job(job, name == "evict");
     end
-  endtask
-
-  // merge_share runs after evict, in the same run, because the sign-off command takes at most twelve runs
-  task automatic run_plain(input string name, input longint limit);
-    run_case(name, limit);
-    if (name == "evict")
-      run_case("merge_share", limit);
   endtask
 
   // sustained workload
