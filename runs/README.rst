@@ -552,6 +552,26 @@ global-route row gives the flow's figures after that stage's repair, on global-r
      - 1
      - 
      - r25_fresh_build
+   * - aj
+     - kfd_screen
+     - hold round, routed (built again from the RTL with the merge change; sign-off figures)
+     - +9.3
+     - 
+     - +6.0
+     - 0
+     - 0
+     - 
+     - r26_merge_sharing
+   * - ak
+     - kfd_screen_eco
+     - clamp ECO on aj, routed (sign-off figures)
+     - +9.9
+     - 
+     - +6.4
+     - 0
+     - 0
+     - 
+     - r26_merge_sharing
 
 The routed rows before u were timed on an extraction that the timer never took (r17_eco_stage), so their WNS and
 hold carry no wire delay; sign-off's figures for those databases are in their records. Rows u to w read the SPEF
