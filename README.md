@@ -4,7 +4,7 @@ Kirkenes-FD is the face detection and landmark alignment subsystem of the camera
 
 ![kfd_top after routing](runs/kfd_top_route.png)
 
-The design is not signed off as a whole. Every level was built again from the RTL in run r25_fresh_build: kfd_screen and the clamp ECO's kfd_screen say SIGNOFF PASS, kfd_refine says SIGNOFF FAIL (output setup -14.5 ps on 14 det_data outputs, hold -0.58 ps on 3 endpoints, clock-pin slew 70.7 ps on the det_data registers), and the top, built on those views, says SIGNOFF FAIL (port skew, hold at FF by 5.4 ps, slew on 3 pins, 1 router marker). Since r25 the merge gives each tile that kfd_refine holds eight entries of its own (doc/design_review.rst, D1; runs/r26_merge_sharing), so a job reports for each tile the records it gives alone, and the det_data registers of kfd_refine load by enable instead of behind a late clock gate. kfd_refine and then the top are being laid out again on that RTL, and the last finished layout of every level is r25, made from the RTL of commit f44fb73. The RTL, its testbench, the constraints and the Tcl flow from synthesis to GDS are in place. The results, and what is still open, are listed below.
+The design is not signed off as a whole. Since run r25_fresh_build the merge gives each tile that kfd_refine holds eight entries of its own (doc/design_review.rst, D1; runs/r26_merge_sharing), so a job reports for each tile the records it gives alone, and the det_data registers of kfd_refine load by enable instead of behind a late clock gate. On that RTL kfd_screen was built again and says SIGNOFF PASS, as does its clamp ECO. kfd_refine's new layout and the top's are listed below; the last finished layout of the top is r25's, on the RTL of commit f44fb73 (kfd_refine SIGNOFF FAIL and the top SIGNOFF FAIL there: port skew, hold at FF by 5.4 ps, slew on 3 pins, 1 router marker). The RTL, its testbench, the constraints and the Tcl flow from synthesis to GDS are in place. The results, and what is still open, are listed below.
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 | testbench | twelve self-checking runs | all pass, the evict run with its merge_share case (65 tiles in four jobs, each tile's records as when it runs alone; it failed on the earlier merge, 0 of 192 records in job 0 on b8b679f); runs summed 51 to 60 s under the sign-off command at a load of 10 to 12, over the 40 s aimed at | r26_merge_sharing; sign-off of kfd_screen and the top's bench, coverage and mutant checks on d3ffcb7 |
 | coverage | 90% of lines and branches | kfd_top 100% and 99.7%, kfd_screen 100% and 99.4%, kfd_refine 100% and 99.6% | r26_merge_sharing, d3ffcb7 |
 | mutants | 26 of 30 and 14 of 20 caught | kfd_top 30 and 19, kfd_screen 26 and 20, kfd_refine 30 and 16; the survivors' cases were added after (merge_share jobs 2 and 3), two are left | r26_merge_sharing, d3ffcb7 |
-| tile_cycles | at most the larger of 400 and 300 per early survivor (960 for the workload case) | 882 over the 40 tiles of the workload case; 848 on the clamp ECO's RTL with its cases, also in the clamp ECO's sign-off (r21) | bench run on the RTL freeze commit; r14_clamp_case, e39098a; r21_hold_round, 68742b8 |
+| tile_cycles | at most the larger of 400 and 300 per early survivor (960 for the workload case) | 885 over the 40 tiles of the workload case (882 before the merge change); 852 on the clamp ECO's RTL with its cases, in the clamp ECO's sign-off | r26_merge_sharing: sign-off of kfd_screen on d3ffcb7 and of the clamp ECO on 009c485 |
 
 ## RTL freeze
 
@@ -39,12 +39,12 @@ The RTL is frozen from commit f9ccf0c on. Later RTL changes need a reason from a
 | figure | value |
 |---|---|
 | die outline | 512.406 x 406.620 um, 208,354.5 um2 (1.26:1) |
-| tile_cycles | at most the larger of 400 and 300 s core cycles per tile, s being the mean number of early survivors a tile; 960 for the 40 tiles of the workload case (s = 3.2), where the workload run measures 882, and 848 on the RTL of the clamp ECO with its cases (s = 3.35, runs/r14_clamp_case) |
+| tile_cycles | at most the larger of 400 and 300 s core cycles per tile, s being the mean number of early survivors a tile; 960 for the 40 tiles of the workload case (s = 3.2), where the workload run measures 885, and 852 on the RTL of the clamp ECO with its cases (s = 3.35, runs/r14_clamp_case, runs/r26_merge_sharing) |
 
 ## Open work
 
 - Every level goes from detailed routing through an ECO stage and a hold round to finish (runs/r17_eco_stage, runs/r21_hold_round): the ECO stage repairs design, setup and hold on the extracted routed database, and the hold round then puts delay cells only at the endpoints that still miss hold on that route's own extraction, after a level's own edits of the round (`flow/LEVEL/hold_round.tcl`).
-- kfd_screen says SIGNOFF PASS on the r25 build from the RTL (record 893e627), with the figures of r21, and the clamp ECO on it says SIGNOFF PASS with pins, pin order, outline and placement unchanged: 304 cells added, 225 removed, 402 nets routed again (eco/kfd_screen_clamp_instances.txt). Loop stage 3 keeps 24.4 ps in lane 0 of the frozen design (under the 30 ps of the ECO provision) and 45.8 ps or more after the clamp, in every context.
+- kfd_screen says SIGNOFF PASS on its r26 build from the RTL of d3ffcb7, with the figures of r25 (setup +9.3 ps, hold +6.0 ps, port skew 27.0 ps, IR 0.57% / 0.44%), and the clamp ECO on it says SIGNOFF PASS on 009c485 with pins, pin order, outline and placement unchanged: 304 cells added, 225 removed, 402 nets routed again (eco/kfd_screen_clamp_instances.txt). Loop stage 3 keeps 24.4 ps in lane 0 of the frozen design (under the 30 ps of the ECO provision) and 45.8 ps or more after the clamp, in every context (flat timing of r25).
 - kfd_refine (r25): SIGNOFF FAIL, 26 passed. The det_data registers stand behind one clock gate (u_det_gate, ICGx5, 15 SDFHx4 loads), which clocks them 25 ps after the output delays' reference at SS with 86 ps of slew; 14 outputs miss setup by up to 14.5 ps and 18 clock pins exceed the 60 ps slew limit at TT. Hold misses by 0.58 ps on three scan inputs of the merge table. The fix belongs in the tree stage, and kfd_refine and then the top must be built again from there. Its r23 database (SIGNOFF PASS) had come through routes of earlier commits and is not reproduced by a build from the RTL.
 - Top (r25): built on kfd_refine's r25 views; the detailed route left 3 markers at u_screen2's east edge (M6). The hold round now moves port registers far from the port registers' mean to the tree net nearest it, a new buffer on a net above their leaf included, and holds paths at partition pins to 20 ps (the flat hold misses of r23). Its sign-off says SIGNOFF FAIL: port skew 72.9 ps at SS with 112 of 298 port registers over (the round's moves, judged on the flow's arrivals, whose mean is 63 ps later than sign-off's, made it worse), hold -5.4 ps at FF on 4 endpoints, slew 332.6 ps on 3 pins of u_det_port, 1 router marker (runs/r25_fresh_build). The top on the clamp ECO's views (`make eco-top`, `signoff/kfd_top_eco.toml`) says SIGNOFF FAIL on the same checks, and `make handoff` builds its 27 files from r25. Flat timing now checks hold at SS too: met at SS, -9.6 ps at FF on 40 endpoints.
 - Merge (doc/design_review.rst, D1; runs/r24_merge_capacity, runs/r26_merge_sharing): kfd_refine holds up to eight tiles with eight merge entries each, the sums in the window buffer, and the header of a ninth tile waits at its input. The evict run's merge_share case checks that each tile of a 24-tile job gives its records alone (192 and 96 records), that a cluster keeps its first anchor, and that headers wait for a ninth tile. Two mutant survivors of kfd_refine's draw have no case yet: bit 7 of a cluster's member count (a cluster of 128 windows or more) and the reset term of a configuration staging register's clock gate enable.
