@@ -157,3 +157,32 @@ outputs missed setup by up to 14.5 ps and 18 clock pins exceeded the slew limit 
    * - evict case (one tile, 20 single-window clusters)
      - 4 evicted
      - 12 evicted (20 less the tile's eight)
+
+Layouts
+-------
+
+kfd_screen's RTL did not change, and its build from d3ffcb7 gave the layout of r25 again: SIGNOFF PASS, setup
++9.3 ps, hold +6.0 ps, and its clamp ECO SIGNOFF PASS on 009c485 (setup +9.9 ps, hold +6.4 ps, tile_cycles 852 on
+the ECO's cases).
+
+kfd_refine was built from d3ffcb7 (the third start of this change, after the two placements above) and reached the
+end of its detailed route with no violation in 34 minutes. Its timing on the routed extraction, before the ECO
+stage::
+
+    -26.8 ps  det_data[75]$_DFFE_PP_ to the output det_data[75] (clocked 405.9 ps, reference 364.0 ps at grt)
+    -23.9 ps  the window buffer's write data select, fanned out to 256 multiplexers through five buffers
+     -9.6 ps  hold at FF
+
+The ECO stage resized 86 cells, which took setup to -8.6 ps on six det_data outputs on its estimate, and routed 213
+nets again. That route stopped three times on a pin without access point (DRT-1231), each time beside a resized
+cell: the scan enable of ``surv_data_q[227]`` and of ``u_merge.free_q[5]``, then the scan input of a flop of
+``u_merge.u_outcomes``. Each time the wire of that pin's net was destroyed, two of them scan enable leaf nets, and
+the fourth route stayed at 570 violations for 64 passes (250 shorts, 169 end-of-line keep-outs, 76 spacing), 228
+of them at x = 80 to 100 um, y = 40 to 60 um. The stage stopped there with ``6_3_eco_failed.odb``, so kfd_refine
+has no finished layout on this RTL, and the top was not built on it.
+
+The det_data registers, now on the ungated tree, are still clocked about 42 ps after the output delays' reference,
+so their outputs keep less than the 236 ps that the budget leaves. The write data select of the window buffer comes
+from the beat write's valid, which depends on the late lane's ring. Driving that select from a register of the
+merge's write state, and holding beats for that cycle, would take it off the path.
+

@@ -15,6 +15,7 @@
 # outputs (y = 78 to 89 um).
 set eco_repair 0
 
-# Cells are sized instead, in both rounds, and none added but the hold round's delay cells. In a trial of r22 the
-# sizing alone took setup from -36.9 to -8.4 ps on the routed extraction and the route had no violation (1,461 s).
-set eco_edits {flow/kfd_refine/hold_round.tcl}
+# Cells are sized in the hold round alone, which adds no cell but its delay cells. In r26 the ECO stage's sizing
+# (86 cells) left pins without access point beside them three times, and the route that followed kept 570
+# violations; with no edits the stage copies the routed database, and the hold round sizes and routes once.
+set eco_edits {}
