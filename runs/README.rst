@@ -572,6 +572,16 @@ global-route row gives the flow's figures after that stage's repair, on global-r
      - 0
      - 
      - r26_merge_sharing
+   * - al
+     - kfd_refine
+     - detailed route on the merge change (flow figures on the routed extraction); its ECO stage's route then stopped at 570 violations
+     - -26.8
+     - 
+     - -9.6
+     - 2 gcells, 1 each
+     - 0
+     - 
+     - r26_merge_sharing
 
 The routed rows before u were timed on an extraction that the timer never took (r17_eco_stage), so their WNS and
 hold carry no wire delay; sign-off's figures for those databases are in their records. Rows u to w read the SPEF

@@ -4,7 +4,7 @@ Kirkenes-FD is the face detection and landmark alignment subsystem of the camera
 
 ![kfd_top after routing](runs/kfd_top_route.png)
 
-The design is not signed off as a whole. Since run r25_fresh_build the merge gives each tile that kfd_refine holds eight entries of its own (doc/design_review.rst, D1; runs/r26_merge_sharing), so a job reports for each tile the records it gives alone, and the det_data registers of kfd_refine load by enable instead of behind a late clock gate. On that RTL kfd_screen was built again and says SIGNOFF PASS, as does its clamp ECO. kfd_refine's new layout and the top's are listed below; the last finished layout of the top is r25's, on the RTL of commit f44fb73 (kfd_refine SIGNOFF FAIL and the top SIGNOFF FAIL there: port skew, hold at FF by 5.4 ps, slew on 3 pins, 1 router marker). The RTL, its testbench, the constraints and the Tcl flow from synthesis to GDS are in place. The results, and what is still open, are listed below.
+The design is not signed off as a whole. Since run r25_fresh_build the merge gives each tile that kfd_refine holds eight entries of its own (doc/design_review.rst, D1; runs/r26_merge_sharing), so a job reports for each tile the records it gives alone, and the det_data registers of kfd_refine load by enable instead of behind a late clock gate. On that RTL kfd_screen was built again and says SIGNOFF PASS, as does its clamp ECO. kfd_refine's new layout did not finish (its incremental routes after detailed routing stop on pins without access point), so the last finished layouts of kfd_refine and of the top are r25's, on the RTL of commit f44fb73, and the figures below for those two levels, flat timing and the hand-off are of r25 (kfd_refine SIGNOFF FAIL and the top SIGNOFF FAIL there: port skew, hold at FF by 5.4 ps, slew on 3 pins, 1 router marker). The RTL, its testbench, the constraints and the Tcl flow from synthesis to GDS are in place. The results, and what is still open, are listed below.
 
 ## Targets and results
 
@@ -14,7 +14,7 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 |---|---|---|---|
 | clock | 943 ps (clk), 1,886 ps (lite_clk), 10 ns in shift | constraints at these periods, 40 ps port skew between clk and lite_clk added as uncertainty | early constraint check of every level, `.ci/run` on 2b12d00 |
 | macros | 50 | 50 (4 x 10 in kfd_screen, 8 in kfd_refine, 2 at the top) | r07_integration_round, 457faab |
-| cells | about 118,000 (22,000, 19,000, 11,000) | 188,644 at synthesis (kfd_screen 34,307 each, kfd_refine 35,871, kfd_top 15,545 of its own); after routing kfd_screen 40,330 placed (sign-off figure, after the ECO stage), kfd_refine 47,994 and the top 19,658 of its own (first pass); the estimates are corrected, nothing padded or cut | r07_integration_round, 457faab; r17_eco_stage, 2d191c5; r10_first_full_pass, 3ab526e; r11_top_route, 90bcf7b |
+| cells | about 118,000 (22,000, 19,000, 11,000) | 188,644 at synthesis (kfd_screen 34,307 each, kfd_refine 35,871, kfd_top 15,545 of its own), kfd_refine 32,689 after the merge change (r26_merge_sharing, d3ffcb7); after routing kfd_screen 40,330 placed (sign-off figure, after the ECO stage), kfd_refine 47,994 and the top 19,658 of its own (first pass); the estimates are corrected, nothing padded or cut | r07_integration_round, 457faab; r17_eco_stage, 2d191c5; r10_first_full_pass, 3ab526e; r11_top_route, 90bcf7b |
 | utilization of the partitions | 53% | 52.96% in both | r07_integration_round, 457faab |
 | outline | rectangle of about 1.2:1 | 512.4 x 406.6 um (1.26:1); kfd_screen 189.2 x 176.0 um, kfd_refine 110.1 x 280.3 um | r07_integration_round, 457faab |
 | channels between partitions | at most 12 um | 11.47 to 11.54 um | r07_integration_round, 457faab |
