@@ -174,15 +174,25 @@ stage::
      -9.6 ps  hold at FF
 
 The ECO stage resized 86 cells, which took setup to -8.6 ps on six det_data outputs on its estimate, and routed 213
-nets again. That route stopped three times on a pin without access point (DRT-1231), each time beside a resized
-cell: the scan enable of ``surv_data_q[227]`` and of ``u_merge.free_q[5]``, then the scan input of a flop of
+nets again. That route stopped three times on a pin without access point (DRT-1231): the scan enable of ``surv_data_q[227]`` and of ``u_merge.free_q[5]``, then the scan input of a flop of
 ``u_merge.u_outcomes``. Each time the wire of that pin's net was destroyed, two of them scan enable leaf nets, and
 the fourth route stayed at 570 violations for 64 passes (250 shorts, 169 end-of-line keep-outs, 76 spacing), 228
-of them at x = 80 to 100 um, y = 40 to 60 um. The stage stopped there with ``6_3_eco_failed.odb``, so kfd_refine
-has no finished layout on this RTL, and the top was not built on it.
+of them at x = 80 to 100 um, y = 40 to 60 um. The stage stopped there with ``6_3_eco_failed.odb``.
+
+With the ECO stage copying the routed database (eb16a3d), the hold round sized 93 cells, moved seven output
+registers to the strongest scan flop and added 22 delay cells, which gave setup +9.6 ps and hold +0.1 ps on its
+estimate, and routed 272 nets again. Its route stopped on the same three pins in the same order, so the loss of
+access points does not come from the ECO stage's sizing alone. The fourth route ended after 64 passes with
+671 violations (315 shorts, 202 end-of-line keep-outs, 78 spacing), 241 of them again at x = 80 to 100 um, y = 40 to 60 um, and the stage stopped with
+``6_4_hold_failed.odb``. An incremental route of this layout loses those pins' access whatever the edits, and
+destroying the wires of their nets, two of them scan enable leaf nets, leaves a region that the router does not
+clear. Destroying every signal wire and keeping the guides, or keeping those nets' wires and moving the cells
+instead, are the next things to try.
 
 The det_data registers, now on the ungated tree, are still clocked about 42 ps after the output delays' reference,
 so their outputs keep less than the 236 ps that the budget leaves. The write data select of the window buffer comes
 from the beat write's valid, which depends on the late lane's ring. Driving that select from a register of the
 merge's write state, and holding beats for that cycle, would take it off the path.
 
+kfd_refine therefore has no finished layout on this RTL, and the top, flat timing and the hand-off were not built
+again. Their last finished layouts are r25's, on the RTL of f44fb73.

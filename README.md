@@ -45,7 +45,7 @@ The RTL is frozen from commit f9ccf0c on. Later RTL changes need a reason from a
 
 - Every level goes from detailed routing through an ECO stage and a hold round to finish (runs/r17_eco_stage, runs/r21_hold_round): the ECO stage repairs design, setup and hold on the extracted routed database, and the hold round then puts delay cells only at the endpoints that still miss hold on that route's own extraction, after a level's own edits of the round (`flow/LEVEL/hold_round.tcl`).
 - kfd_screen says SIGNOFF PASS on its r26 build from the RTL of d3ffcb7, with the figures of r25 (setup +9.3 ps, hold +6.0 ps, port skew 27.0 ps, IR 0.57% / 0.44%), and the clamp ECO on it says SIGNOFF PASS on 009c485 with pins, pin order, outline and placement unchanged: 304 cells added, 225 removed, 402 nets routed again (eco/kfd_screen_clamp_instances.txt). Loop stage 3 keeps 24.4 ps in lane 0 of the frozen design (under the 30 ps of the ECO provision) and 45.8 ps or more after the clamp, in every context (flat timing of r25).
-- kfd_refine: the last finished layout is r25's (SIGNOFF FAIL, 26 passed: the det_data registers behind a late clock gate missed output setup by 14.5 ps and the clock slew limit, and hold missed by 0.58 ps). On the RTL of d3ffcb7 (the merge change, det_data registers by enable) the detailed route had no violation, with setup -26.8 ps on det_data outputs and -23.9 ps on the window buffer's write data select, and hold -9.6 ps, on the routed extraction. Its ECO stage's route then stopped on pins without access point beside resized cells and kept 570 violations (runs/r26_merge_sharing), so the stage now leaves sizing to the hold round.
+- kfd_refine: the last finished layout is r25's (SIGNOFF FAIL, 26 passed: the det_data registers behind a late clock gate missed output setup by 14.5 ps and the clock slew limit, and hold missed by 0.58 ps). On the RTL of d3ffcb7 (the merge change, det_data registers by enable) the detailed route had no violation, with setup -26.8 ps on det_data outputs and -23.9 ps on the window buffer's write data select, and hold -9.6 ps, on the routed extraction. Its ECO stage's route then stopped three times on pins without access point and kept 570 violations, and with sizing moved to the hold round (eb16a3d) the hold round's route stopped on the same pins and kept 671 (runs/r26_merge_sharing), so kfd_refine has no finished layout on this RTL.
 - Top (r25, its last finished layout; not built again since the merge change, since kfd_refine has no finished layout on it): built on kfd_refine's r25 views; the detailed route left 3 markers at u_screen2's east edge (M6). The hold round now moves port registers far from the port registers' mean to the tree net nearest it, a new buffer on a net above their leaf included, and holds paths at partition pins to 20 ps (the flat hold misses of r23). Its sign-off says SIGNOFF FAIL: port skew 72.9 ps at SS with 112 of 298 port registers over (the round's moves, judged on the flow's arrivals, whose mean is 63 ps later than sign-off's, made it worse), hold -5.4 ps at FF on 4 endpoints, slew 332.6 ps on 3 pins of u_det_port, 1 router marker (runs/r25_fresh_build). The top on the clamp ECO's views (`make eco-top`, `signoff/kfd_top_eco.toml`) says SIGNOFF FAIL on the same checks, and `make handoff` builds its 27 files from r25. Flat timing now checks hold at SS too: met at SS, -9.6 ps at FF on 40 endpoints.
 - Merge (doc/design_review.rst, D1; runs/r24_merge_capacity, runs/r26_merge_sharing): kfd_refine holds up to eight tiles with eight merge entries each, the sums in the window buffer, and the header of a ninth tile waits at its input. The evict run's merge_share case checks that each tile of a 24-tile job gives its records alone (192 and 96 records), that a cluster keeps its first anchor, and that headers wait for a ninth tile. Two mutant survivors of kfd_refine's draw have no case yet: bit 7 of a cluster's member count (a cluster of 128 windows or more) and the reset term of a configuration staging register's clock gate enable.
 - Link ports. The partitions' link inputs keep 30% of the period and the outputs 25% (70% and 75% outside); the survivor link's hold share is 40 ps at its output end, the other links' 20 ps at each end (doc/plan.rst, Links between partitions). Flat timing of r25 shows every link with at least 66 ps of setup, hold at SS met, and hold at FF missing at u_screen2's configuration inputs (-9.6 ps) and the tile links of u_screen0 to u_screen2 (-3.1 to -5.8 ps).
