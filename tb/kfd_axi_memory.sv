@@ -113,10 +113,11 @@ module kfd_axi_memory
       fail($sformatf("ARBURST %0d, expected INCR", m_axi_arburst));
     if (m_axi_araddr[7:0] != 8'h00)
       fail($sformatf("ARADDR %h is not on a 256-byte burst boundary", m_axi_araddr));
-    // addresses wrap at 2^40
+    // Addresses wrap at 2^40. The offset is compared before it is narrowed, because an address far below the base
+    // gives an offset near 2^40 whose burst index does not fit an int.
     offset = longint'(AXI_ADDR_BITS'(m_axi_araddr - base));
     index = int'(offset >>> 8);
-    if (offset < 0 || index >= tile_count * BURSTS_PER_TILE) begin
+    if (offset >= 256 * longint'(tile_count * BURSTS_PER_TILE)) begin
       fail($sformatf("ARADDR %h lies outside the job's %0d tiles at %h", m_axi_araddr, tile_count, base));
       index = 0;
     end

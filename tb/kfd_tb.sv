@@ -277,7 +277,9 @@ module kfd_tb;
   endfunction
 
   // test cases
-  logic [AXI_ADDR_BITS-1:0] image_base = 40'hA5_3C80_0000;
+  // Tile 0 lies just below a 1 MiB boundary, so the tile address carries from bit 19 into bit 20 between a job's
+  // first two tiles, while bits 27:20 read 0xFE.
+  logic [AXI_ADDR_BITS-1:0] image_base = 40'hA5_3FEF_F000;
   string case_dir;
   logic [31:0] job_table [1 + JOB_WORDS * MAX_JOBS];
   logic [47:0] model_writes [MAX_WRITES];
