@@ -126,4 +126,4 @@ Each row is a case that failed on the plan, worked step by step against the requ
      - A job of 24 tiles at level 3, two faces a tile, MERGE_DIST 2 and MIN_COUNT 3. Each lane works on its own tile, and a face's coarse windows open clusters thousands of cycles before its fine windows arrive, so eight tiles hold up to eight clusters each at once in the 16-entry merge table. Every new cluster then evicts the oldest entry, usually one of another tile still waiting for its fine members, and drops it below MIN_COUNT. The job reports 60 to 75 records where the same tiles run one at a time report 96 to 103, and 4 to 10 of its 47 or 48 faces get no record.
      - serious
      - Each tile that kfd_refine holds has eight merge entries of its own, and it holds up to eight tiles. The header of a ninth tile waits at the survivor input until a held tile closes, which always happens, because at most seven held tiles can still be waiting for their tile-end records (interface, Merge and eviction). Keeping 64 clusters in registers would take too many cells (32 entries synthesized to 48,968, runs/r24_merge_capacity), so the late lane holds five windows instead of seven and the cluster sums take the window buffer words freed. kfd_refine synthesizes to 32,689 cells, and the workload case gives 885 tile_cycles, against 882 before (runs/r26_merge_sharing).
-     - evict, its merge_share case (jobs of 24 tiles with 192 and 96 records, each tile's records as when it runs alone, one tile whose records need each cluster to keep its first anchor, and 16 tiles whose headers wait for a ninth held tile)
+     - evict, its merge_share case (jobs of 24 tiles with 192 and 96 records, each tile's records as when it runs alone, eight tiles, held at once, whose records need each cluster to keep its first anchor, and 16 tiles whose headers wait for a ninth held tile)

@@ -60,6 +60,7 @@ SHARE_FACE_SPACING = 20
 SHARE_CENTRES = ((8, 8), (32, 8), (8, 32), (32, 32))
 SHARE_THRESHOLD = -100000
 SHARE_LONG_TILES = 16
+SHARE_ANCHOR_TILES = 8
 
 
 # images
@@ -881,8 +882,10 @@ def share_case(rng):
 
     # Fine (22, 10) joins the cluster of coarse (20, 8), and fine (24, 10) and (22, 12) then lie within MERGE_DIST
     # of coarse (24, 12) alone, as long as the first cluster keeps its anchor in x and in y. Both models give every
-    # window the same number of node tests, so the windows merge in the order they are issued.
-    tiles.append(marker_tile(rng, [(20, 8), (24, 12), (22, 10), (24, 10), (22, 12)]))
+    # window the same number of node tests, so the windows merge in the order they are issued. The slow screening
+    # model keeps eight such tiles held at once, so the pattern starts cluster 0 of every held tile's entries.
+    for _ in range(SHARE_ANCHOR_TILES):
+        tiles.append(marker_tile(rng, [(20, 8), (24, 12), (22, 10), (24, 10), (22, 12)]))
 
     # Two windows a tile, the first and the last coarse origin, each 96 late trees long. The lanes take thousands of
     # cycles a tile, so each lane's tile is held from its first header until its last window leaves the late lane,
@@ -892,11 +895,13 @@ def share_case(rng):
         tiles.append(marker_tile(rng, [(0, 0), (kfd.ORIGIN_MAX, kfd.ORIGIN_MAX)]))
     jobs = [Job(screen, near, SHARE_LEVEL, count=SHARE_TILES, alone=True),
             Job(screen, far, SHARE_LEVEL, first=SHARE_TILES, count=SHARE_TILES, alone=True),
-            Job(screen, single, SHARE_LEVEL, first=2 * SHARE_TILES, count=1, alone=True, fixed_order=True),
-            Job(slow_screen, long, SHARE_LEVEL, first=2 * SHARE_TILES + 1, count=SHARE_LONG_TILES, alone=True)]
+            Job(slow_screen, single, SHARE_LEVEL, first=2 * SHARE_TILES, count=SHARE_ANCHOR_TILES, alone=True,
+                fixed_order=True),
+            Job(slow_screen, long, SHARE_LEVEL, first=2 * SHARE_TILES + SHARE_ANCHOR_TILES, count=SHARE_LONG_TILES,
+                alone=True)]
     checks = [(0, "records", tile, 8) for tile in range(SHARE_TILES)]
     checks += [(1, "records", tile, len(SHARE_CENTRES)) for tile in range(SHARE_TILES)]
-    checks += [(2, "records", 0, 2)]
+    checks += [(2, "records", tile, 2) for tile in range(SHARE_ANCHOR_TILES)]
     checks += [(3, "records", tile, 2) for tile in range(SHARE_LONG_TILES)]
     return Case("merge_share", tiles, jobs, checks)
 
