@@ -5,9 +5,9 @@ set block [ord::get_db_block]
 set started [clock seconds]
 
 # The router keeps every wire that the edits left and routes the nets without one. A pin beside a moved cell can
-# lose its access point on a net that no edit touched, and the router then stops with DRT-1231, so that net's wire
-# is destroyed too and the route runs again. In r26 kfd_refine's sized cells stopped three routes in turn, on three
-# different nets.
+# lose its access point on a net that no edit touched, and the router then stops with DRT-1231. Destroying only the
+# named nets' wires left 570 violations on kfd_refine in r26, so on the first stop every signal wire is destroyed
+# and the block is routed again from its global route guides. A later stop destroys the named nets' wires alone.
 set_routing_layers -signal $min_layer-$top_layer -clock $min_clock_layer-$top_layer
 set attempt 1
 
@@ -27,11 +27,22 @@ while {$changed && [catch {tee -variable route_log [list detailed_route -output_
   if {[string first DRT-1231 $message] < 0 || [llength $pins] == 0 || $attempt == 8} {
     error $message
   }
-  foreach {line pin} $pins {
-    set net [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
-    puts "eco route: $pin has no access point, wire of [$net getName] destroyed"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  if {$attempt == 1} {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "eco route: [lindex $pins 1] has no access point, wires of all $destroyed routed nets destroyed"
+  } else {
+    foreach {line pin} $pins {
+      set net [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
+      puts "eco route: $pin has no access point, wire of [$net getName] destroyed"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
   incr attempt
