@@ -178,21 +178,32 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/kfd_screen_eco $(BUILD)/kfd_top_eco
 
 # every level from a clean checkout to GDS and the clamp ECO, the installed sign-off on each (recording its figures
-# in runs/signoff.csv), then the project's own checks; it takes hours and runs outside continuous integration
-signoff: gds eco-clamp eco-cases eco-top
+# in runs/signoff.csv), then the project's own checks; it takes hours and runs outside continuous integration. Each
+# level is built and signed off in a make of its own, so a level whose flow stops leaves the others signed off.
+SIGNOFF_LEVELS := $(LEVELS) kfd_screen_eco kfd_top_eco
+signoff:
 	status=0; \
-	for level in $(LEVELS) kfd_screen_eco kfd_top_eco; do \
-	  signoff run signoff/$$level.toml --record --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) signoff-$$level || status=1; \
 	done; \
 	for check in scan-sim scan-sim-self-test four-state four-state-netlist flat-timing targets targets-self-test; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
 
+signoff-kfd_screen: gds-kfd_screen
+signoff-kfd_refine: gds-kfd_refine
+signoff-kfd_top: gds-kfd_top
+signoff-kfd_screen_eco: eco-clamp eco-cases
+signoff-kfd_top_eco: eco-top eco-cases
+$(foreach level,$(SIGNOFF_LEVELS),signoff-$(level)):
+	signoff run signoff/$(@:signoff-%=%).toml --record --out $(BUILD)/signoff/$(@:signoff-%=%) -j $(SIGNOFF_JOBS)
+
 # tests, as continuous integration runs them
 SIGNOFF_JOBS ?= 12
 PYTHON ?= python3
-.PHONY: flat-timing flat-timing-placed scan-sim scan-sim-self-test signoff targets targets-self-test
+.PHONY: flat-timing flat-timing-placed scan-sim scan-sim-self-test signoff targets targets-self-test \
+  $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level))
 
 # targets that the sign-off command does not measure (SLVT share, insertion delay and skew, the links' clock
 # arrivals, the floorplan), on the furthest database of each level
