@@ -1,17 +1,17 @@
 name,figure,value
-kfd_refine,bench_tile_cycles,882
-kfd_refine,cell_area_um2,8525.39
-kfd_refine,core_area_um2,30004.8
-kfd_refine,die_area_um2,30843.2
+kfd_refine,bench_tile_cycles,885
+kfd_refine,cell_area_um2,6953.46
+kfd_refine,core_area_um2,27656.8
+kfd_refine,die_area_um2,28462
 kfd_refine,excepted_endpoints,0
 kfd_refine,exceptions,2
-kfd_refine,hold_slack_ns,-0.00058
+kfd_refine,hold_slack_ns,0.000716
 kfd_refine,period_ns,0.943
-kfd_refine,power_mw,71.8763
-kfd_refine,setup_slack_ns,-0.014519
-kfd_refine,synth_cells,35863
-kfd_refine,timed_endpoints,58892
-kfd_refine,wire_length_um,529835
+kfd_refine,power_mw,69.9666
+kfd_refine,setup_slack_ns,0.004156
+kfd_refine,synth_cells,32681
+kfd_refine,timed_endpoints,44406
+kfd_refine,wire_length_um,444073
 kfd_screen,bench_tile_cycles,885
 kfd_screen,cell_area_um2,6620.95
 kfd_screen,core_area_um2,32515.9
