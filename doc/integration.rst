@@ -1,7 +1,7 @@
 Kirkenes-FD integration notes
 =============================
 
-Kirkenes-FD is delivered as one hard block, ``kfd_top``, with two hardened partitions inside it (``kfd_screen`` placed four times as ``u_screen0`` to ``u_screen3``, and ``kfd_refine`` once as ``u_refine``). The chip sees only the ports of ``kfd_top``, which are specified with their clocks and behaviour in the interface document. The outline is 512.406 x 406.620 um (1.26:1), frozen with the RTL and first built in run r07_integration_round (commit 457faab). Signals are routed on M1 to M7, and M8 and M9 carry the supply mesh.
+Kirkenes-FD is delivered as one hard block, ``kfd_top``, with two hardened partitions inside it (``kfd_screen`` placed four times as ``u_screen0`` to ``u_screen3``, and ``kfd_refine`` once as ``u_refine``). The chip sees only the ports of ``kfd_top``, which are specified with their clocks and behaviour in the interface document. The outline is 508.086 x 406.620 um (1.25:1). It was frozen with the RTL at 512.406 x 406.620 um and first built in run r07_integration_round (commit 457faab), and it shrank with kfd_refine's outline when the merge change reduced that partition's cells (run r27_clean_rebuild). Signals are routed on M1 to M7, and M8 and M9 carry the supply mesh.
 
 The design is not signed off as a whole. The README gives the verdict of each level's last sign-off run with its run and commit, and every miss is listed there and in ``signoff/pending``. The figures below come from the sign-off runs of run r25_fresh_build, the layout that the hand-off is built from.
 

@@ -243,7 +243,7 @@ fakeram7_64x256    33.25 x 46.8     1,556.1
 fakeram_256x64     16.72 x 42.0     702.2
 ================== ================ =========
 
-The cell areas of the plan's first estimate (about 2,600 um2 for kfd_screen and 2,300 um2 for kfd_refine) gave outlines of about 170 x 158 um and 90 x 232 um. The first synthesis gave 34,307 cells for kfd_screen and 35,871 for kfd_refine, and at 53% the outlines are 189.162 x 176.040 um and 110.052 x 280.260 um, frozen with the RTL. The macros are about four fifths of a partition's cell and macro area, so at 53% the logic fills a fifth or less of the area between the macros. The macro pin fields and their hold buffers need that room.
+The cell areas of the plan's first estimate (about 2,600 um2 for kfd_screen and 2,300 um2 for kfd_refine) gave outlines of about 170 x 158 um and 90 x 232 um. The first synthesis gave 34,307 cells for kfd_screen and 35,871 for kfd_refine, and at 53% the outlines were 189.162 x 176.040 um and 110.052 x 280.260 um, frozen with the RTL. The merge of eight held tiles (design review, D1) took kfd_refine to 32,689 cells, and its outline, which the flow derives from its cells at 53%, is now 105.732 x 269.190 um. The macros are about four fifths of a partition's cell and macro area, so at 53% the logic fills a fifth or less of the area between the macros. The macro pin fields and their hold buffers need that room.
 
 kfd_screen
 ~~~~~~~~~~
@@ -253,24 +253,24 @@ A lane's five macros are 298.8 um tall stacked, so the engine has five macro col
 kfd_refine
 ~~~~~~~~~~
 
-Two macro columns stand around one channel 41.4 um wide. The west column holds the two window buffer memories and one node memory, the east column the second node memory and the four leaf memories, each 215.3 um tall from the foot of the 280.26 um outline. The survivor links enter the strip above the columns from both sides. The detection records leave at the foot of the east edge, beside the result port in the south-east strip, and the scan chains at the foot of the west edge, beside the test pins in the south-west strip, so that neither runs along the channels beside the partition.
+Two macro columns stand around one channel 37.1 um wide. The west column holds the two window buffer memories and one node memory, the east column the second node memory and the four leaf memories, each 215.3 um tall from the foot of the 269.19 um outline. The survivor links enter the strip above the columns from both sides. The detection records leave at the foot of the east edge, beside the result port in the south-east strip, and the scan chains at the foot of the west edge, beside the test pins in the south-west strip, so that neither runs along the channels beside the partition.
 
 Die
 ~~~
 
-The die is 512.406 x 406.620 um (1.26:1). The centre column is as wide as kfd_refine, and the channels between partitions are drawn 11.5 um wide and hold only buffers, so the width is 189.162 + 11.5 + 110.052 + 11.5 + 189.162 um and 1 um to spare, rounded up to the site grid. Two engines and an 11.5 um channel stand on a 42 um south row, so the height is 42 + 176.04 + 11.5 + 176.04 um and 1 um to spare, rounded up to the row grid. The spare micron lets the partitions move onto the routing tracks, and the channels come out 11.47 to 11.54 um wide. The positions below are those of the built floorplan.
+The die is 508.086 x 406.620 um (1.25:1). The centre column is as wide as kfd_refine, and the channels between partitions are drawn 11.5 um wide and hold only buffers, so the width is 189.162 + 11.5 + 105.732 + 11.5 + 189.162 um and 1 um to spare, rounded up to the site grid. Two engines and an 11.5 um channel stand on a 42 um south row, so the height is 42 + 176.04 + 11.5 + 176.04 um and 1 um to spare, rounded up to the row grid. The spare micron lets the partitions move onto the routing tracks, and the channels come out 11.47 to 11.54 um wide. The positions below are those of the built floorplan.
 
 =========================== ================== ================== ===========
 region                      x (um)             y (um)             orientation
 =========================== ================== ================== ===========
 u_screen0                   0 to 189.16        229.63 to 405.67   R0
 u_screen2                   0 to 189.16        42.05 to 218.09    R0
-u_screen1                   322.21 to 511.38   229.63 to 405.67   MY
-u_screen3                   322.21 to 511.38   42.05 to 218.09    MY
-u_refine                    200.69 to 310.74   0 to 280.26        R0
-top region                  200.69 to 310.74   291.76 to 406.62
+u_screen1                   317.89 to 507.06   229.63 to 405.67   MY
+u_screen3                   317.89 to 507.06   42.05 to 218.09    MY
+u_refine                    200.69 to 306.42   0 to 269.19        R0
+top region                  200.69 to 306.42   280.69 to 406.62
 south-west strip            0 to 189.16        0 to 42.05
-south-east strip            322.21 to 512.41   0 to 42.05
+south-east strip            317.89 to 508.09   0 to 42.05
 =========================== ================== ================== ===========
 
 With the east pair mirrored, every engine's link and clock pins face the centre column. The top region holds the staging buffer, fetch, dealer and registers under the AXI pins, which stay within its 90 um of the north edge. ``kfd_det_port`` sits in the south-east strip beside the ``det_`` pins on the east edge. The DETECTIONS and EVICTIONS counters stand in the top region beside the registers, and the result port sends them one pulse a record, registered at both ends, so that only two wires cross the die. The reset and test logic sits in the south-west strip, beside its pins on the south edge under the south-west engine.

@@ -582,6 +582,36 @@ global-route row gives the flow's figures after that stage's repair, on global-r
      - 0
      - 
      - r26_merge_sharing
+   * - am
+     - kfd_screen
+     - hold round, routed (a clean rebuild on a new machine; sign-off figures)
+     - +9.3
+     - 
+     - +6.0
+     - 0
+     - 0
+     - 
+     - r27_clean_rebuild
+   * - an
+     - kfd_refine
+     - hold round, routed again in full from the guides after DRT-1231 (sign-off figures)
+     - +4.2
+     - 
+     - +0.7
+     - 2 gcells, 1 each
+     - 0
+     - 
+     - r27_clean_rebuild
+   * - ao
+     - kfd_screen_eco
+     - clamp ECO on am, routed (sign-off figures)
+     - +9.5
+     - 
+     - +6.4
+     - 0
+     - 0
+     - 
+     - r27_clean_rebuild
 
 The routed rows before u were timed on an extraction that the timer never took (r17_eco_stage), so their WNS and
 hold carry no wire delay; sign-off's figures for those databases are in their records. Rows u to w read the SPEF
@@ -645,6 +675,8 @@ Run records:
   det_data outputs behind a late clock gate, and strips at the partitions' edges tried at the top and dropped.
 - r26_merge_sharing: the testbench case of jobs whose tiles shared the merge table, the ways of sharing weighed,
   and eight held tiles with eight entries each, their sums in the window buffer.
+- r27_clean_rebuild: every level built again from a clean checkout, kfd_refine's incremental route taken from its
+  guides after a pin lost its access point, two testbench gaps that mutants showed, and each level's sign-off.
 
 Run times of round l on 8 threads, two levels side by side: synthesis 26 to 32 s a partition and 14 s for the top,
 floorplan 17 s, power grid 68 s (most of it the grid check), placement 6 min a partition, views 14 to 18 s a corner,

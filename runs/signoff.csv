@@ -31,13 +31,13 @@ kfd_screen_eco,core_area_um2,32515.9
 kfd_screen_eco,die_area_um2,33300.1
 kfd_screen_eco,excepted_endpoints,0
 kfd_screen_eco,exceptions,2
-kfd_screen_eco,hold_slack_ns,0.006385
+kfd_screen_eco,hold_slack_ns,0.006374
 kfd_screen_eco,period_ns,0.943
-kfd_screen_eco,power_mw,86.8966
-kfd_screen_eco,setup_slack_ns,0.009882
+kfd_screen_eco,power_mw,86.8964
+kfd_screen_eco,setup_slack_ns,0.00951
 kfd_screen_eco,synth_cells,34361
 kfd_screen_eco,timed_endpoints,40252
-kfd_screen_eco,wire_length_um,392808
+kfd_screen_eco,wire_length_um,392802
 kfd_top,bench_tile_cycles,882
 kfd_top,cell_area_um2,3334.14
 kfd_top,core_area_um2,208355
