@@ -5,9 +5,9 @@ set block [ord::get_db_block]
 set started [clock seconds]
 
 # The router keeps every wire that the edits left and routes the nets without one. A pin beside a moved cell can
-# lose its access point on a net that no edit touched, and the router then stops with DRT-1231. Destroying only the
-# named nets' wires left 570 violations on kfd_refine in r26, so on the first stop every signal wire is destroyed
-# and the block is routed again from its global route guides. A later stop destroys the named nets' wires alone.
+# lose its access point on a net that no edit touched, and the router then stops with DRT-1231, so that net's wire
+# is destroyed too and the route runs again. A level may set eco_route_all_on_stop in its eco.tcl to destroy every
+# signal wire on the first stop instead and route the block again from its global route guides.
 set_routing_layers -signal $min_layer-$top_layer -clock $min_clock_layer-$top_layer
 set attempt 1
 
@@ -27,7 +27,7 @@ while {$changed && [catch {tee -variable route_log [list detailed_route -output_
   if {[string first DRT-1231 $message] < 0 || [llength $pins] == 0 || $attempt == 8} {
     error $message
   }
-  if {$attempt == 1} {
+  if {$attempt == 1 && $eco_route_all_on_stop} {
     set destroyed 0
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} {

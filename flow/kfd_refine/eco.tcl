@@ -19,3 +19,8 @@ set eco_repair 0
 # (86 cells) left pins without access point beside them three times, and the route that followed kept 570
 # violations; with no edits the stage copies the routed database, and the hold round sizes and routes once.
 set eco_edits {}
+
+# Every signal wire is destroyed on the first pin without access point (DRT-1231). In r26 destroying only the named
+# nets' wires left 570 and 671 violations after three stops; in r27 the hold round routed the whole block again from
+# its guides with none.
+set eco_route_all_on_stop 1
