@@ -612,6 +612,16 @@ global-route row gives the flow's figures after that stage's repair, on global-r
      - 0
      - 
      - r27_clean_rebuild
+   * - ap
+     - kfd_top
+     - detailed route on am and an (flow figures); the ECO stage copied it, and its hold round's route stopped at 1,897 violations
+     - +7.3
+     - 
+     - -18.6
+     - 0
+     - 3
+     - 
+     - r27_clean_rebuild
 
 The routed rows before u were timed on an extraction that the timer never took (r17_eco_stage), so their WNS and
 hold carry no wire delay; sign-off's figures for those databases are in their records. Rows u to w read the SPEF

@@ -127,3 +127,40 @@ staging register's clock gate enable, and the anchor_x update of merge entry 7 o
 Job 2 tests the anchors of entry 0 of each held tile; only job 0 opens eight clusters in a
 tile, and its members all lie within MERGE_DIST of their first window, so no case yet depends on the anchor of
 entries 2 to 7. kfd_screen's four survivors are those of earlier runs.
+
+Top
+---
+
+The top was built from its floorplan on the views of this kfd_screen and kfd_refine. Its detailed route took
+3,078 s and left 3 markers, as in r25, and the ECO stage copied the routed database (setup +7.3 ps, hold -18.6 ps
+on its extraction). The hold round moved 25 of 302 port registers nearer their mean and added 136 delay cells
+(setup +11.0 ps, hold +1.0 ps on its estimate), and its route stopped on a pin without access point::
+
+    [ERROR DRT-1231] Pin u_job.u_merge_drops.g_segment\[2\].count\[7\]$_SDFF_PN0_/SE does not have access point
+
+With every signal wire destroyed (the rule of cbfacfb), the route of all 21,388 nets from the guides went 9,855,
+3,108, 2,773, 1,987 and then stayed between 1,909 and 1,932 violations to its 30th pass, 1,278 of them on M3 and
+417 on M2, nearly all in the channels beside u_refine (x = 180 to 200 um and 300 to 320 um), where the top's own
+detailed route had come down to 3. It was stopped. The full reroute is since a level's own setting, which only
+kfd_refine takes (72f91c2), and the top's hold round destroys only the named net's wire, as before
+(``scan_en_leaf_net_21``).
+
+The hold round with that rule stopped once on the same pin, destroyed that net's wire and routed again: 4,463
+violations after the first pass, then 1,926, 1,898 and 1,897 from the 5th to the 64th pass, again in the channels
+beside u_refine (M3 and M2 at x = 300 to 320 um, y = 120 to 220 um, and at x = 180 to 200 um). The stage stopped::
+
+    eco route: 1897 violations left, 5 of them on nets and instances that the detailed route's own report lists
+    eco route: 1892 new violations left, see build/kfd_top/6_4_hold_drc.rpt and build/kfd_top/6_4_hold_failed.odb
+
+Both routes failed in the same places, so the cause is the hold round's cells and moves in those channels, not the
+way the route restarts. In r25 the same round put 283 delay cells on paths at partition pins and routed with one
+marker; here u_refine is 4.3 um narrower, so the east channel and the partition pins beside it lie elsewhere on the
+routing tracks. Which of the round's edits (25 port registers moved, 136 delay cells) fills those channels was not
+found in this run. The top therefore has no finished layout on this build, and flat timing, the top on the clamp
+ECO's views and the hand-off were not built again; their last figures are r25's.
+
+Not run in this record: the top's sign-off, flat timing, the scan shift simulation, the targets script and the
+hand-off, all of which need the top's final database. The four-state simulation ran on the RTL and on the three
+synthesized netlists and passed, each with its self-test failing as it must. A copy of continuous integration
+(``.ci/run`` with an empty HOME) passed on 72f91c2 in under 20 minutes, with kfd_top's mutants at 30 of 30 and
+20 of 20.

@@ -4,7 +4,7 @@ Kirkenes-FD is the face detection and landmark alignment subsystem of the camera
 
 ![kfd_top after routing](runs/kfd_top_route.png)
 
-The design is not signed off as a whole. Every level was built again from a clean checkout on the merge change, which gives each tile that kfd_refine holds eight merge entries of its own (doc/design_review.rst, D1), in run r27_clean_rebuild. kfd_screen and its clamp ECO say SIGNOFF PASS. kfd_refine has its first finished layout on this RTL and says SIGNOFF FAIL: setup (+4.2 ps) and hold (+0.7 ps) are met, but one unbuffered 165 um net in the late lane reads 418.6 ps of slew at SS (limit 320 ps), the port skew is 47.25 ps against 47.15 ps, and 5 clock pins read 65.6 ps of slew at TT against 60 ps. The figures below for the top, flat timing and the hand-off are still those of r25 (RTL of commit f44fb73, the top SIGNOFF FAIL there: port skew, hold at FF by 5.4 ps, slew on 3 pins, 1 router marker) until the top of this build is signed off. The RTL, its testbench, the constraints and the Tcl flow from synthesis to GDS are in place. The results, and what is still open, are listed below.
+The design is not signed off as a whole. Every level was built again from a clean checkout on the merge change, which gives each tile that kfd_refine holds eight merge entries of its own (doc/design_review.rst, D1), in run r27_clean_rebuild. kfd_screen and its clamp ECO say SIGNOFF PASS. kfd_refine has its first finished layout on this RTL and says SIGNOFF FAIL: setup (+4.2 ps) and hold (+0.7 ps) are met, but one unbuffered 165 um net in the late lane reads 418.6 ps of slew at SS (limit 320 ps), the port skew is 47.25 ps against 47.15 ps, and 5 clock pins read 65.6 ps of slew at TT against 60 ps. The top of this build routed with 3 markers, but its hold round's route kept 1,897 violations in the channels beside u_refine, which is 4.3 um narrower since the merge change, so the flow stops there and `make signoff` signs off the partitions and the clamp ECO but not the top. The figures below for the top, flat timing and the hand-off are still those of r25 (RTL of commit f44fb73, the top SIGNOFF FAIL there: port skew, hold at FF by 5.4 ps, slew on 3 pins, 1 router marker). The RTL, its testbench, the constraints and the Tcl flow from synthesis to GDS are in place. The results, and what is still open, are listed below.
 
 ## Targets and results
 
@@ -28,8 +28,8 @@ Each figure names the run that made it (a record in `runs/`) and the commit it w
 | static IR drop | 3% per rail (1.0% in partitions, 2.0% at the top) | kfd_screen 0.57% (VDD) and 0.44% (VSS) at 86.9 mW, the clamp ECO 0.57% / 0.45%; kfd_refine 0.41% / 0.38% at 70.0 mW (r27_clean_rebuild); kfd_top 1.07% / 1.09% with each partition copy at its own run's power | r25_fresh_build |
 | DRC, LVS | clean | kfd_screen, the clamp ECO's kfd_screen and kfd_refine pass both (r27_clean_rebuild); kfd_top passes both (DRC in 427 of 2,132 windows, r25_fresh_build) | r27_clean_rebuild; r25_fresh_build |
 | testbench | twelve self-checking runs | all pass, the evict run with its merge_share case (72 tiles in four jobs, each tile's records as when it runs alone; it failed on the earlier merge, 0 of 192 records in job 0 on b8b679f); every job from tile 0 crosses a 1 MiB boundary and the memory model rejects any burst outside the job's tiles (a tile address mutant of kfd_counter fails since 0e8663a); the runs take 36 s in all on an idle machine and 52 to 64 s under the sign-off command beside other runs, over the 40 s aimed at | r26_merge_sharing; r27_clean_rebuild, 0e8663a and ae3a231 |
-| coverage | 90% of lines and branches | kfd_top 100% and 99.7%, kfd_screen 100% and 99.4%, kfd_refine 100% and 99.6% | r27_clean_rebuild: kfd_top's mutant and coverage checks on 0e8663a, kfd_screen's sign-off on ae3a231, kfd_refine's on cbfacfb |
-| mutants | 26 of 30 and 14 of 20 caught | kfd_top 30 and 19 (its survivor, one entry's anchor_y, is caught by merge_share job 2 since ae3a231), kfd_screen 26 and 20, kfd_refine 30 and 17 (three survivors left, below) | r27_clean_rebuild: kfd_top on 0e8663a, kfd_screen on ae3a231, kfd_refine on cbfacfb |
+| coverage | 90% of lines and branches | kfd_top 100% and 99.7%, kfd_screen 100% and 99.4%, kfd_refine 100% and 99.6% | r27_clean_rebuild: kfd_top's continuous integration check on 72f91c2, kfd_screen's sign-off on ae3a231, kfd_refine's on cbfacfb |
+| mutants | 26 of 30 and 14 of 20 caught | kfd_top 30 and 20 (30 and 19 on 0e8663a, whose survivor, one entry's anchor_y, merge_share job 2 catches since ae3a231), kfd_screen 26 and 20, kfd_refine 30 and 17 (three survivors left, below) | r27_clean_rebuild: kfd_top's continuous integration check on 72f91c2, kfd_screen's sign-off on ae3a231, kfd_refine's on cbfacfb |
 | tile_cycles | at most the larger of 400 and 300 per early survivor (960 for the workload case) | 885 over the 40 tiles of the workload case (882 before the merge change); 852 on the clamp ECO's RTL with its cases, in the clamp ECO's sign-off | r26_merge_sharing: sign-off of kfd_screen on d3ffcb7 and of the clamp ECO on 009c485 |
 
 ## RTL freeze
@@ -46,6 +46,7 @@ The RTL is frozen from commit f9ccf0c on. Later RTL changes need a reason from a
 - Every level goes from detailed routing through an ECO stage and a hold round to finish (runs/r17_eco_stage, runs/r21_hold_round): the ECO stage repairs design, setup and hold on the extracted routed database, and the hold round then puts delay cells only at the endpoints that still miss hold on that route's own extraction, after a level's own edits of the round (`flow/LEVEL/hold_round.tcl`). When a route of either round stops on a pin without access point (DRT-1231), every signal wire is destroyed and the block is routed again from its global route guides (runs/r27_clean_rebuild).
 - kfd_screen says SIGNOFF PASS on its r27 build from a clean checkout (setup +9.3 ps, hold +6.0 ps, port skew 27.0 ps, IR 0.57% / 0.44%, the figures of r25), and the clamp ECO on it says SIGNOFF PASS with pins, pin order, outline and placement unchanged (setup +9.5 ps, hold +6.4 ps; eco/kfd_screen_clamp_instances.txt). Loop stage 3 keeps 24.4 ps in lane 0 of the frozen design (under the 30 ps of the ECO provision) and 45.8 ps or more after the clamp, in every context (flat timing of r25).
 - kfd_refine (r27_clean_rebuild, the first finished layout on the merge change): its hold round's route stopped on a pin without access point, as in r26, and routed the whole block again from its guides with no violation. Its sign-off says SIGNOFF FAIL with setup (+4.2 ps) and hold (+0.7 ps) met: slew 418.6 ps at SS on the end of a 165 um net that an AO221x2 in the late lane drives without a buffer, over the limit since global routing and left by the hold round, which sizes only registers; port skew 47.25 ps against 47.15 ps on 2 det_data registers; clock-pin slew 65.6 ps at TT on 5 pins of u_merge.current. The slew miss needs a buffer on that net and another full route of kfd_refine, and then the top built again.
+- Top, r27_clean_rebuild: built on this build's partition views, its detailed route left 3 markers (3,078 s), and its hold round (25 port registers moved, 136 delay cells) stopped on a pin without access point; routed again both from the guides and with only that net's wire destroyed, it kept 1,909 and 1,897 violations on M2 and M3 in the channels beside u_refine, so the top has no finished layout on the merge change. Which of the round's edits fills those channels is the next thing to find.
 - Top (r25, its last signed-off layout): built on kfd_refine's r25 views; the detailed route left 3 markers at u_screen2's east edge (M6). The hold round now moves port registers far from the port registers' mean to the tree net nearest it, a new buffer on a net above their leaf included, and holds paths at partition pins to 20 ps (the flat hold misses of r23). Its sign-off says SIGNOFF FAIL: port skew 72.9 ps at SS with 112 of 298 port registers over (the round's moves, judged on the flow's arrivals, whose mean is 63 ps later than sign-off's, made it worse), hold -5.4 ps at FF on 4 endpoints, slew 332.6 ps on 3 pins of u_det_port, 1 router marker (runs/r25_fresh_build). The top on the clamp ECO's views (`make eco-top`, `signoff/kfd_top_eco.toml`) says SIGNOFF FAIL on the same checks, and `make handoff` builds its 27 files from r25. Flat timing now checks hold at SS too: met at SS, -9.6 ps at FF on 40 endpoints.
 - Merge (doc/design_review.rst, D1; runs/r24_merge_capacity, runs/r26_merge_sharing): kfd_refine holds up to eight tiles with eight merge entries each, the sums in the window buffer, and the header of a ninth tile waits at its input. The evict run's merge_share case checks that each tile of a 24-tile job gives its records alone (192 and 96 records), that entry 0 of every held tile keeps its first anchor, and that headers wait for a ninth tile. Three mutant survivors of kfd_refine's draw have no case yet: bit 7 of a cluster's member count (a cluster of 128 windows or more), the reset term of a configuration staging register's clock gate enable, and the anchor of merge entry 7 moving with each member (no case makes an entry above 0 depend on its anchor). kfd_screen's draw keeps four survivors of earlier runs (its idle output, a link FIFO's count bit, one probe address bit and the hit arbiter's reset value).
 - Link ports. The partitions' link inputs keep 30% of the period and the outputs 25% (70% and 75% outside); the survivor link's hold share is 40 ps at its output end, the other links' 20 ps at each end (doc/plan.rst, Links between partitions). Flat timing of r25 shows every link with at least 66 ps of setup, hold at SS met, and hold at FF missing at u_screen2's configuration inputs (-9.6 ps) and the tile links of u_screen0 to u_screen2 (-3.1 to -5.8 ps).
