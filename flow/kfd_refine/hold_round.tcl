@@ -1,6 +1,7 @@
 # kfd_refine's own edits of the ECO stage, and of the hold round before its hold cells. Buffers among the packed
 # survivor port registers stopped both routes of r21 (1,044 and 230 violations), so these edits size cells and add
-# none. The second round starts from the first one's routed extraction.
+# only a buffer on each long gate-driven net over the slew limit. The second round starts from the first one's routed
+# extraction.
 
 # Registers whose output nets miss the slew limit go one size up. At sign-off in r21 all 57 pins over 320 ps at SS
 # were SDFHx1 outputs or their loads, on nets of three or four loads.
@@ -34,6 +35,55 @@ foreach name [dict keys $drivers] {
 }
 puts "hold round: [dict size $drivers] drivers of nets over the slew limit, $sized registers one size up"
 
+# A gate driving a long net gets one buffer halfway to the loads beyond that point, which then drive only those. In
+# r27 u_late_lane/_10983_ (AO221x2, the strongest of its kind) drove a load 165 um away, read 358 ps at global
+# routing and 418.6 ps at sign-off (limit 320 ps); design repair here would also buffer the packed port registers'
+# nets, whose buffers stopped both routes of r21.
+set long_net_buffer BUFx4f_ASAP7_75t_R
+set long_net_length [ord::microns_to_dbu 60.0]
+set long_buffers 0
+foreach name [dict keys $drivers] {
+  set cell [get_cells $name]
+  if {[[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
+    continue
+  }
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set net [get_nets -of_objects $output]
+  lassign [[sta::sta_to_db_pin $output] getAvgXY] found driver_x driver_y
+  set loads {}
+  set span 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    lappend loads [list $pin $x $y $distance]
+    set span [expr {max($span, $distance)}]
+  }
+  if {$span < $long_net_length} {
+    continue
+  }
+  set far {}
+  set far_x 0
+  set far_y 0
+  foreach load $loads {
+    lassign $load pin x y distance
+    if {$distance > $span / 2} {
+      lappend far $pin
+      set far_x [expr {$far_x + $x}]
+      set far_y [expr {$far_y + $y}]
+    }
+  }
+  set middle_x [expr {($driver_x + $far_x / [llength $far]) / 2}]
+  set middle_y [expr {($driver_y + $far_y / [llength $far]) / 2}]
+  insert_buffer -load_pins $far -buffer_cell $long_net_buffer -buffer_name hold_round_long_$long_buffers \
+    -net_name hold_round_long_${long_buffers}_net \
+    -location [list [ord::dbu_to_microns $middle_x] [ord::dbu_to_microns $middle_y]]
+  puts [format "hold round: %s drives %s over %.1f um, %d loads behind a buffer at (%.1f, %.1f) um" $name \
+    [get_full_name $net] [ord::dbu_to_microns $span] [llength $far] [ord::dbu_to_microns $middle_x] \
+    [ord::dbu_to_microns $middle_y]]
+  incr long_buffers
+}
+puts "hold round: $long_buffers long nets buffered"
+
 # setup by sizing alone
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10 -skip_buffering -skip_gate_cloning \
   -skip_pin_swap -skip_buffer_removal
@@ -58,3 +108,28 @@ if {[file tail $eco_name] eq "6_4_hold"} {
   }
   puts "hold round: $sized output registers under the setup margin to the strongest scan flop"
 }
+
+# Clock gate copies whose registers read over 75 ps of clock slew at SS go one size up. In r27 five clock pins of
+# u_merge.current read 65.6 ps at TT against the 60 ps limit, behind one copy sized by its register count alone.
+set stronger_gates {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+  ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set gate_slew_limit 75.0
+set sized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $stronger_gates $master]} {
+    continue
+  }
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/GCLK]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  if {$worst > $gate_slew_limit} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $stronger_gates $master]]
+    puts [format "hold round: clock gate %s at %.1f ps of clock slew, %s to %s" [$inst getName] $worst $master \
+      [dict get $stronger_gates $master]]
+    incr sized
+  }
+}
+puts "hold round: $sized clock gates one size up"
+

@@ -36,3 +36,10 @@ set routed_slew_margin 15
 
 # routing
 set route_adjustments {M2-M7 0.25}
+
+# The global router gives its top layer no capacity over a hardened block, which left M7 unused over the partitions
+# and every wire over them on the blocked layers below. One layer more, with all of its capacity removed, opens M7
+# there and puts no wire on M8. Detailed routing stops at M7. It is set here, so that the ECO stages' incremental
+# global routes have it too. It was set in the global route stage alone up to r27, whose hold round route kept about
+# 1,900 violations in the channels beside u_refine.
+set grt_cover_layer M8
