@@ -1,6 +1,6 @@
 # kfd_refine's own edits of the ECO stage, and of the hold round before its hold cells. Buffers among the packed
 # survivor port registers stopped both routes of r21 (1,044 and 230 violations), so these edits size cells and add
-# only a buffer on each long gate-driven net over the slew limit. The second round starts from the first one's routed
+# only a buffer on each gate-driven net over the slew limit. The second round starts from the first one's routed
 # extraction.
 
 # Registers whose output nets miss the slew limit go one size up. At sign-off in r21 all 57 pins over 320 ps at SS
@@ -35,13 +35,14 @@ foreach name [dict keys $drivers] {
 }
 puts "hold round: [dict size $drivers] drivers of nets over the slew limit, $sized registers one size up"
 
-# A gate driving a long net gets one buffer halfway to the loads beyond that point, which then drive only those. In
-# r27 u_late_lane/_10983_ (AO221x2, the strongest of its kind) drove a load 165 um away, read 358 ps at global
-# routing and 418.6 ps at sign-off (limit 320 ps); design repair here would also buffer the packed port registers'
-# nets, whose buffers stopped both routes of r21.
-set long_net_buffer BUFx4f_ASAP7_75t_R
+# Every other driver over the limit gets a buffer: halfway to the loads beyond that point on a long net, which it
+# then drives alone, or beside the driver for all loads on a short one. In r27 u_late_lane/_10983_ (AO221x2, the
+# strongest of its kind) drove a load 165 um away, read 358 ps at global routing and 418.6 ps at sign-off (limit
+# 320 ps); in r28 a hold delay cell (HB4xp67) drove a scan input and a gate 48 um apart at 351 ps. Design repair here
+# would also buffer the packed port registers' nets, whose buffers stopped both routes of r21.
+set slew_buffer BUFx4f_ASAP7_75t_R
 set long_net_length [ord::microns_to_dbu 60.0]
-set long_buffers 0
+set slew_buffers 0
 foreach name [dict keys $drivers] {
   set cell [get_cells $name]
   if {[[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
@@ -58,31 +59,32 @@ foreach name [dict keys $drivers] {
     lappend loads [list $pin $x $y $distance]
     set span [expr {max($span, $distance)}]
   }
-  if {$span < $long_net_length} {
-    continue
-  }
   set far {}
   set far_x 0
   set far_y 0
   foreach load $loads {
     lassign $load pin x y distance
-    if {$distance > $span / 2} {
+    if {$span < $long_net_length || $distance > $span / 2} {
       lappend far $pin
       set far_x [expr {$far_x + $x}]
       set far_y [expr {$far_y + $y}]
     }
   }
-  set middle_x [expr {($driver_x + $far_x / [llength $far]) / 2}]
-  set middle_y [expr {($driver_y + $far_y / [llength $far]) / 2}]
-  insert_buffer -load_pins $far -buffer_cell $long_net_buffer -buffer_name hold_round_long_$long_buffers \
-    -net_name hold_round_long_${long_buffers}_net \
+  set middle_x $driver_x
+  set middle_y $driver_y
+  if {$span >= $long_net_length} {
+    set middle_x [expr {($driver_x + $far_x / [llength $far]) / 2}]
+    set middle_y [expr {($driver_y + $far_y / [llength $far]) / 2}]
+  }
+  insert_buffer -load_pins $far -buffer_cell $slew_buffer -buffer_name hold_round_slew_$slew_buffers \
+    -net_name hold_round_slew_${slew_buffers}_net \
     -location [list [ord::dbu_to_microns $middle_x] [ord::dbu_to_microns $middle_y]]
   puts [format "hold round: %s drives %s over %.1f um, %d loads behind a buffer at (%.1f, %.1f) um" $name \
     [get_full_name $net] [ord::dbu_to_microns $span] [llength $far] [ord::dbu_to_microns $middle_x] \
     [ord::dbu_to_microns $middle_y]]
-  incr long_buffers
+  incr slew_buffers
 }
-puts "hold round: $long_buffers long nets buffered"
+puts "hold round: $slew_buffers gate-driven nets buffered"
 
 # setup by sizing alone
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10 -skip_buffering -skip_gate_cloning \
