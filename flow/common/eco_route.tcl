@@ -6,8 +6,7 @@ set started [clock seconds]
 
 # The router keeps every wire that the edits left and routes the nets without one. A pin beside a moved cell can
 # lose its access point on a net that no edit touched, and the router then stops with DRT-1231, so that net's wire
-# is destroyed too and the route runs again. A level may set eco_route_all_on_stop in its eco.tcl to destroy every
-# signal wire on the first stop instead and route the block again from its global route guides.
+# is destroyed too and the route runs again.
 set_routing_layers -signal $min_layer-$top_layer -clock $min_clock_layer-$top_layer
 set attempt 1
 
@@ -19,6 +18,32 @@ if {$changed == 0} {
   puts "eco route: no cell or net changed, nothing routed"
   set attempt 0
 }
+
+# A level may set eco_route_all in its eco.tcl, so that every signal wire is destroyed and the block is routed
+# again, globally with the global route stage's layer adjustments and then in detail.
+if {$changed && $eco_route_all} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco route: wires of all $destroyed routed nets destroyed"
+  if {[info exists grt_cover_layer]} {
+    set_routing_layers -signal $min_layer-$grt_cover_layer -clock $min_clock_layer-$grt_cover_layer
+  }
+  foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  if {[info exists grt_cover_layer]} {
+    set_global_routing_layer_adjustment $grt_cover_layer 1.0
+  }
+  pin_access
+  global_route -congestion_report_file ${eco_name}_congestion_all.rpt -congestion_iterations 50
+  set_routing_layers -signal $min_layer-$top_layer -clock $min_clock_layer-$top_layer
+}
+
 # The violation report is also written every fifth pass, so that a route that stops converging can be read while
 # it runs (kfd_refine's stayed at 2,884 violations for 60 passes in r18).
 while {$changed && [catch {tee -variable route_log [list detailed_route -output_drc ${eco_name}_drc.rpt -drc_report_iter_step 5 \
@@ -27,22 +52,11 @@ while {$changed && [catch {tee -variable route_log [list detailed_route -output_
   if {[string first DRT-1231 $message] < 0 || [llength $pins] == 0 || $attempt == 8} {
     error $message
   }
-  if {$attempt == 1 && $eco_route_all_on_stop} {
-    set destroyed 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
-    }
-    puts "eco route: [lindex $pins 1] has no access point, wires of all $destroyed routed nets destroyed"
-  } else {
-    foreach {line pin} $pins {
-      set net [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
-      puts "eco route: $pin has no access point, wire of [$net getName] destroyed"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+  foreach {line pin} $pins {
+    set net [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
+    puts "eco route: $pin has no access point, wire of [$net getName] destroyed"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
   incr attempt

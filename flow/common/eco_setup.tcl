@@ -20,8 +20,8 @@ if {![info exists eco_repair]} {
 if {![info exists eco_reroute_marked]} {
   set eco_reroute_marked 1
 }
-if {![info exists eco_route_all_on_stop]} {
-  set eco_route_all_on_stop 0
+if {![info exists eco_route_all]} {
+  set eco_route_all 0
 }
 if {[info exists ::env(ECO_START)]} {
   set eco_start $::env(ECO_START)

@@ -20,7 +20,8 @@ set eco_repair 0
 # violations; with no edits the stage copies the routed database, and the hold round sizes and routes once.
 set eco_edits {}
 
-# Every signal wire is destroyed on the first pin without access point (DRT-1231). In r26 destroying only the named
-# nets' wires left 570 and 671 violations after three stops; in r27 the hold round routed the whole block again from
-# its guides with none.
-set eco_route_all_on_stop 1
+# The hold round routes the whole block again, globally and in detail. Its incremental route stopped on a pin
+# without access point (DRT-1231) in r26, r27 and r28. In r26 destroying only the named nets' wires left 570 and 671
+# violations after three stops. In r27 a detailed route of the whole block from its guides reached none, and in r28
+# the same kept 454 from its 5th pass to its 64th.
+set eco_route_all 1
