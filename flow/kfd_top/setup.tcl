@@ -1,6 +1,6 @@
 set design kfd_top
 set clock_period 943
-set threads 8
+set threads 12
 set blackbox_modules {kfd_screen kfd_refine}
 set keep_modules {kfd_det_port}
 
