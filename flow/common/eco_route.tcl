@@ -70,7 +70,19 @@ check_placement -verbose
 # where its wires meet a partition's edge, which sign-off reports, and in r21 the top's hold round, which routed
 # 139 nets, kept those markers on the same three nets and stopped on them.
 source flow/common/route_check.tcl
-if {$changed} {
+if {$changed && $eco_route_all} {
+  # a whole new route may leave as many violations as the level's detailed route did, and no more
+  set violations [route_violations ${eco_name}_drc.rpt]
+  set own 0
+  if {[file exists build/$design/6_2_route_drc.rpt]} {
+    set own [route_violations build/$design/6_2_route_drc.rpt]
+  }
+  puts "eco route: $violations violations left, against $own after the detailed route"
+  if {$violations > $own} {
+    write_db ${eco_name}_failed.odb
+    error "eco route: $violations violations left, see ${eco_name}_drc.rpt and ${eco_name}_failed.odb"
+  }
+} elseif {$changed} {
   set violations [route_violations ${eco_name}_drc.rpt]
   set inherited {}
   if {[file exists build/$design/6_2_route_drc.rpt]} {

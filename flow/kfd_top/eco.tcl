@@ -12,3 +12,9 @@ set eco_repair 0
 # stayed (2,118 s). The router ends an M6 wire inside an engine's blockage at its edge, in r20 between two of its pins
 # 128 nm apart; those pins are the signed-off kfd_screen's.
 set eco_reroute_marked 0
+
+# The hold round routes the whole top again, globally and in detail, as the route stage does. In r27 its incremental
+# route stopped on a pin without access point (DRT-1231), and both a route of every net from the incremental guides
+# and one of the stopped net alone kept about 1,900 violations in the channels beside u_refine, where the route
+# stage's own had come down to 3.
+set eco_route_all 1
