@@ -5,7 +5,7 @@
 # The top's own edits of the hold round, sourced before its hold cells. The top's ECO stage repairs nothing (see
 # eco.tcl), and in r20 the routed wires of three survivor links left u_refine's surv3_data inputs with up to 384 ps of
 # slew at SS against the 320 ps limit. Design repair runs here on the routed extraction with no margin, so that only
-# nets over a limit are buffered and the round's route stays small.
+# nets over a limit are buffered.
 repair_design -slew_margin 0 -cap_margin 0
 
 # setup by sizing alone, which in r22 left the eviction counters' carry chain 4.0 ps short after the route
