@@ -52,6 +52,10 @@ ALWAYS_RIGHT = Node(Probe(5, 0, 0), Probe(5, 0, 0), 0)
 ALWAYS_LEFT = Node(Probe(5, 0, 0), Probe(5, 0, 0), 1)
 MARK_NODE = Node(Probe(5, 0, 0), Probe(5, 1, 0), 150)
 
+# margin model of the faces case
+MARGIN_SLOW_TREE = 7
+MARGIN_SLOW_STAGES = 14
+
 # shared merge table case
 SHARE_TILES = 24
 SHARE_LEVEL = 3
@@ -61,6 +65,8 @@ SHARE_CENTRES = ((8, 8), (32, 8), (8, 32), (32, 32))
 SHARE_THRESHOLD = -100000
 SHARE_LONG_TILES = 16
 SHARE_ANCHOR_TILES = 8
+SHARE_ANCHOR_WINDOWS = ((20, 8), (24, 12), (22, 10), (24, 10), (22, 12))
+SHARE_FULL_ANCHORS = ((36, 12), (8, 20), (28, 24), (8, 32), (36, 32), (20, 36))
 
 
 # images
@@ -423,11 +429,17 @@ def margin_models():
             Node(Probe(5, -16, -16), Probe(2, 0, 0), 50)),
     }
     early_leaves = {40 + index: push for index in range(8)}
+
+    # fourteen stages of a tree that always branches right keep every lane on its tile for several thousand cycles,
+    # so the eight tiles of the job are screened at once, one in each lane
+    early_trees[MARGIN_SLOW_TREE] = (ALWAYS_RIGHT,) * kfd.NODES_PER_TREE
+    early_leaves[kfd.LEAVES_PER_TREE * MARGIN_SLOW_TREE + 7] = plain_leaf(0)
     fail = [plain_leaf(-2000, l2=(2, 2)), plain_leaf(-2000), plain_leaf(-2000, l2=(-2, 0)), plain_leaf(-2000),
             plain_leaf(-2000, l2=(0, -2)), plain_leaf(-2000)]
     for index, leaf in enumerate(fail + [plain_leaf(-150, l2=(8, -4)), plain_leaf(700, l2=(-16, 15))]):
         early_leaves[48 + index] = leaf
-    screen = Model(early_trees, early_leaves, [Stage(5, 1, 0), Stage(6, 1, -200)], shape)
+    slow = [Stage(MARGIN_SLOW_TREE, 1, 0)] * MARGIN_SLOW_STAGES
+    screen = Model(early_trees, early_leaves, [Stage(5, 1, 0)] + slow + [Stage(6, 1, -200)], shape)
 
     late_trees = {
         127: (Node(Probe(0, -16, 15), Probe(7, 12, 12), 100),
@@ -882,10 +894,20 @@ def share_case(rng):
 
     # Fine (22, 10) joins the cluster of coarse (20, 8), and fine (24, 10) and (22, 12) then lie within MERGE_DIST
     # of coarse (24, 12) alone, as long as the first cluster keeps its anchor in x and in y. Both models give every
-    # window the same number of node tests, so the windows merge in the order they are issued. The slow screening
-    # model keeps eight such tiles held at once, so the pattern starts cluster 0 of every held tile's entries.
-    for _ in range(SHARE_ANCHOR_TILES):
-        tiles.append(marker_tile(rng, [(20, 8), (24, 12), (22, 10), (24, 10), (22, 12)]))
+    # window the same number of node tests, so the windows merge in the order they are issued, apart from survivors
+    # that finish close together in a lane. The slow screening model keeps eight such tiles held at once, so the
+    # pattern starts cluster 0 of every held tile's entries.
+    # The first tile, which takes the first of kfd_refine's tile places, fills its other six entries with coarse
+    # windows, each followed by fine windows 2 pixels up and right and 2 pixels down and left. Whichever of the two
+    # joins first, the other lies 4 pixels from it in both axes, so it joins only an entry that keeps its first
+    # anchor. The six can open entries 2 to 7 in any order, so each carries the pair. Each survivor holds
+    # kfd_refine's input for about 288 cycles, so the other tiles keep the short pattern.
+    full = []
+    for x, y in SHARE_FULL_ANCHORS:
+        full += [(x, y), (x + 2, y - 2), (x - 2, y + 2)]
+    for tile in range(SHARE_ANCHOR_TILES):
+        windows = list(SHARE_ANCHOR_WINDOWS) + (full if tile == 0 else [])
+        tiles.append(marker_tile(rng, windows))
 
     # Two windows a tile, the first and the last coarse origin, each 96 late trees long. The lanes take thousands of
     # cycles a tile, so each lane's tile is held from its first header until its last window leaves the late lane,
@@ -901,7 +923,9 @@ def share_case(rng):
                 alone=True)]
     checks = [(0, "records", tile, 8) for tile in range(SHARE_TILES)]
     checks += [(1, "records", tile, len(SHARE_CENTRES)) for tile in range(SHARE_TILES)]
-    checks += [(2, "records", tile, 2) for tile in range(SHARE_ANCHOR_TILES)]
+    checks += [(2, "records", 0, kfd.MERGE_CLUSTERS)]
+    checks += [(2, "records", tile, 2) for tile in range(1, SHARE_ANCHOR_TILES)]
+    checks += [(2, "anchors", 0, (0, kfd.MERGE_CLUSTERS - 1), (kfd.MERGE_CLUSTERS - 1,))]
     checks += [(3, "records", tile, 2) for tile in range(SHARE_LONG_TILES)]
     return Case("merge_share", tiles, jobs, checks)
 
@@ -1113,6 +1137,59 @@ def check_stage_tables(job):
     return True
 
 
+class MovingAnchorTable(kfd.MergeTable):
+    # a merge table whose entry takes each new member's origin as its anchor in one axis, as a fault would
+
+    def __init__(self, merge_dist, min_count, entry, axis):
+        super().__init__(merge_dist, min_count)
+        self.entry = entry
+        self.axis = axis
+
+    def add(self, tile, level, x, y, score, landmarks):
+        moving = self.clusters(tile, level)[self.entry]
+        count = moving.count if moving is not None else 0
+        records = super().add(tile, level, x, y, score, landmarks)
+        if moving is not None and self.tiles[(tile, level)][self.entry] is moving and moving.count > count:
+            anchor = list(moving.anchor)
+            anchor[self.axis] = (x, y)[self.axis]
+            moving.anchor = tuple(anchor)
+        return records
+
+
+def tile_merge(screened, late, table, order):
+    records = []
+    for index in order:
+        passed, score, landmarks = late[(screened.tile, index)]
+        if passed:
+            survivor = screened.survivors[index]
+            records.extend(table.add(screened.tile, screened.level, survivor.x, survivor.y, score, landmarks))
+    records.extend(table.close(screened.tile, screened.level))
+    return sorted(records)
+
+
+def anchors_show(result, refine, tile, entries, any_order_entries):
+    # A table whose entry took each new member's origin as its anchor must change the tile's records: in issue order
+    # for the entries named first, and also in 24 other orders for those named last. The other orders keep the first
+    # two survivors and the coarse windows first, and the records themselves must not depend on them.
+    screened = result.screened[tile]
+    coarse = [index for index, survivor in enumerate(screened.survivors) if not survivor.fine]
+    fine = [index for index, survivor in enumerate(screened.survivors) if survivor.fine]
+    expected = tile_records(result, tile)
+    rng = random.Random(SEED)
+    for trial in range(25):
+        order = coarse[:2] + rng.sample(coarse[2:], len(coarse) - 2) + rng.sample(fine, len(fine))
+        if trial == 0:
+            order = coarse + fine
+        if tile_merge(screened, result.late, kfd.MergeTable(refine.merge_dist, refine.min_count), order) != expected:
+            return False
+        for entry in entries if trial == 0 else any_order_entries:
+            for axis in (0, 1):
+                table = MovingAnchorTable(refine.merge_dist, refine.min_count, entry, axis)
+                if tile_merge(screened, result.late, table, order) == expected:
+                    return False
+    return True
+
+
 def tile_records(result, tile):
     return sorted(record for record in result.records if record & 0xFFFF == tile)
 
@@ -1143,6 +1220,8 @@ def check_case(case, results, rule):
             passed = {(survivor.x, survivor.y) for survivor in screened.survivors} == check[3]
         elif kind == "near misses":
             passed = near_misses_show(case, case.jobs[job], result, rule)
+        elif kind == "anchors":
+            passed = anchors_show(result, case.jobs[job].refine, tile, check[3], check[4])
         elif kind == "last survivor merges":
             last = len(screened.survivors) - 1
             passed = last >= 0 and result.late[(tile, last)][0] and bool(tile_records(result, tile))

@@ -1056,6 +1056,9 @@ module kfd_tb;
   localparam int LEFT_SCORE = 30;
   localparam int PROBE_STAGES = 3;
   localparam int ORIGINS = ORIGIN_MAX + 1;
+  localparam int LATE_TREE = 0;
+  localparam int LATE_SCORE = 20;
+  localparam int LATE_DROP_SCORE = -4000;
 
   function automatic logic [7:0] tile_pixel(input int x, input int y);
     logic [DATA_BITS-1:0] word;
@@ -1145,6 +1148,9 @@ module kfd_tb;
       @(posedge clk);
     wait_idle(2000);
 
+    // ones in node word 0 of kfd_refine's staging register, which the next core reset must clear
+    write_register(MODEL_REFINE_BASE + 16'(4 * (CFG_NODE_BASE + 8 * LATE_TREE)), 32'hFFFF_FFFF);
+
     // A core reset that takes effect at the edge where a model write is taken must still clear that write. The
     // write's latency is measured on the write before it, and a reset pulse shorter than a cycle then reaches its
     // third edge exactly there.
@@ -1225,11 +1231,39 @@ module kfd_tb;
     end
     addresses.push_back(MODEL_SCREEN_BASE + 16'(4 * CFG_STAGE_COUNT));
     values.push_back(32'(PROBE_STAGES));
+
+    // kfd_refine gets one stage of a tree whose node word 0 is left out, so node 0 compares landmark 0 with itself
+    // against a threshold of 0 from the cleared staging register and branches right, as nodes 2 and 6 do. Every
+    // window then takes leaf 7. The ones written before the reset would send it to leaf 3, which drops it.
+    for (int k = 1; k < 8; k++) begin
+      addresses.push_back(MODEL_REFINE_BASE + 16'(4 * (CFG_NODE_BASE + 8 * LATE_TREE + k)));
+      values.push_back(32'h0);
+    end
+    for (int right = 0; right < 2; right++) begin
+      leaf = '0;
+      leaf[LEAF_SCORE_LSB +: LEAF_SCORE_BITS] = LEAF_SCORE_BITS'(right ? LATE_SCORE : LATE_DROP_SCORE);
+      for (int j = 0; j < LANDMARKS; j++) begin
+        leaf[LEAF_OFFSET_LSB + 10 * j +: OFFSET_BITS] = OFFSET_BITS'(right ? 2 * j + 1 : 0);
+        leaf[LEAF_OFFSET_LSB + 10 * j + 5 +: OFFSET_BITS] = OFFSET_BITS'(right ? 3 : 0);
+      end
+      for (int k = 0; k < 2; k++) begin
+        addresses.push_back(MODEL_REFINE_BASE + 16'(4 * (CFG_LEAF_BASE + 2 * (8 * LATE_TREE + (right ? 7 : 3)) + k)));
+        values.push_back(leaf[32 * k +: 32]);
+      end
+    end
+    addresses.push_back(MODEL_REFINE_BASE + 16'(4 * (CFG_STAGE_BASE + STAGE_FIRST)));
+    values.push_back(32'(LATE_TREE));
+    addresses.push_back(MODEL_REFINE_BASE + 16'(4 * (CFG_STAGE_BASE + STAGE_COUNT)));
+    values.push_back(32'h1);
+    addresses.push_back(MODEL_REFINE_BASE + 16'(4 * (CFG_STAGE_BASE + STAGE_THRESHOLD)));
+    values.push_back(32'h0);
+    addresses.push_back(MODEL_REFINE_BASE + 16'(4 * CFG_STAGE_COUNT));
+    values.push_back(32'h1);
     u_lite.write_stream(addresses, values, refused);
     check(refused == 0, $sformatf("%0d of the probe model writes refused", refused));
 
-    // every passing window becomes a record of its own, since kfd_refine keeps its cleared registers. One loop
-    // over all origins, as in probe_survivors.
+    // every passing window becomes a record of its own, since kfd_refine keeps MERGE_DIST and MIN_COUNT at 0. One
+    // loop over all origins, as in probe_survivors.
     u_sink.clear();
     index = 0;
     for (int origin = 0; origin < ORIGINS * ORIGINS; origin++) begin
@@ -1241,12 +1275,12 @@ module kfd_tb;
         record = '0;
         record[DET_LEVEL_LSB +: 4] = 4'(job_word(0, 2));
         record[DET_COUNT_LSB +: 6] = 6'd1;
-        record[DET_SCORE_LSB +: SCORE_BITS] = SCORE_BITS'(PROBE_STAGES * RIGHT_SCORE);
+        record[DET_SCORE_LSB +: SCORE_BITS] = SCORE_BITS'(PROBE_STAGES * RIGHT_SCORE + LATE_SCORE);
         record[DET_X_LSB +: 8] = 8'(4 * x);
         record[DET_Y_LSB +: 8] = 8'(4 * y);
         for (int j = 0; j < LANDMARKS; j++) begin
-          record[DET_LANDMARK_LSB + 12 * j +: 6] = 6'(PROBE_STAGES * (j + 1) / 2);
-          record[DET_LANDMARK_LSB + 12 * j + 6 +: 6] = 6'(PROBE_STAGES * 2 / 2);
+          record[DET_LANDMARK_LSB + 12 * j +: 6] = 6'((PROBE_STAGES * (j + 1) + 2 * j + 1) / 2);
+          record[DET_LANDMARK_LSB + 12 * j + 6 +: 6] = 6'((PROBE_STAGES * 2 + 3) / 2);
         end
         u_sink.set_expected(1'b0, index, record);
         index++;

@@ -48,7 +48,7 @@ The RTL is frozen from commit f9ccf0c on. Later RTL changes need a reason from a
 - kfd_refine (r27_clean_rebuild, the first finished layout on the merge change): its hold round's route stopped on a pin without access point, as in r26, and routed the whole block again from its guides with no violation. Its sign-off says SIGNOFF FAIL with setup (+4.2 ps) and hold (+0.7 ps) met: slew 418.6 ps at SS on the end of a 165 um net that an AO221x2 in the late lane drives without a buffer, over the limit since global routing and left by the hold round, which sizes only registers; port skew 47.25 ps against 47.15 ps on 2 det_data registers; clock-pin slew 65.6 ps at TT on 5 pins of u_merge.current. The slew miss needs a buffer on that net and another full route of kfd_refine, and then the top built again.
 - Top, r27_clean_rebuild: built on this build's partition views, its detailed route left 3 markers (3,078 s), and its hold round (25 port registers moved, 136 delay cells) stopped on a pin without access point; routed again both from the guides and with only that net's wire destroyed, it kept 1,909 and 1,897 violations on M2 and M3 in the channels beside u_refine, so the top has no finished layout on the merge change. Which of the round's edits fills those channels is the next thing to find.
 - Top (r25, its last signed-off layout): built on kfd_refine's r25 views; the detailed route left 3 markers at u_screen2's east edge (M6). The hold round now moves port registers far from the port registers' mean to the tree net nearest it, a new buffer on a net above their leaf included, and holds paths at partition pins to 20 ps (the flat hold misses of r23). Its sign-off says SIGNOFF FAIL: port skew 72.9 ps at SS with 112 of 298 port registers over (the round's moves, judged on the flow's arrivals, whose mean is 63 ps later than sign-off's, made it worse), hold -5.4 ps at FF on 4 endpoints, slew 332.6 ps on 3 pins of u_det_port, 1 router marker (runs/r25_fresh_build). The top on the clamp ECO's views (`make eco-top`, `signoff/kfd_top_eco.toml`) says SIGNOFF FAIL on the same checks, and `make handoff` builds its 27 files from r25. Flat timing now checks hold at SS too: met at SS, -9.6 ps at FF on 40 endpoints.
-- Merge (doc/design_review.rst, D1; runs/r24_merge_capacity, runs/r26_merge_sharing): kfd_refine holds up to eight tiles with eight merge entries each, the sums in the window buffer, and the header of a ninth tile waits at its input. The evict run's merge_share case checks that each tile of a 24-tile job gives its records alone (192 and 96 records), that entry 0 of every held tile keeps its first anchor, and that headers wait for a ninth tile. Three mutant survivors of kfd_refine's draw have no case yet: bit 7 of a cluster's member count (a cluster of 128 windows or more), the reset term of a configuration staging register's clock gate enable, and the anchor of merge entry 7 moving with each member (no case makes an entry above 0 depend on its anchor). kfd_screen's draw keeps four survivors of earlier runs (its idle output, a link FIFO's count bit, one probe address bit and the hit arbiter's reset value).
+- Merge (doc/design_review.rst, D1; runs/r24_merge_capacity, runs/r26_merge_sharing): kfd_refine holds up to eight tiles with eight merge entries each, the sums in the window buffer, and the header of a ninth tile waits at its input. The evict run's merge_share case checks that each tile of a 24-tile job gives its records alone (192 and 96 records), that entry 0 of every held tile and entry 7 of the first keep their first anchors, and that headers wait for a ninth tile. Of the mutant survivors of kfd_refine's draw, the gate_reset run now catches the reset term of the clock gate enable of node staging word 0 (a kfd_refine tree whose node word 0 comes from the cleared staging register), and merge_share job 2 the anchor of merge entry 7 moving with each member. The third, bit 7 of the member count of entry 6 in the third tile place, shows only when a cluster of 128 windows or more is held in entry 6. Such a cluster needs a MERGE_DIST of 12 or more, and while it is held, entries 0 to 5 of its tile hold six other anchors, more than MERGE_DIST apart, that no member may lie within MERGE_DIST of. With the same six anchors held throughout and the windows merged in issue order, an exhaustive search finds no choice of a tile's window origins that leaves 128 for entry 6, and a random search that also replaces anchors by eviction found at most 96, so no case is made for it. Of kfd_screen's four survivors, faces job 1 now catches the probe address bit (bit 5 of the wrapped column of the first probe in each engine's second lane). The other three cannot be seen at kfd_top's ports: the `& lane_idle` term of the idle output is covered by the dealer's lane slots, which stay busy from the deal until lane-done arrives, so IDLE and the job end never rise on it alone; bit 2 of a lane's command FIFO count is 1 only while the FIFO holds four commands, and the increment is taken only for a push without a pop, which would then be a fifth command in a buffer of four, as the link protocol excludes; and the reset value of the hit arbiter decides only which lane goes first when both lanes' first hit-link events after a reset meet in one cycle, an order the specification leaves free.
 - Link ports. The partitions' link inputs keep 30% of the period and the outputs 25% (70% and 75% outside); the survivor link's hold share is 40 ps at its output end, the other links' 20 ps at each end (doc/plan.rst, Links between partitions). Flat timing of r25 shows every link with at least 66 ps of setup, hold at SS met, and hold at FF missing at u_screen2's configuration inputs (-9.6 ps) and the tile links of u_screen0 to u_screen2 (-3.1 to -5.8 ps).
 - The bench check builds in half the time (runs/r16_bench_time), but its runs sum to 52 to 73 s under the sign-off command beside other runs (36 s on an idle machine, r27_clean_rebuild), over the 40 s aimed at; what remains would need a case to check less.
 
