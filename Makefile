@@ -17,7 +17,8 @@ CTS_TCL := $(PLATFORM_TCL) flow/common/macros.tcl flow/common/cts.tcl flow/commo
 GRT_TCL := $(PLATFORM_TCL) flow/common/macros.tcl flow/common/grt.tcl flow/common/input_hold.tcl
 ROUTE_TCL := $(PLATFORM_TCL) flow/common/macros.tcl flow/common/route.tcl
 ECO_TCL := $(PLATFORM_TCL) flow/common/macros.tcl flow/common/eco_setup.tcl flow/common/eco_extract.tcl \
-  flow/common/eco_edit.tcl flow/common/eco_route.tcl flow/common/eco_input_hold.tcl flow/common/route_check.tcl
+  flow/common/eco_edit.tcl flow/common/eco_route.tcl flow/common/eco_input_hold.tcl flow/common/route_check.tcl \
+  flow/common/eco_vt.tcl
 FINISH_TCL := $(PLATFORM_TCL) flow/common/macros.tcl flow/common/finish.tcl
 ABSTRACT_TCL := flow/common/platform.tcl flow/common/abstract.tcl
 HOLD_ROUND = LEVEL=$(1) ECO_START=$(BUILD)/$(1)/6_3_eco.odb ECO_NAME=$(BUILD)/$(1)/6_4_hold \
@@ -89,7 +90,8 @@ $(BUILD)/$(1)/6_3_eco.odb: $(BUILD)/$(1)/eco.sum
 
 # The hold round: the ECO stage once more on its own routed database, with that route's extraction, for the hold
 # misses that its route left (flow/common/eco_hold_endpoints.tcl), after a level's own edits of that round
-# (flow/LEVEL/hold_round.tcl, where there is one). With none, it routes nothing.
+# (flow/LEVEL/hold_round.tcl, where there is one). With none, it routes nothing. Setup that its route leaves short is
+# then mended by threshold swaps alone (flow/common/eco_vt.tcl).
 $(BUILD)/$(1)/hold.sum: $(BUILD)/$(1)/6_3_eco.odb FORCE
 	@scripts/stamp.sh $$@ $$< $(ECO_TCL) flow/common/eco_hold_endpoints.tcl flow/$(1)/setup.tcl \
 	  $(wildcard flow/$(1)/eco.tcl) $(wildcard flow/$(1)/hold_round.tcl) constraints/$(1).func.sdc
@@ -98,6 +100,7 @@ $(BUILD)/$(1)/6_4_hold.odb: $(BUILD)/$(1)/hold.sum
 	$(call HOLD_ROUND,$(1)) $(TIME) $(OPENROAD) flow/common/eco_extract.tcl > $(BUILD)/$(1)/hold_extract.log 2>&1
 	$(call HOLD_ROUND,$(1)) $(TIME) $(OPENROAD) flow/common/eco_edit.tcl > $(BUILD)/$(1)/hold_edit.log 2>&1
 	$(call HOLD_ROUND,$(1)) $(TIME) $(OPENROAD) flow/common/eco_route.tcl > $(BUILD)/$(1)/hold_route.log 2>&1
+	$(call HOLD_ROUND,$(1)) $(TIME) $(OPENROAD) flow/common/eco_vt.tcl > $(BUILD)/$(1)/hold_vt.log 2>&1
 
 $(BUILD)/$(1)/finish.sum: $(BUILD)/$(1)/6_4_hold.odb FORCE
 	@scripts/stamp.sh $$@ $$< $(FINISH_TCL) flow/$(1)/setup.tcl flow/$(1)/finish.tcl
