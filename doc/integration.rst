@@ -46,7 +46,7 @@ Insertion delay
 
 The port budgets count from the mean clock arrival at the block's registers, so the chip's clock tree must reach the ``clk`` and ``lite_clk`` pins early by the block's insertion delay. The block treats its own partitions the same way. The top's tree reaches each partition's clock pin early by the insertion delay that the partition's timing view gives, and delay cells at the earlier of the two clock ports bring the mean arrivals of clk and lite_clk at their registers together on the flow's own estimate. At sign-off they are 68.2 ps apart at SS (lite_clk later), 19.9 ps at TT and 6.2 ps at FF, inside the 40 ps of inter-clock uncertainty only at TT and FF; that gap is open.
 
-The table gives the mean clock arrival at the registers on port paths, routed and extracted, from the clock pin of the level.
+The table gives the mean clock arrival at the registers on port paths, routed and extracted, from the clock pin of the level, as sign-off measures it (the partitions in run r28_hold_round_routes, the top in r25_fresh_build).
 
 .. list-table::
    :header-rows: 1
@@ -68,9 +68,9 @@ The table gives the mean clock arrival at the registers on port paths, routed an
      - 185.2 ps
    * - kfd_refine
      - 715
-     - 324.4 ps
-     - 250.2 ps
-     - 211.0 ps
+     - 298.6 ps
+     - 232.7 ps
+     - 198.2 ps
    * - kfd_top, clk
      - 298
      - 377.1 ps

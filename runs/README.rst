@@ -622,6 +622,37 @@ global-route row gives the flow's figures after that stage's repair, on global-r
      - 3
      - 
      - r27_clean_rebuild
+   * - aq
+     - kfd_screen
+     - hold round, routed (a clean rebuild on another new machine, the same layout as am; sign-off figures)
+     - +9.3
+     - 
+     - +6.0
+     - 0
+     - 0
+     - 
+     - r28_hold_round_routes
+   * - ar
+     - kfd_refine
+     - hold round, routed again from new guides after DRT-1231 and a stalled route, then 256 threshold swaps
+       (sign-off figures)
+     - +7.7
+     - 
+     - -0.6
+     - 
+     - 0
+     - 
+     - r28_hold_round_routes
+   * - as
+     - kfd_screen_eco
+     - clamp ECO on aq, routed (sign-off figures)
+     - +9.9
+     - 
+     - +6.4
+     - 0
+     - 0
+     - 
+     - r28_hold_round_routes
 
 The routed rows before u were timed on an extraction that the timer never took (r17_eco_stage), so their WNS and
 hold carry no wire delay; sign-off's figures for those databases are in their records. Rows u to w read the SPEF

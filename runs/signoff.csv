@@ -1,17 +1,17 @@
 name,figure,value
 kfd_refine,bench_tile_cycles,885
-kfd_refine,cell_area_um2,6953.46
+kfd_refine,cell_area_um2,6949.7
 kfd_refine,core_area_um2,27656.8
 kfd_refine,die_area_um2,28462
 kfd_refine,excepted_endpoints,0
 kfd_refine,exceptions,2
-kfd_refine,hold_slack_ns,0.000716
+kfd_refine,hold_slack_ns,-0.00062
 kfd_refine,period_ns,0.943
-kfd_refine,power_mw,69.9666
-kfd_refine,setup_slack_ns,0.004156
+kfd_refine,power_mw,69.9972
+kfd_refine,setup_slack_ns,0.007682
 kfd_refine,synth_cells,32681
 kfd_refine,timed_endpoints,44406
-kfd_refine,wire_length_um,444073
+kfd_refine,wire_length_um,443352
 kfd_screen,bench_tile_cycles,885
 kfd_screen,cell_area_um2,6620.95
 kfd_screen,core_area_um2,32515.9
@@ -31,13 +31,13 @@ kfd_screen_eco,core_area_um2,32515.9
 kfd_screen_eco,die_area_um2,33300.1
 kfd_screen_eco,excepted_endpoints,0
 kfd_screen_eco,exceptions,2
-kfd_screen_eco,hold_slack_ns,0.006374
+kfd_screen_eco,hold_slack_ns,0.006385
 kfd_screen_eco,period_ns,0.943
-kfd_screen_eco,power_mw,86.8964
-kfd_screen_eco,setup_slack_ns,0.00951
+kfd_screen_eco,power_mw,86.8961
+kfd_screen_eco,setup_slack_ns,0.009875
 kfd_screen_eco,synth_cells,34361
 kfd_screen_eco,timed_endpoints,40252
-kfd_screen_eco,wire_length_um,392802
+kfd_screen_eco,wire_length_um,392798
 kfd_top,bench_tile_cycles,882
 kfd_top,cell_area_um2,3334.14
 kfd_top,core_area_um2,208355
