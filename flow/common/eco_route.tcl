@@ -46,7 +46,10 @@ if {$changed && $eco_route_all} {
 
 # The violation report is also written every fifth pass, so that a route that stops converging can be read while
 # it runs (kfd_refine's stayed at 2,884 violations for 60 passes in r18).
+# The layers are given to the router, since the global route above initialises it with the cover layer too: without
+# them the top's hold round of r28 put 40 nets on M8.
 while {$changed && [catch {tee -variable route_log [list detailed_route -output_drc ${eco_name}_drc.rpt -drc_report_iter_step 5 \
+                                          -bottom_routing_layer $min_layer -top_routing_layer $top_layer \
                                           -verbose 1]} message]} {
   set pins [regexp -all -inline -- {Pin (\S+) does not have access point} $route_log]
   if {[string first DRT-1231 $message] < 0 || [llength $pins] == 0 || $attempt == 8} {
