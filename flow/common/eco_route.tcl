@@ -30,6 +30,10 @@ if {$changed && $eco_route_all} {
     }
   }
   puts "eco route: wires of all $destroyed routed nets destroyed"
+
+  # Pin access sets up the detailed router with the routing layers of the moment, so it runs before the cover layer
+  # is added for the global route. Run after it, in the top's hold round of r28, 40 nets came out on M8.
+  pin_access
   if {[info exists grt_cover_layer]} {
     set_routing_layers -signal $min_layer-$grt_cover_layer -clock $min_clock_layer-$grt_cover_layer
   }
@@ -39,17 +43,13 @@ if {$changed && $eco_route_all} {
   if {[info exists grt_cover_layer]} {
     set_global_routing_layer_adjustment $grt_cover_layer 1.0
   }
-  pin_access
   global_route -congestion_report_file ${eco_name}_congestion_all.rpt -congestion_iterations 50
   set_routing_layers -signal $min_layer-$top_layer -clock $min_clock_layer-$top_layer
 }
 
 # The violation report is also written every fifth pass, so that a route that stops converging can be read while
 # it runs (kfd_refine's stayed at 2,884 violations for 60 passes in r18).
-# The layers are given to the router, since the global route above initialises it with the cover layer too: without
-# them the top's hold round of r28 put 40 nets on M8.
 while {$changed && [catch {tee -variable route_log [list detailed_route -output_drc ${eco_name}_drc.rpt -drc_report_iter_step 5 \
-                                          -bottom_routing_layer $min_layer -top_routing_layer $top_layer \
                                           -verbose 1]} message]} {
   set pins [regexp -all -inline -- {Pin (\S+) does not have access point} $route_log]
   if {[string first DRT-1231 $message] < 0 || [llength $pins] == 0 || $attempt == 8} {
