@@ -653,6 +653,17 @@ global-route row gives the flow's figures after that stage's repair, on global-r
      - 0
      - 
      - r28_hold_round_routes
+   * - at
+     - kfd_top
+     - hold round on ar's views, routed again in full from new guides, then 49 threshold swaps (flow figures); 40
+       nets came out on M8
+     - +13.1
+     - 
+     - -0.6
+     - 
+     - 0
+     - 168,009
+     - r28_hold_round_routes
 
 The routed rows before u were timed on an extraction that the timer never took (r17_eco_stage), so their WNS and
 hold carry no wire delay; sign-off's figures for those databases are in their records. Rows u to w read the SPEF
