@@ -118,9 +118,14 @@ hold round's route was started again from the same edits (07918f0). The first si
 read hold -3.7 ps at SS on one path from clk to lite_clk (u_job.u_tiles_done into u_regs.s_axil_rdata[17]) and
 -0.6 ps at FF, and slew over the limit on 16 pins at SS, up to 405.5 ps.
 
-That route had not finished when this record was written, so the top has no finished layout without M8 wires in
-it, and its sign-off, flat timing, the top on the clamp ECO's views and the hand-off were not run on a layout of
-this record.
+That route (1,580 s) ended with 3 violations, all on M6 where top wires meet u_screen2's east edge, as in every top
+route before r28 (a short on ``g_engine[2].u_tile_tx.tile_ready[0]`` and a spacing and an end-of-line violation on
+``net456``), against 2 after the detailed route, so the whole new route's own rule stopped the stage::
+
+    eco route: 3 violations left, against 2 after the detailed route
+
+The top therefore has no finished layout without M8 wires, and its sign-off, flat timing, the top on the clamp ECO's
+views and the hand-off were not run on a layout of this record.
 
 Testbench
 ---------

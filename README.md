@@ -4,7 +4,7 @@ Kirkenes-FD is the face detection and landmark alignment subsystem of the camera
 
 ![kfd_top after routing](runs/kfd_top_route.png)
 
-The design is not signed off as a whole. Every level was built again from a clean checkout on the merge change, which gives each tile that kfd_refine holds eight merge entries of its own (doc/design_review.rst, D1), in run r28_hold_round_routes. kfd_screen and its clamp ECO say SIGNOFF PASS. kfd_refine says SIGNOFF FAIL: setup (+7.7 ps) and slew are met, hold at FF misses by 0.62 ps on 4 paths into the window buffer, and its port skew (49.4 ps against 47.15 ps) and clock-pin slew (67.2 ps against 60 ps) stay pending. The top was built to GDS on the merge change with no router marker, but the whole new route of its hold round put 40 nets on M8, which the top keeps for its power grid, so that layout fails the floorplan check. The route was started again with the router set up on the top's own layers, and the top's sign-off, flat timing and the hand-off were not run on this build: their figures below are still those of r25 (RTL of commit f44fb73, the top SIGNOFF FAIL there on port skew, hold at FF by 5.4 ps, slew on 3 pins and 1 router marker). The RTL, its testbench, the constraints and the Tcl flow from synthesis to GDS are in place. The results, and what is still open, are listed below.
+The design is not signed off as a whole. Every level was built again from a clean checkout on the merge change, which gives each tile that kfd_refine holds eight merge entries of its own (doc/design_review.rst, D1), in run r28_hold_round_routes. kfd_screen and its clamp ECO say SIGNOFF PASS. kfd_refine says SIGNOFF FAIL: setup (+7.7 ps) and slew are met, hold at FF misses by 0.62 ps on 4 paths into the window buffer, and its port skew (49.4 ps against 47.15 ps) and clock-pin slew (67.2 ps against 60 ps) stay pending. The top was built to GDS on the merge change with no router marker, but the whole new route of its hold round put 40 nets on M8, which the top keeps for its power grid, so that layout fails the floorplan check. Routed again with the router set up on the top's own layers, it ended with 3 violations at u_screen2's east edge against the detailed route's 2, which stops the stage. The top's sign-off, flat timing and the hand-off were not run on this build: their figures below are still those of r25 (RTL of commit f44fb73, the top SIGNOFF FAIL there on port skew, hold at FF by 5.4 ps, slew on 3 pins and 1 router marker). The RTL, its testbench, the constraints and the Tcl flow from synthesis to GDS are in place. The results, and what is still open, are listed below.
 
 ## Targets and results
 
@@ -46,7 +46,7 @@ The RTL is frozen from commit f9ccf0c on. Later RTL changes need a reason from a
 - Every level goes from detailed routing through an ECO stage and a hold round to finish (runs/r17_eco_stage, runs/r21_hold_round): the ECO stage repairs design, setup and hold on the extracted routed database, and the hold round then puts delay cells only at the endpoints that still miss hold on that route's own extraction, after a level's own edits of the round (`flow/LEVEL/hold_round.tcl`). After the round's route, setup that it left short and nets over the slew limit are mended by threshold swaps alone (regular to low, the same footprint and pins), so no wire changes (`flow/common/eco_vt.tcl`, runs/r28_hold_round_routes). A level may have its round route the whole block again, globally and in detail (`eco_route_all`): kfd_refine and the top do, because their incremental routes stopped on pins without access point (DRT-1231) and routes from the incremental guides then kept hundreds of violations (r27, r28). Otherwise such a stop destroys the named net's wire and routes again.
 - kfd_screen says SIGNOFF PASS on its r28 build from a clean checkout, which repeats r27's (setup +9.3 ps, hold +6.0 ps, port skew 27.0 ps, IR 0.57% / 0.44%), and the clamp ECO on it says SIGNOFF PASS with pins, pin order, outline and placement unchanged (setup +9.9 ps, hold +6.4 ps; eco/kfd_screen_clamp_instances.txt), both on 9936203 with the testbench before 38bfd5f. Loop stage 3 keeps 24.4 ps in lane 0 of the frozen design (under the 30 ps of the ECO provision) and 45.8 ps or more after the clamp, in every context (flat timing of r25).
 - kfd_refine (r28_hold_round_routes): its hold round now buffers the gate-driven nets over the slew limit, and routes the block again from new guides after the incremental route stopped on DRT-1231 and a route from the old guides kept 454 violations. The new route reached no violation but left setup at -37.7 ps, which 254 threshold swaps took to +10.2 ps, and 2 more swaps cleared the flow's slew misses. Hold at FF stays at -0.6 ps on 4 paths from u_merge.write_sums into the window buffer, which are regular-threshold already, so only a delay cell and another route would mend it.
-- Top (r28_hold_round_routes): built on the views of this kfd_screen and kfd_refine. Its detailed route left 2 markers (1,410 s on 12 threads), and its hold round, with the cover layer over the partitions now set for the ECO stages too and the port registers left on the tree, put 76 delay cells on paths that miss hold or sit at partition pins under 20 ps and routed the whole top again from new guides with no marker (1,292 s). 49 threshold swaps then took setup from -2.2 ps to +13.1 ps on the flow's extraction. The new route left 15 survivor link inputs of u_refine at up to 384 ps of slew, since the round's design repair had worked on the first route's wires. The targets script then found 40 nets with wires on M8: the round runs pin access and the global route with the M8 cover layer in the same session as its detailed route, which kept M8 as its top layer. Pin access now runs before the cover layer is added (07918f0), and the round's route was started again; its result is not recorded here. The targets script also finds every link's registers 130 to 184 ps apart at SS (limit 30 ps): the partitions' registers are clocked at 348 to 366 ps against the top's mean of 237 ps.
+- Top (r28_hold_round_routes): built on the views of this kfd_screen and kfd_refine. Its detailed route left 2 markers (1,410 s on 12 threads), and its hold round, with the cover layer over the partitions now set for the ECO stages too and the port registers left on the tree, put 76 delay cells on paths that miss hold or sit at partition pins under 20 ps and routed the whole top again from new guides with no marker (1,292 s). 49 threshold swaps then took setup from -2.2 ps to +13.1 ps on the flow's extraction. The new route left 15 survivor link inputs of u_refine at up to 384 ps of slew, since the round's design repair had worked on the first route's wires. The targets script then found 40 nets with wires on M8: the round runs pin access and the global route with the M8 cover layer in the same session as its detailed route, which kept M8 as its top layer. Pin access now runs before the cover layer is added (07918f0). The round's route then ended with 3 violations on M6 at u_screen2's east edge, against the detailed route's 2, which stops the stage, so the top has no finished layout without M8 wires yet. The targets script also finds every link's registers 130 to 184 ps apart at SS (limit 30 ps): the partitions' registers are clocked at 348 to 366 ps against the top's mean of 237 ps.
 - Top (r25, the last layout before the merge change): its sign-off said SIGNOFF FAIL on port skew (72.9 ps at SS, 112 of 298 port registers over after its hold round moved 62 of them on the flow's arrivals, whose mean was 63 ps later than sign-off's), hold (-5.4 ps at FF on 4 endpoints), slew (332.6 ps on 3 pins of u_det_port) and 1 router marker (runs/r25_fresh_build). Flat timing of r25: met at SS, -9.6 ps at FF on 40 endpoints.
 - Merge (doc/design_review.rst, D1; runs/r24_merge_capacity, runs/r26_merge_sharing): kfd_refine holds up to eight tiles with eight merge entries each, the sums in the window buffer, and the header of a ninth tile waits at its input. The evict run's merge_share case checks that each tile of a 24-tile job gives its records alone (192 and 96 records), that entry 0 of every held tile and entry 7 of the first keep their first anchors, and that headers wait for a ninth tile. Of the mutant survivors of kfd_refine's draw, the gate_reset run now catches the reset term of the clock gate enable of node staging word 0 (a kfd_refine tree whose node word 0 comes from the cleared staging register), and merge_share job 2 the anchor of merge entry 7 moving with each member. The third, bit 7 of the member count of entry 6 in the third tile place, shows only when a cluster of 128 windows or more is held in entry 6. Such a cluster needs a MERGE_DIST of 12 or more, and while it is held, entries 0 to 5 of its tile hold six other anchors, more than MERGE_DIST apart, that no member may lie within MERGE_DIST of. With the same six anchors held throughout and the windows merged in issue order, an exhaustive search finds no choice of a tile's window origins that leaves 128 for entry 6, and a random search that also replaces anchors by eviction found at most 96, so no case is made for it. Of kfd_screen's four survivors, faces job 1 now catches the probe address bit (bit 5 of the wrapped column of the first probe in each engine's second lane). The other three cannot be seen at kfd_top's ports: the `& lane_idle` term of the idle output is covered by the dealer's lane slots, which stay busy from the deal until lane-done arrives, so IDLE and the job end never rise on it alone; bit 2 of a lane's command FIFO count is 1 only while the FIFO holds four commands, and the increment is taken only for a push without a pop, which would then be a fifth command in a buffer of four, as the link protocol excludes; and the reset value of the hit arbiter decides only which lane goes first when both lanes' first hit-link events after a reset meet in one cycle, an order the specification leaves free.
 - Link ports. The partitions' link inputs keep 30% of the period and the outputs 25% (70% and 75% outside); the survivor link's hold share is 40 ps at its output end, the other links' 20 ps at each end (doc/plan.rst, Links between partitions). Flat timing of r25 shows every link with at least 66 ps of setup, hold at SS met, and hold at FF missing at u_screen2's configuration inputs (-9.6 ps) and the tile links of u_screen0 to u_screen2 (-3.1 to -5.8 ps).
